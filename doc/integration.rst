@@ -1,0 +1,123 @@
+=======================
+LORCHA-RAST integration
+=======================
+
+``lorcha_rast`` is a hard block of 650 x 268 um that holds four hardened
+``rast_lane`` partitions. The chip carries four copies, one for each beam
+group. Each copy takes trapezoids from the fracturing block at its west edge
+and sends drive codes to the modulator link from its north edge. The port
+tables and register map are in the LORCHA-RAST interfaces document.
+
+Clocks
+------
+
+=============  ===========  ==========================================================
+Clock          Period       Notes
+=============  ===========  ==========================================================
+``clk``        0.714 ns     core clock, south edge
+``ring_clk``   10 ns        configuration ring, south edge, asynchronous to ``clk``
+=============  ===========  ==========================================================
+
+In the shift mode (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at
+10 ns. The block's clock tree insertion delay is about 300 ps at SS, and its
+port budgets count from the mean clock arrival at the port registers.
+
+Resets
+------
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are active low, asserted
+asynchronously and synchronized inside the block. Each may be asserted alone
+or with the other, in any order, with both clocks running.
+
+==============  ============================  ====================================================
+Reset           Minimum length                After release
+==============  ============================  ====================================================
+``rst_n``       32 ``ring_clk`` periods,      ``trap_ready`` within 270 ``clk`` cycles,
+                320 ns                        ``ring_in_ready`` within 8 ``ring_clk`` cycles
+``ring_rst_n``  16 ``ring_clk`` periods,      ``ring_in_ready`` within 8 ``ring_clk`` cycles
+                160 ns
+==============  ============================  ====================================================
+
+At power-up hold both resets for their minimum length after both clocks are
+stable. A core reset keeps the staged configuration, so the host needs only a
+commit afterwards. A ring reset returns the staged configuration to its
+defaults, so the host writes it again and commits it.
+
+Port timing
+-----------
+
+Input and output delays count from the mean clock arrival. Every port is
+driven by or drives a BUFx4 equivalent, with a 5 fF load.
+
+==================================================  ===========  =================
+Ports                                               Direction    Delay
+==================================================  ===========  =================
+``trap_valid``, ``trap_data``                       in           320 ps
+``trap_ready``                                      out          320 ps
+``dc_valid``, ``dc_band_start``, ``dc_code``        out          355 ps
+``ring_in_valid``, ``ring_in_data``                 in           4 ns
+``ring_in_ready``, ``ring_out_valid``,              out          4 ns
+``ring_out_data``
+all ports in the shift mode                         in, out      4 ns
+==================================================  ===========  =================
+
+Drive codes leave registers with 339 ps to the pin after the 20 ps setup
+uncertainty. The modulator link must accept every valid code, because there
+is no ready. ``rst_n``, ``ring_rst_n``, ``scan_en`` and ``test_mode`` are
+asynchronous or static.
+
+Pins and placement
+------------------
+
+================================================  ======  ======================================
+Pins                                              Edge    Layer and order
+================================================  ======  ======================================
+``trap_*``                                        west    M4, in the south 94 um
+``ring_*``                                        west    M4, above the trapezoid pins
+``dc_*``                                          north   M7, beam order, beam 0 at the west
+``clk``, ``ring_clk``, resets, ``scan_*``,        south   M5, clear of the keep-out
+``test_mode``
+================================================  ======  ======================================
+
+A keep-out of 20 x 20 um on the south edge, at x = 240 to 260 um and
+y = 0 to 20 um, is left free for the chip's process and thermal monitor. The
+block has no cell, macro or signal wire there. The block routes signals on M1
+to M7 and uses M8 and M9 for power, and the chip routes no signal over it.
+
+Power
+-----
+
+The block takes VDD and VSS from the chip's bumps, one VDD and one VSS bump in
+every 50 um of each direction, on its M9 straps. The static IR-drop budget
+inside the block is 3% of the supply, 2.5% in the top level and 0.5% inside a
+lane. The SRAMs draw 164 mW in all (four lanes of 35 mW, four queues of 6 mW),
+and the block's total power comes from the sustained workload's activity in
+sign-off. Figures that rest on the SRAMs' typical timing views are estimates.
+
+Test
+----
+
+Every flip-flop is on a scan chain. There are 56 chains
+(``scan_in[55:0]``, ``scan_out[55:0]``), each within one clock domain and at
+most 1,000 flip-flops long. Chains 0 to 6 and chain 7 are the top's ``clk``
+and ``ring_clk`` chains, and lane *l* uses chains 8 + 12l to 19 + 12l, the
+last of them on ``ring_clk``. ``test_mode`` bypasses the reset synchronizers,
+and ``scan_en`` or ``test_mode`` opens every clock gate. In the functional
+mode both are tied to 0.
+
+Hand-off views
+--------------
+
+========================  ==============================================================
+View                      Content
+========================  ==============================================================
+GDS                       the block with both levels merged
+LEF                       abstract of ``lorcha_rast``, and of ``rast_lane`` for reuse
+Liberty                   timing models of ``lorcha_rast`` and ``rast_lane`` at SS and FF
+netlist                   Verilog netlists of both levels after routing, with scan
+SPEF                      parasitics of both levels
+SDC                       constraints of the functional and shift modes
+========================  ==============================================================
+
+The repository's Makefile builds every view from a clean checkout, and the
+README lists its targets.

@@ -1,0 +1,981 @@
+=========================
+LORCHA-RAST specification
+=========================
+
+Design
+------
+
+LORCHA-RAST is the spot-overlap dose rasterizer of the laser mask writer's
+data-path ASIC. The chip carries four copies, one for each beam group. A copy
+takes fractured trapezoids from the fracturing block, renders their coverage
+on an 8 x 8 subpixel grid, convolves the coverage with a programmable 5 x 5
+spot profile, quantizes the resulting dose to 64 gray levels by error
+diffusion, and maps each level through a calibration table to an 8-bit
+modulator drive code.
+
+The block is one top level, ``lorcha_rast``, that holds four instances of one
+hardened partition, ``rast_lane``. Each lane owns a 1,024-pixel column swath
+of the 4,096-pixel field. The top takes the trapezoid stream, clips it into
+the four swaths, queues each swath's words, holds the calibration tables and
+drives the codes out. The lanes render, convolve and quantize.
+
+The sizing parameter is ``ROWS_PER_BAND`` (*R*), the number of pixel rows
+that a lane decides together. It is 4 in this design and may be set from 2 to
+4. Every figure below is given for *R* = 4 and scales with *R* where a
+formula shows it.
+
+==========================  ======================================
+Figure                      Value
+==========================  ======================================
+Core clock                  1.4 GHz (714 ps), SS 0.63 V 100 C
+Configuration ring clock    100 MHz, asynchronous to the core clock
+Spots per cycle             4R = 16
+Swath                       1,024 pixels per lane, 4,096 in all
+Subpixel grid               8 x 8 per pixel
+Gray levels                 64, mapped to 8-bit drive codes
+Standard cells              about 65,000 per lane, 30,000 at the top
+SRAMs                       40: 9 per lane, 4 at the top
+Die                         650 x 268 um
+==========================  ======================================
+
+Data flow
+---------
+
+Trapezoid words enter at the west edge on a 128-bit valid/ready stream, at
+most one word a cycle. The top registers each word, drops malformed words,
+computes the word's x extent, and broadcasts it east along the south strip of
+the die in two register stages. Beside each lane a clip unit keeps the words
+that overlap the lane's swath widened by two halo pixels on each side,
+translates their x coordinates into the swath and pushes them into the lane's
+queue. End-of-band and end-of-frame words go to all four queues, so every
+lane sees the same sequence of bands.
+
+Each lane pops its queue and renders the coverage of every trapezoid into a
+16-row buffer of 8-bit pixels. The lane decides band *n*, its *R* rows, once
+band *n* + 1 has been rendered, because the 5 x 5 window reaches two rows
+into the next band. The decider sweeps columns 0 to 1,023, one column a
+cycle for all *R* rows. For each column the convolution forms each row's
+desired dose, and the quantizer adds the errors carried from the left and
+from the row above, picks a level and passes the remainder on. The levels
+leave the lane at its south edge. Beneath each lane the top maps them through
+the calibration table and sends the drive codes north over the lane to pins
+on the north edge, in beam order.
+
+Profile, normalization, error split, calibration table and lane enables are
+loaded over a daisy-chained register ring on the ring clock and take effect
+at band boundaries.
+
+Units
+-----
+
+Top (``lorcha_rast``):
+
+========================  =====================================================================
+Unit                      Function
+========================  =====================================================================
+``rast_input``            port register, drop rule and counters, x extent, broadcast stages,
+                          ``trap_ready`` from queue credit, active lane enables
+``rast_clip`` (4)         overlap test against the widened swath, coordinate translation
+``rast_queue`` (4)        256-word FIFO on one 256x128 SRAM, write FIFO, two-word output buffer
+``rast_drive_map`` (4)    active calibration table of one lane, code lookup, output registers
+``rast_calib``            pending calibration table and lane enables, commit acceptance
+``rast_ring_node``        the top's ring node: staging registers, commit and status handshakes
+``rast_reset_sync``       reset synchronizers and the registered reset tree toward the lanes
+========================  =====================================================================
+
+Lane (``rast_lane``):
+
+=====================  =====================================================================
+Unit                   Function
+=====================  =====================================================================
+``lane_render``        word-column walk of each trapezoid, coverage of one 8-pixel word a
+                       cycle, saturating read-modify-write
+``lane_buffer``        eight 256x64 SRAMs as a 16-row buffer, port arbitration, clears,
+                       halo register array, read-data registers
+``lane_window``        per-row word registers and the (R + 4) x 5 window
+``lane_conv``          25R multipliers, R adder trees, normalization and saturation
+``lane_quant``         R error-diffusion rows, row skew and deskew
+``lane_error_store``   one 128x64 SRAM with the last row's downward errors
+``lane_ctrl``          band and frame sequencing, configuration banks, status counters
+``rast_ring_node``     the lane's ring node: staging registers, commit and status handshakes
+=====================  =====================================================================
+
+Memories
+~~~~~~~~
+
+=============  ==================  =====  ====================================================
+Instance       Macro               Count  Organization
+=============  ==================  =====  ====================================================
+queue          fakeram_256x128     4      one lane word per entry, top
+row buffer     fakeram_256x64      32     8 per lane, two rows of 128 eight-pixel words each
+error store    fakeram7_128x64     4      1 per lane, 128 words of eight 8-bit errors
+=============  ==================  =====  ====================================================
+
+Every SRAM is single-ported and sits behind a wrapper (``rast_sram_256x128``,
+``rast_sram_256x64``, ``rast_sram_128x64``) with the ports ``clk``, ``ce``,
+``we``, ``addr``, ``wdata`` and ``rdata``. Read data is valid only in the
+cycle after a cycle with ``ce`` = 1 and ``we`` = 0, and is registered there.
+The kit ships a Liberty view of fakeram7_128x64 but no simulation model, so
+the project writes simulation models of all three macros. In them a write
+replaces the word, a read in a write cycle returns the old word, and the
+read data is unknown in the cycle after a cycle with ``ce`` = 0. The SRAMs
+have typical timing views only, and every figure that rests on them is an
+estimate.
+
+Clock gates are reached through ``rast_clock_gate`` (``clk``, ``enable``,
+``test_enable``, ``clk_gated``), which holds the kit's ICGx1 cell.
+Synchronizers are reached through ``rast_sync`` (parameters ``WIDTH`` and
+``STAGES``, 2 by default, ports ``clk``, ``rst_n``, ``d`` and ``q``), made of
+plain flip-flops whose first stage feeds only the second.
+
+RTL rules
+~~~~~~~~~
+
+The RTL is SystemVerilog with one module per file, named after the module.
+Every module whose logic depends on *R* takes it as the parameter ``R``,
+defaulting to ``rast_pkg::ROWS_PER_BAND``, and every module uses the
+package's constants, never literals, for lanes, swath, words and scan chains. Resets are synchronous and
+active low. No stage holds more than one 8 x 8 partial-product array, or one
+compressor level and a carry-propagate adder, and no unregistered path crosses
+a module boundary with more than a little logic.
+
+Pipeline
+--------
+
+Every stage boundary below is a register. The counts are the plan for the RTL
+and are confirmed by its authors. The testbench depends only on the bounds
+named in this section.
+
+=======================================  =================  ========================================
+Path                                     Cycles             Stages
+=======================================  =================  ========================================
+trapezoid port to queue push             6                  port register, drop and extent (2),
+                                                            broadcast (2), clip register
+queue output to first read-modify-write  5                  lane input register, span setup (2),
+                                                            SRAM read, read-data register
+read-modify-write, read to write         3                  read, add and saturate, write
+window read to dose                      14                 SRAM read, read-data register, window,
+                                                            partial products, compressor levels,
+                                                            normalization
+dose to level, row *i*                   2 + 2i             pre-add, error loop, row skew
+deskew and lane output                   2(R-1) - 2i + 1    deskew, ``lvl_*`` registers
+``lvl_*`` to ``dc_*``                    2                  capture register, lookup and output
+                                                            register
+=======================================  =================  ========================================
+
+From the decider taking column 0 of a band to ``lvl_band_start`` is about
+2R + 15 cycles, and ``dc_band_start`` follows two cycles later. This latency
+must stay below 256 cycles, a quarter of a band, which the verification rule
+for configuration switches relies on.
+
+Trapezoid word
+--------------
+
+A word at ``trap_data[127:0]`` holds these fields. Signed fields are two's
+complement.
+
+===============  ========  ================================================================
+Field            Bits      Meaning
+===============  ========  ================================================================
+kind             [1:0]     0 trapezoid, 1 end of band, 2 end of frame, 3 reserved
+y_top            [7:2]     first subpixel row, counted from the top of the band, unsigned
+y_end            [13:8]    one past the last subpixel row, unsigned
+x_left           [33:14]   left edge at row y_top, signed, 1/16 subpixel
+x_right          [53:34]   right edge at row y_top, signed, 1/16 subpixel
+slope_left       [73:54]   change of the left edge per subpixel row, signed, 1/256 subpixel
+slope_right      [93:74]   change of the right edge per subpixel row, signed, 1/256 subpixel
+reserved         [127:94]  ignored
+===============  ========  ================================================================
+
+Coordinates are field coordinates. Pixel *p* spans subpixel columns 8p to
+8p + 7, so the field's 4,096 pixels span 0 to 2^19 in units of 1/16
+subpixel. Subpixel rows are counted from the top of the current band, 0 to
+8R - 1. The fracturing block splits trapezoids at band boundaries.
+
+The input drops a word, and counts it in the words-dropped register, when its
+kind is 3, or when its kind is 0 and y_end <= y_top or y_end > 8R. A dropped
+word reaches no queue. The reserved field has no effect on any word.
+
+An end-of-band word closes the current band. An end-of-frame word closes the
+current band and marks it as the last band of its frame, and the band after it
+is the first band of a new frame. The first band after a core reset is the
+first band of a frame. Fields other than the kind are ignored in both
+control words.
+
+Coverage rule
+-------------
+
+Coverage is computed exactly in integers. For every subpixel row *sy* with
+y_top <= *sy* < y_end, the edge positions in units of 1/256 subpixel are
+
+.. code-block:: text
+
+   XL(sy) = 16 x_left  + slope_left  (sy - y_top)
+   XR(sy) = 16 x_right + slope_right (sy - y_top)
+
+The sample point of subpixel column *sx* lies at 256 sx + 128, the centre of
+the subpixel. The sample (*sx*, *sy*) is inside the trapezoid when
+XL(sy) <= 256 sx + 128 < XR(sy). Inside is half-open in x as in y, so two
+trapezoids that share an edge cover each sample of it exactly once. A row
+with XR <= XL covers nothing. Edge positions need 28 signed bits.
+
+The coverage of pixel (*p*, *j*) by one trapezoid is the number of its 64
+samples inside, 0 to 64, where pixel row *j* holds subpixel rows 8j to
+8j + 7. Rendering adds the coverage to the pixel's 8-bit buffer value and
+saturates the sum at 255. Because every addend is non-negative, the result
+after any number of trapezoids equals the saturated sum of their coverages,
+in any order.
+
+Clip and lane word
+------------------
+
+The input computes each trapezoid's x extent from its four corners, the edge
+positions at rows y_top and y_end - 1:
+
+.. code-block:: text
+
+   XMIN = min(XL(y_top), XL(y_end - 1))
+   XMAX = max(XR(y_top), XR(y_end - 1))
+
+The clip of lane *l* keeps a trapezoid when
+
+.. code-block:: text
+
+   XMIN < 2048 (1024 l + 1026)   and   XMAX > 2048 (1024 l - 2)
+
+that is, when the extent overlaps field pixels 1024l - 2 to 1024l + 1025, the
+lane's swath and its halo. Every trapezoid that covers a sample in that range
+is kept. A kept trapezoid may still cover nothing in the swath, and it then
+costs render cycles without changing any pixel. A clip whose lane-enable bit
+is 0 discards every trapezoid and passes the control words, so that lane
+renders nothing and still decides its bands.
+
+The clip translates the x coordinates into the swath and pushes a 96-bit lane
+word, the lane's ``trap_data``:
+
+===============  ========  ================================================================
+Field            Bits      Meaning
+===============  ========  ================================================================
+kind             [1:0]     as at the input
+y_top            [7:2]     as at the input
+y_end            [13:8]    as at the input
+x_left           [34:14]   21-bit signed, x_left - 131072 l
+x_right          [55:35]   21-bit signed, x_right - 131072 l
+slope_left       [75:56]   as at the input
+slope_right      [95:76]   as at the input
+===============  ========  ================================================================
+
+131,072 (2^17) is 1,024 pixels in units of 1/16 subpixel. In swath
+coordinates the lane holds pixels -2 to 1,025. Pixels -2, -1, 1,024 and
+1,025 are the halo. The halo pixels of lane 0 and lane 3 that lie outside the
+field are rendered by the same rule as any other pixel and read by the window
+as stored. The 20-bit x fields reach pixel 4,095, so a trapezoid reaches the
+halo beyond the field only through its slopes.
+
+Queue
+-----
+
+Each lane's queue is a FIFO of lane words in one single-port 256x128 SRAM,
+with a write FIFO of 4 words in front of it and an output buffer of 2 words
+behind it, 258 words in the SRAM and the buffer. Words leave in the order in
+which they were pushed. The SRAM port serves one access a cycle:
+
+* While the SRAM holds no word, no read is in flight and the output buffer has
+  room, the oldest waiting word, or else the pushed word, goes straight into
+  the output buffer.
+* Otherwise a pushed word is written into the SRAM, or enters the write FIFO
+  behind older waiting words, and the port writes the oldest waiting word.
+* The read wins the port when the output buffer is empty, no read is in
+  flight and the SRAM holds a word. The write waits in the write FIFO that
+  cycle.
+* When no write goes, the port reads whenever the SRAM holds a word and the
+  output buffer, counting a read in flight, holds at most one.
+
+Between two reads that win the port the lane must take a word, so they are at
+least three cycles apart. The write FIFO grows only in a cycle in which a read
+wins the port while a word is pushed.
+
+``trap_ready`` is a register. It is set for the next cycle only when every
+queue has room for F more words, counting the SRAM, the output buffer, a read
+in flight and the write FIFO as used, and its write FIFO has room for
+ceil(F / 3) more words, where F = 10 is the number of words that may arrive
+after the decision, the stages between the port and the queue included. A
+full queue stops the whole input stream. With these rules no word is lost or
+duplicated. A run of words for one swath at
+one word a cycle passes at full rate while its lane pops a word every cycle,
+because every word then takes the bypass.
+
+Row buffer
+----------
+
+The lane's buffer holds 16 rows of 1,028 pixels: 128 words of eight pixels in
+the SRAMs and four halo pixels in a register array. Band *b*, counted from the
+core reset, occupies buffer rows (bR + i) mod 16 for *i* = 0 to R - 1.
+Pixel 8w + k of row *r* is byte *k*, bits [8k+7:8k], of word *w*, and word
+*w* of row *r* lives in SRAM (r + w) mod 8 at address 128 (r div 8) + w. Any
+eight consecutive rows at one word therefore sit in eight different SRAMs, and
+so do eight consecutive words of one row. Halo pixels -2, -1, 1,024 and 1,025
+of the 16 rows are held in a register array of 16 x 4 bytes.
+
+Each SRAM serves one access a cycle. The window's read has priority, then the
+clear, then the renderer's read or write, which waits a cycle when it loses.
+
+A word is cleared, set to zero in the SRAM or the halo array, right after the
+window's last read of it. While band *n* is decided the window reads rows
+nR - 2 to nR + R + 1 as slots 0 to R + 3, and slots 0 to R - 1 are read for
+the last time in band *n* and cleared behind the window. The rule is
+positional and does not depend on frame flags. After a core reset each lane
+clears all eight SRAMs and the halo array, 256 cycles, before it takes a word
+from its queue.
+
+When two read-modify-writes of the renderer meet on one word, the result
+equals the two additions done in order, each saturating at 255. The renderer
+forwards the pending sum or waits for the write. The renderer never writes a
+word that the window reads or that the clear has not yet cleared, because of
+the decision order below, so renderer, window and clear meet only on an SRAM's
+port and never on a word.
+
+Rendering
+---------
+
+The renderer takes a trapezoid's bounding box in words and walks it one word
+column at a time, down the trapezoid's pixel rows, so consecutive accesses
+fall on different SRAMs. For each word it computes the coverage of its eight
+pixels from the rows' edge positions and adds them by read-modify-write. Its
+first and last pixels, in swath coordinates, are
+
+.. code-block:: text
+
+   first = max(-2,   floor(XMIN / 2048))
+   last  = min(1025, floor((XMAX - 1) / 2048))
+
+and its word columns run from that of *first* to that of *last*, where pixels
+below 0 form column -1, pixels 0 to 1,023 form column floor(p / 8), and
+pixels above 1,023 form column 128. A kept trapezoid costs
+
+.. code-block:: text
+
+   ((y_end - 1) div 8 - y_top div 8 + 1) x (number of word columns)
+
+render cycles, or one cycle when first > last. A control word costs one
+cycle. The renderer's setup of the next trapezoid overlaps the current walk.
+The render count of a band in a lane is the sum of these costs over the words
+that the lane's queue receives for the band, its closing control word
+included. A band fully covered by one trapezoid costs 130R + 1 cycles
+(521), about half a band time. A trapezoid one pixel row high costs one cycle
+a word, because a row's consecutive words sit in different SRAMs.
+
+Render budget
+~~~~~~~~~~~~~
+
+The decider needs 1,024 cycles for a band. The renderer may begin band
+*m* when the decider begins band *m* - 2, so it has one band time to render a
+band. Of those 1,024 cycles, 40 are set aside at the band edge for the
+renderer's start condition (the clears of the rows it will write) and for its
+write pipeline to drain before the decider reads the band. Within any eight
+cycles each SRAM serves at most one window read, because the R + 4 window rows
+at one word sit in distinct SRAMs and each needs a new word every eight
+columns, and at most one clear, for the same reason. At least 6 of every 8
+cycles of any SRAM are therefore left to the renderer, and in the worst case it
+keeps 6 words in 8 cycles.
+
+.. code-block:: text
+
+   budget = (1024 - 40) x 6 / 8 = 738 words per band and lane
+
+The render budget is 738 words per band in each lane, for every *R*. A lane
+whose bands each count at most 738 never makes its decider wait, provided its
+queue holds the band's words when the renderer needs them. A denser band
+makes the decider stop at the band boundary, and ``lvl_valid`` falls until
+the band is rendered. The input takes one word a cycle for all four lanes, so
+the input words of a band, every kind counted once, must also stay within
+1,024 on average. The sustained workload keeps within both.
+
+Decision order and window
+-------------------------
+
+Band *n* is decided once band *n* + 1 has been rendered, that is, once the
+renderer has finished the control word that closes band *n* + 1, or at once
+when band *n* is the last band of its frame. An end of frame therefore counts
+as the next band rendered. When the renderer keeps up, bands follow each
+other with no idle cycle.
+
+The renderer may begin band *m* once the decider has begun band *m* - 2 and
+the clears of the rows that band *m* occupies are complete. For *R* = 4 those
+rows held band *m* - 4 and were cleared during bands *m* - 4 and *m* - 3.
+While band *n* is decided, rows nR - 2 to (n + 3)R - 1 are in use by the
+window, the rest of band *n* + 1 and band *n* + 2 being rendered, 3R + 2 rows,
+which fits the 16 rows for every *R* from 2 to 4.
+
+The window of row *i* of band *n* at column *c* holds the pixels of buffer
+rows nR + i - 2 to nR + i + 2 and swath pixels c - 2 to c + 2. Rows above
+the first band of a frame and rows below its last band read as zero, so no
+frame sees another frame's rows. Columns beyond the halo are never needed.
+
+Convolution and normalization
+-----------------------------
+
+The profile K[dy][dx] has 25 unsigned 8-bit coefficients, dy and dx from 0 to
+4 for offsets -2 to +2. Each row's sum and dose are
+
+.. code-block:: text
+
+   S(i, c) = sum over dy, dx of P(nR + i + dy - 2, c + dx - 2) x K[dy][dx]
+   D(i, c) = min(255, S(i, c) >> norm)
+
+*S* needs 21 bits (25 x 255 x 255 < 2^21). *norm* is 0 to 15. *D* is the
+desired dose in quarter levels, so one gray level is 4 dose units. The
+products are formed for all *R* rows at once, 25R multipliers, each stage
+holding at most one 8 x 8 partial-product array or one compressor level with
+a carry-propagate adder.
+
+Quantizer
+---------
+
+Each row diffuses its error left to right. With split shift *s* from 0 to 7:
+
+.. code-block:: text
+
+   x        = D(i, c) + er(i, c - 1) + ed(i - 1, c)
+   level    = clamp(floor((x + 2) / 4), 0, 63)
+   err      = sat8(x - 4 level)
+   er(i, c) = err >>> s
+   ed(i, c) = err - er(i, c)
+
+sat8 saturates to -128 to 127, and >>> is the arithmetic shift, which rounds
+toward minus infinity. er(i, -1) is 0 and er(i, 1023) is dropped. For row 0,
+ed(-1, c) is the error store's value for column *c*, or 0 in the first band of
+a frame. x lies between -256 and 509, and er and ed both fit 8 signed bits.
+
+Row *i* works two cycles behind row *i* - 1, so the downward error has a
+register stage. The sum D + ed + 2 is formed a stage ahead, and the in-row
+loop is a single cycle: one 10-bit addition of the carried error, a clamp
+decided by the sum's top bits, the choice among three error values (the low
+two bits less 2 when the level is not clamped) and the fixed shift. This loop
+is copied 4R times in the block and is the design's tightest path.
+
+The band's last row writes its downward errors eight to a word into the error
+store, ed(R - 1, c) into byte c mod 8 of word c div 8, and row 0 of the next
+band reads word c div 8 before it reaches column 8 (c div 8). Within a band
+the read of a word comes before the write of the same word, and the write by
+band *n* comes about a band time before the read by band *n* + 1. A first band
+ignores what it reads and still writes. A deskew stage lines the rows up, so
+one output cycle carries column *c* of every row.
+
+Bands, frames and the lane output
+---------------------------------
+
+The lane presents one column a cycle on ``lvl_level``, row *i* at
+``lvl_level[6i+5:6i]``, with ``lvl_valid``. ``lvl_band_start`` marks column
+0 of every band. ``lvl_switch`` is 1 on the band-start column of the first
+band decided with a newly activated configuration. A lane that activates a
+configuration while it has nothing to decide sends ``lvl_switch`` with
+``lvl_valid`` low, as a token through its pipeline. A band and its frame flags
+travel together, so each band is decided with exactly one configuration.
+
+Each drive map captures its lane's outputs, looks every level up in its active
+table and drives ``dc_valid[l]``, ``dc_band_start[l]`` and lane *l*'s
+*R* codes. Beam b = R l + i is row *i* of lane *l*, and its code is
+``dc_code[8b+7:8b]``. While ``dc_valid[l]`` is low, lane *l*'s codes hold
+their last value. The drive-code outputs have no ready, because the modulator
+link always accepts.
+
+Lane internal interfaces
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Inside a lane every signal belongs to the core domain and is registered at its
+producer. The window stream runs from ``lane_window`` to ``lane_conv``:
+
+====================  ==============  =============================================================
+Signal                Width           Meaning
+====================  ==============  =============================================================
+``win_valid``         1               a column of the band being decided
+``win_band_start``    1               column 0 of a band
+``win_switch``        1               activate the pending configuration from this item on, also
+                                      with ``win_valid`` = 0 as an idle token
+``win_first_band``    1               the band is the first of its frame
+``win_last_band``     1               the band is the last of its frame
+``win_column``        10              column *c*
+``win_pixels``        (R + 4) x 40    slot *y* (0 to R + 3, rows nR - 2 to nR + R + 1) and offset
+                                      *dx* (0 to 4, pixels c - 2 to c + 2) at bits
+                                      [8(5y + dx) + 7 : 8(5y + dx)], rows outside the frame zero
+====================  ==============  =============================================================
+
+The dose stream from ``lane_conv`` to ``lane_quant`` carries ``dose_valid``,
+``dose_band_start``, ``dose_switch``, ``dose_first_band``,
+``dose_column[9:0]`` and ``dose[8R-1:0]``, row *i* at bits [8i+7:8i].
+``lane_quant`` drives the lane's ``lvl_*`` outputs from registers and returns
+``lvl_switch`` to ``lane_ctrl``, which then frees the lane's pending bank.
+
+``lane_ctrl`` gives the pending configuration to ``lane_conv`` and
+``lane_quant`` as ``cfg_profile[199:0]`` (coefficient *j* = 5 dy + dx at bits
+[8j+7:8j]), ``cfg_norm[3:0]`` and ``cfg_split[2:0]``, stable whenever a
+switch flag is inside the lane. Each stage loads its active copy when the
+switch flag reaches it.
+
+Each ring node (``rast_ring_node``, parameter ``LANE``) has the ports
+``ring_clk``, ``ring_rst_n``, ``clk``, ``rst_n``, ``in_valid``,
+``in_data[31:0]``, ``out_valid``, ``out_data[31:0]``, ``node_ready`` and
+``core_in_reset_ring`` in the ring domain, ``commit_request`` (a level, high
+until accepted), ``commit_accept`` (a one-cycle pulse in which pending takes
+the staged values) and ``status[47:0]`` in the core domain, ``staged`` (ring
+domain registers) and ``scan_en`` and ``test_mode`` for its clock gates.
+
+==================  =================================  ===================================
+Node                ``staged``                         ``status``
+==================  =================================  ===================================
+lane (LANE = 1)     [199:0] profile, [203:200] norm,   [15:0] activations, [31:16] bands
+                    [206:204] split                    decided, [47:32] decider wait cycles
+top (LANE = 0)      [511:0] table, entry *q* at        [15:0] words accepted, [31:16]
+                    [8q+7:8q], [515:512] lane enables  words dropped, [47:32] commits taken
+==================  =================================  ===================================
+
+In a lane the node talks to ``lane_ctrl``, at the top to ``rast_calib``. The
+lane's ``ring_in_ready`` pin is its node's ``node_ready``.
+
+Configuration ring
+------------------
+
+Ring word
+~~~~~~~~~
+
+Configuration is written and read over a ring of five nodes on ``ring_clk``:
+the top's node, then lanes 0 to 3, then ``ring_out``. Words are 32 bits:
+
+========  ========  ===============================================================
+Field     Bits      Meaning
+========  ========  ===============================================================
+op        [31:30]   0 read, 1 write, 2 commit, 3 no operation
+hop       [29:27]   node selector
+addr      [26:16]   register address within the node
+data      [15:0]    write data, or the read result on return
+========  ========  ===============================================================
+
+Each node registers a word at its input and at its output, two ring cycles a
+node. A node that receives a read, write or no-operation word with hop 1
+executes it and forwards it with hop 0. A read replaces the data field with
+the register's value. A node forwards a word with a hop above 1 with the hop
+decremented, and a word with hop 0 unchanged. Hop 1 therefore selects the
+top's node and hops 2 to 5 select lanes 0 to 3, so the four lanes need no
+strap. A word with hop 6 or 7 selects no node and returns with hop 1 or 2.
+Words come back at ``ring_out`` in the order in which they entered, at most
+one a cycle, at least 10 cycles after entry. Neither ``ring_out`` nor the
+links between nodes have a ready.
+
+A word enters at a rising edge of ``ring_clk`` with ``ring_in_valid`` and
+``ring_in_ready`` both high, and a word offered while ``ring_in_ready`` is low
+is ignored. Each lane drives a ``ring_in_ready`` output that is high when its
+node is out of ring reset, its core is not in reset as seen in the ring
+domain, and its ring side has cleared its end of the handshakes. The top's
+``ring_in_ready`` is the AND of the four lanes' outputs and the same
+conditions of its own node, and is also low while a commit is on the ring.
+
+Commit
+~~~~~~
+
+Configuration passes through three banks. Writes land in staging registers in
+the ring domain. A commit, op 2 with hop and address ignored, is a broadcast.
+Each node that receives it toggles a request into its core domain through a
+``rast_sync`` synchronizer. The core side copies the node's staged values
+into its pending bank in the cycle in which it accepts the request, and toggles
+an acknowledge back. The node forwards the commit word only after the
+acknowledge has arrived, and ``ring_in_ready`` stays low from the cycle the
+commit is accepted until the commit word leaves at ``ring_out``. At most one
+commit is on the ring, no word follows it, and every write that entered
+before it has been executed in every node before the commit copies there.
+Staged values cannot change while they are copied. The copy is a qualified
+crossing, because the staged values are stable from the request toggle on and
+the core side copies within four core cycles of seeing it, far less than one
+ring cycle.
+
+A node's core side accepts the request only when its pending bank is free. A
+lane's pending bank is free when no earlier pending configuration waits to
+become active and no switch flag is still in the lane, that is, once the
+previous ``lvl_switch`` has left the lane. The top's pending bank, in
+``rast_calib``, is free once every drive map has loaded the previous pending
+table and the input has loaded the previous lane enables. Because the top's
+node is first on the ring and forwards only after its own copy, the top's
+pending bank holds the new table before any lane copies its part of the same
+commit. A commit's trip takes about five ring cycles a node, 25 in all, when
+every pending bank is free, and longer when a bank is still busy.
+
+A node whose core domain is in reset, as seen in the ring domain, forwards a
+commit at once without copying.
+
+Banks and switching
+~~~~~~~~~~~~~~~~~~~
+
+A lane moves its pending configuration to active at its next band start, or at
+once when it has nothing to decide. A flag travels with that band start through
+the window, the convolution, the quantizer rows, the deskew and
+``lvl_switch``, so every stage switches exactly at the band edge of its data.
+Each drive map loads the top's pending table in the cycle in which its lane's
+``lvl_switch`` arrives and uses it from that column on. A lane's profile,
+normalization, split and table therefore change at one band, the same band for
+all four parts of one commit.
+
+The input loads the top's pending lane enables at once when it is between
+bands, that is, when the last word it accepted was a control word or none has
+been accepted since reset, and otherwise when it accepts the next control
+word. A band is therefore clipped with one set of lane enables.
+
+Status
+~~~~~~
+
+Each node's status counters live in the core domain. The ring side holds a
+copy in a holding register and refreshes it through a toggle handshake: the
+ring side toggles a request, the core side captures the counters into a
+register and toggles an acknowledge, and the ring side then loads the holding
+register from that register. A read returns the latest completed copy, a
+few ring cycles old. The handshake runs continuously.
+
+Address map and defaults
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. include:: register_map.inc
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``ring_rst_n`` the ring domain. Both are
+active low and asserted asynchronously at the pin. Each passes a two-stage
+synchronizer in ``rast_reset_sync`` and then resets registers synchronously,
+because the kit's scan flip-flops have no asynchronous reset. The top sends
+each lane copies of both resets through a two-stage registered tree. In
+``test_mode`` the synchronizers are bypassed. The synchronized reset is ORed
+into every clock gate's enable, so gated registers are reset too. Only
+registers that need a reset have one. Pipeline data registers without reset
+carry no meaning while their valid bits are low.
+
+Each node synchronizes its domain's reset into the other domain. The copy
+clears that domain's end of the commit and status handshakes, so a reset of
+one domain alone leaves no handshake half done. Both clocks must run while a
+reset is asserted.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+A core reset empties the input pipeline and the queues, stops every lane and
+discards every word, band and code in flight. ``trap_ready`` and ``dc_valid``
+are low within three core cycles of ``rst_n`` falling. Words accepted in
+those cycles are lost with the rest. The pending and active configurations
+return to the defaults, the staging registers keep their values, and the
+status counters return to zero. The band count restarts, so the next band is
+band 0 and the first band of a frame.
+
+After release each lane clears its buffer for 256 cycles. ``trap_ready``
+rises once every lane has finished, at most 270 core cycles after ``rst_n``
+rises. ``ring_in_ready`` is low while the core reset is active as seen in the
+ring domain and until every node's ring side has cleared its end of the
+handshakes, at most 8 ring cycles after ``rst_n`` rises. Ring words already on
+the ring continue: reads return the holding registers and writes reach the
+staging registers. A commit that meets a node in reset passes it without a
+copy, and because the minimum core reset is longer than a commit's trip, a
+commit on the ring during a core reset is applied in no node. To use the
+staged values after a core reset, the host sends a commit.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+A ring reset returns the staging registers to their defaults, clears the
+status holding registers and discards every word on the ring.
+``ring_in_ready`` and ``ring_out_valid`` are low while it is active, and
+``ring_in_ready`` rises once the release has reached every node, at most 8
+ring cycles after ``ring_rst_n`` rises. Pending and active configurations,
+trapezoid traffic and codes are not affected. A commit interrupted by a ring
+reset leaves each node's pending bank either as it was, or holding that
+commit's staged values, or holding the defaults, and the activation counters
+show which lanes changed. After a ring reset the host writes the configuration
+again and commits it.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+A pin is asynchronous, so one cycle is added to every synchronizer for the
+alignment of the edge.
+
+=========================================================  ==================
+Contribution to the minimum core reset                     Length
+=========================================================  ==================
+core synchronizer and edge alignment                       3 core cycles
+registered tree to the lanes                               2 core cycles
+one edge at every register, valid bits of every pipeline   1 core cycle
+core reset seen in the ring domain of every node           3 ring cycles
+commit trip past five nodes forwarding at once, with one   15 ring cycles
+node finishing a handshake that began before the reset
+=========================================================  ==================
+
+The six core cycles, 4.3 ns, lie inside the first ring cycle. The ring-domain
+view must then hold for the whole trip of a commit that entered just before
+``ring_in_ready`` fell, 3 + 15 = 18 ring cycles, and it also covers the
+status and commit handshakes, whose slower clock is the ring clock. The
+lanes' 256-cycle clear follows the release and lengthens the time to the
+first accepted word, not the reset. **The minimum core reset is 32 ring
+cycles, 320 ns**, which leaves 14 cycles for the RTL's confirmed latencies.
+
+=========================================================  ==================
+Contribution to the minimum ring reset                     Length
+=========================================================  ==================
+ring synchronizer and edge alignment                       3 ring cycles
+registered tree to the lanes                               2 ring cycles
+one edge at every node register                            1 ring cycle
+ring reset seen in the core domain of every node           3 core cycles
+=========================================================  ==================
+
+The core-domain view, 2.1 ns, completes within the last ring cycle, so 6 ring
+cycles are needed. **The minimum ring reset is 16 ring cycles, 160 ns.**
+Both minimums hold for each reset alone and for both together, from any state.
+
+Clocks, modes and test
+----------------------
+
+=============  ============  ===========  ===========================================
+Clock          Port          Period       Domain
+=============  ============  ===========  ===========================================
+``clk``        ``clk``       0.714 ns     core: the top's logic and every lane
+``ring_clk``   ``ring_clk``  10 ns        configuration ring, asynchronous to ``clk``
+=============  ============  ===========  ===========================================
+
+=========  ===================================  ==========================
+Mode       Case analysis                        Clocks
+=========  ===================================  ==========================
+func       ``scan_en`` = 0, ``test_mode`` = 0   ``clk`` 0.714 ns,
+                                                ``ring_clk`` 10 ns
+shift      ``scan_en`` = 1, ``test_mode`` = 1   both 10 ns
+=========  ===================================  ==========================
+
+The crossings between the domains are the two-stage synchronizers of the
+resets and of the commit and status toggles, and the qualified data they
+guard: staged values into the pending banks and status counters into the
+holding registers. Nothing else crosses.
+
+Every flip-flop is scanned. A chain stays in one clock domain, holds at most
+1,000 flip-flops and never ends on a synchronizer's first stage. The chain
+counts are set from the first synthesis at one more than the 1,000 limit needs
+in each domain and are given by the package constants ``LANE_CLK_CHAINS``,
+``LANE_RING_CHAINS``, ``TOP_CLK_CHAINS`` and ``TOP_RING_CHAINS``, now 11 and
+1 a lane and 7 and 1 at the top, 56 chains in all. Each lane's chains have
+their own top-level ports. Flip-flops become scan flip-flops after the
+floorplan and are stitched by location after global placement. In RTL
+``scan_out`` is tied to 0 and ``scan_in`` is unread.
+
+Clock gates are the kit's integrated clock gate behind ``rast_clock_gate``,
+with the test enable driven by ``scan_en`` or ``test_mode``. They gate the
+configuration registers, the renderer, the convolution while a lane is
+stopped, the queue read path and the ring nodes.
+
+Floorplan
+---------
+
+Utilization at either level is the synthesized standard-cell area plus the
+macro area, the lanes included at the top, over the core area. Both levels
+start at 62%. The first floorplan rests on 0.14 um^2 a cell and is derived
+again from the first synthesis.
+
+=========================  ===============  ============================
+Macro                      Size (um)        Area (um^2)
+=========================  ===============  ============================
+fakeram_256x64             16.72 x 42.0     702.2
+fakeram7_128x64            16.72 x 21.6     361.2
+fakeram_256x128            16.72 x 84.0     1,404.5
+=========================  ===============  ============================
+
+Lane
+~~~~
+
+65,000 cells take 9,100 um^2 and the nine SRAMs 5,979 um^2, 15,079 um^2 in
+all. At 62% that is 24,321 um^2, so the lane is 140 x 174 um (24,360 um^2,
+61.9%). The eight buffer SRAMs stand upright in two columns of four along the
+west and east edges, 4 x 42 = 168 um of the 174 um height. Their pins lie on
+one long edge, so the west column is mirrored and both columns face the logic
+between them, which is 140 - 2 x 16.72 = 106.6 um wide. The convolution sits
+in the middle between the read-data registers of the two columns. The error
+store stands near the south edge beside the quantizers, and the renderer and
+control sit south, near the pins. All lane pins are on the south edge, on M5,
+and every lane port is driven from or captured by a register within a few
+microns of its pin.
+
+Top
+~~~
+
+The die is 650 x 268 um, 2.4:1, and the core is the die. The lanes fill
+97,440 um^2, the queues 5,618 um^2 and the top's 30,000 cells 4,200 um^2,
+107,258 um^2 or 61.6% of 174,200 um^2. The four lanes stand in a row along
+the north edge, at x = 30 + 150 l um and y = 94 to 268 um, with 10 um channels
+between them, within the limit of 12 um. The south strip, 94 um high, holds
+the input stage and the ring node at its west end and, beneath each lane, its
+clip unit, its queue SRAM upright with its pins facing the clip and the lane's
+pins, and its drive map. The 84 um queue SRAMs leave 10 um of the strip's
+height. SRAMs are placed unrotated or mirrored, never turned by 90 degrees,
+because the fins run one way.
+
+The keep-out for the chip's process and thermal monitor is 20 x 20 um on the
+south edge below the centre of lane 1, at x = 240 to 260 um and y = 0 to
+20 um. It holds no cell, macro or signal wire, and the broadcast runs above it.
+
+=========================================  ==========  ======================================
+Pins                                       Edge        Order
+=========================================  ==========  ======================================
+``trap_*``                                 west        within the strip's height
+``ring_in_*``, ``ring_out_*``              west        above the trapezoid pins
+``dc_code``, ``dc_valid``,                 north       beam order, beam 0 at the west end,
+``dc_band_start``                                      each lane's pins above that lane
+``clk``, ``ring_clk``, resets,             south       clear of the keep-out
+``scan_*``, ``test_mode``
+=========================================  ==========  ======================================
+
+West pins are on M4, north pins on M7 and south pins on M5, following the
+layers' directions.
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+Lanes route signals and supply on M1 to M6, and their abstract blocks M1 to
+M6. The top routes signals up to M7, and only M7 crosses a lane. The drive
+codes of each lane run straight north over it on M7, between the top's M7
+straps. M8 and M9 carry power only.
+
+The lane's grid has M1 and M2 rails and M5 and M6 straps, with its supply
+pins on M6. The top adds M7, M8 and M9, and its M7 straps over the lanes land
+on the lanes' M6 pins. The top is fed at the chip's bumps, one VDD and one VSS
+bump in every 50 um of each direction, each given as source points under its
+16 um pad on the M9 straps.
+
+The 3% static drop is shared out, 0.5% inside a lane and 2.5% at the top,
+because a lane's drop adds to the top's drop at the lane's pins. At about
+2.5 W/mm^2 the top's drop with 50 um bumps is near 2.0%, and a lane needs
+about 0.3%. A lane's SRAMs draw 35 mW (8 x 4 + 3) over its 0.024 mm^2, and
+the top carries the whole block's current to the lanes' pins. The queue SRAMs
+draw 6 mW each.
+
+Timing plan
+-----------
+
+The slow corner is SS at 0.63 V and 100 C with 5% OCV, early and late, on cells
+and nets, and 20 ps setup uncertainty. Hold is met at SS and FF with 8 ps
+uncertainty. Instances that have only a typical timing view, the SRAMs, are
+derated 10%. Long paths are cut in the RTL, not by the tools.
+
+=================================  ======================================================
+Budget                             Derivation
+=================================  ======================================================
+register to register               714 - 20 = 694 ps, less clock to output (about 60 ps
+                                   for an LVT flip-flop at SS) and setup (about 15 ps)
+trapezoid inputs                   arrive 320 ps into the cycle, so the port register
+                                   takes them with 714 - 320 - 20 = 374 ps for the input
+                                   buffer and wire, before any logic
+``trap_ready``                     320 ps output delay, straight from its register
+drive codes                        714 - 355 - 20 = 339 ps from the mean clock arrival
+                                   to the pin, straight from registers in the strip
+                                   and about 180 um of M7 over the lane
+lane ports                         half the period, 357 ps, on each side of the pin
+ring ports                         4 ns input and output delay on the 10 ns ring clock
+SRAM read (estimate)               218 ps clock to output in the typical view, 240 ps
+                                   with its derate, into a register beside the macro,
+                                   about 400 ps left
+SRAM inputs (estimate)             50 ps setup, 55 ps with its derate
+=================================  ======================================================
+
+The stages that bind are the in-row error loop, 16 copies, the multiplier
+stages, the SRAM read and the broadcast along the strip, which crosses about
+300 um in each of its two stages. The top's clock tree balances its
+registers at the lane ports to the lanes' insertion delay, about 300 ps at SS
+as the lanes' timing model gives it, so each side of a lane port keeps half
+the period.
+
+At most 25% of the cells at each level are SLVT. The base design stays a few
+points below that, about 20%, so that the late kit update can still upsize.
+The rest are LVT.
+
+The late kit update bans every xp33 cell and every AOI or OAI cell of four or
+more inputs, and raises wire capacitance 10% on M1 to M7. Swapping a
+four-input AOI for its allowed equivalent costs 25 to 40 ps at SS. The kit
+derivation and the swap are run on the first routed trial of each level, and
+the setup reserve that the base design keeps at SS is set to the loss they
+measure, about 60 ps as expected, before closure starts.
+
+Verification
+------------
+
+The reference model is ``model/lorcha_model.py``. It follows this
+specification bit for bit and is checked by ``model/test_model.py``. The
+self-checking testbench compares every drive code with values derived from the
+model.
+
+Expected results
+~~~~~~~~~~~~~~~~
+
+A test case is a list of 128-bit input words and a configuration for each lane
+and band. ``encode_trapezoid_word``, ``end_of_band_word`` and
+``end_of_frame_word`` build the words, and ``Config`` holds a profile, *norm*,
+split, table and lane enables, with ``DEFAULT_CONFIG`` as after reset.
+
+``simulate(words, configs, R)`` returns, for each lane, the list of its
+decided bands in order. Each entry carries the band's codes (an *R* x 1,024
+array), its levels, its first-band and last-band flags and its render count.
+``configs`` is one ``Config``, a function of (lane, band) or a dictionary
+keyed by (lane, band). The band index counts from the core reset. For band
+*k* of lane *l* the model takes the profile, *norm*, split and table from the
+configuration of (*l*, *k*), and the lane enable bit *l* from it as well for
+the clipping of band *k*. The last band of the input is decided only when an
+end of frame closes it, as in the design.
+
+``lane_code_slice(codes, c)`` packs column *c* of a band into the value of lane
+*l*'s slice ``dc_code[8R(l+1)-1:8Rl]``, and ``lane_code_stream`` lists a lane's
+valid output cycles as pairs of band start and that value. ``count_input_words`` gives the
+expected words-accepted and words-dropped counters, ``render_budget_counts``
+the render count of every band in every lane against ``RENDER_BUDGET_WORDS``,
+and ``configuration_words`` and ``ring_write``, ``ring_read`` and
+``ring_commit`` the ring words of a configuration.
+
+Configuration switches
+~~~~~~~~~~~~~~~~~~~~~~
+
+The band at which a commit takes effect is free within a window, and the
+testbench accepts any band in it. In lane *l*, let *a* be the number of bands
+whose ``dc_band_start[l]`` has been seen when the commit is accepted at
+``ring_in``, and *c* the number seen when it leaves at ``ring_out``. Because
+the lane's latency is below a band time, the decider is then at most one band
+ahead of the output, and the new profile and table take effect at a band *k*
+with *a* <= *k* <= *c* + 1. The bands before *k* use the previous
+configuration and the bands from *k* on use the new one.
+
+The lane enables switch at a band *e* of the input stream, the same band in
+all four lanes. With *a'* the number of bands whose first word the input has
+accepted when the commit enters the ring, and *c'* that number when it
+returns, *a'* <= *e* <= *c'*.
+
+Because the errors carry from band to band, a candidate fixes every later
+band. The generator runs the model once for each candidate pair (*e*, *k*) of
+a lane, and the testbench keeps each candidate that matches every band seen
+so far and fails when none is left.
+
+Runs
+~~~~
+
+==============  ================================================================================
+Run             Content
+==============  ================================================================================
+``workload``    sustained random workload within the render budget, prints
+                ``FIGURE spots_per_cycle`` (at least 15.8) and gives the activity for power
+``dense``       full-coverage bands back to back and one-row trapezoids, prints the decider's
+                wait cycles
+``frames``      a single-frame job and back-to-back frames with coverage at both edges
+``edges``       abutting trapezoids, saturation, swath edges and halo
+``queue``       long single-swath runs at one word a cycle with the lane stalled and running,
+                with an assertion that no word is lost or duplicated
+``commit``      a commit then immediate writes mid-band, commits of profile and table between
+                and within frames, checked band by band
+``reset_core``  ``rst_n`` alone in mid-traffic, then a frame checked
+``reset_ring``  ``ring_rst_n`` alone in mid-traffic and during a commit, an access in the first
+                cycle after each reset
+``reset_both``  both resets at their minimum length from a random start and in each cycle of a
+                transfer between the clocks
+==============  ================================================================================
+
+``spots_per_cycle`` is the sum over the lanes of each lane's codes divided by
+the cycles from that lane's first to its last valid output. The project's own
+scripts cover the scan shift of every chain, a four-state reset simulation in
+which no control output is unknown after reset, flat timing across both
+levels, the SLVT share, utilization, channel widths, the keep-out, pin sides,
+macro orientation and routing layers.
