@@ -6,11 +6,11 @@ package rast_pkg;
   localparam int WORDS_PER_ROW = 128;
   localparam int BUFFER_ROWS = 16;
 
-  localparam int LANE_CLK_CHAINS = 11;
-  localparam int LANE_RING_CHAINS = 1;
+  localparam int LANE_CLK_CHAINS = 16;
+  localparam int LANE_RING_CHAINS = 2;
   localparam int LANE_SCAN_CHAINS = LANE_CLK_CHAINS + LANE_RING_CHAINS;
-  localparam int TOP_CLK_CHAINS = 7;
-  localparam int TOP_RING_CHAINS = 1;
+  localparam int TOP_CLK_CHAINS = 9;
+  localparam int TOP_RING_CHAINS = 2;
   localparam int TOP_SCAN_CHAINS = TOP_CLK_CHAINS + TOP_RING_CHAINS;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + LANES * LANE_SCAN_CHAINS;
 
