@@ -1,0 +1,327 @@
+# integer constants of rast_pkg, sums and products of other constants included
+proc package_constant {name} {
+  global repository
+  set file [open $repository/rtl/rast_pkg.sv]
+  set text [read $file]
+  close $file
+  if {![regexp "localparam\\s+int\\s+$name\\s*=\\s*(\[^;\]+);" $text -> value]} {
+    error "rast_pkg.sv has no integer constant $name"
+  }
+  set value [regsub -all {[A-Z][A-Z0-9_]*} $value {[package_constant &]}]
+  return [expr [subst $value]]
+}
+
+proc net_of {iterm} {
+  set net [$iterm getNet]
+  if {$net ne "NULL"} {
+    return $net
+  }
+  set inst [$iterm getInst]
+  set net [odb::dbNet_create [$inst getBlock] "[$inst getName]_[[$iterm getMTerm] getName]_scan"]
+  $iterm connect $net
+  return $net
+}
+
+proc port_net {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return "NULL"
+}
+
+proc net_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc is_flop {inst} {
+  return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+# single-input cells (buffers, inverters) are looked through when tracing
+proc single_input_source {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $inputs] == 1} {
+    return [lindex $inputs 0]
+  }
+  return "NULL"
+}
+
+proc clock_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      set net [[$cell findITerm CLK] getNet]
+    } else {
+      set input [single_input_source $cell]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  return unknown
+}
+
+# A chain must not end on a synchronizer's first stage. Any flop fed from
+# another domain or a port, or whose output only feeds one flop, is avoided.
+proc chain_end_suspect {inst domain_of} {
+  set out [[$inst findITerm QN] getNet]
+  if {$out ne "NULL"} {
+    set sinks [net_sinks $out]
+    if {[llength $sinks] == 1 && [llength [$out getBTerms]] == 0} {
+      set sink [[lindex $sinks 0] getInst]
+      if {[dict exists $domain_of [$sink getName]] && [[[lindex $sinks 0] getMTerm] getName] eq "D"} {
+        return 1
+      }
+    }
+  }
+  set net [[$inst findITerm D] getNet]
+  for {set step 0} {$step < 8 && $net ne "NULL"} {incr step} {
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set cell [$driver getInst]
+    if {[dict exists $domain_of [$cell getName]]} {
+      return [expr {[dict get $domain_of [$cell getName]] ne [dict get $domain_of [$inst getName]]}]
+    }
+    set input [single_input_source $cell]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+proc drop_unloaded_driver {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [net_sinks $net]] > 0 || [llength [$net getBTerms]] > 0)} {
+      return
+    }
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set net [$iterm getNet]
+      $iterm disconnect
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    if {[llength [net_sinks $net]] == 0 && [llength [$net getBTerms]] == 0} {
+      set driver [net_driver $net]
+      if {$driver ne "NULL"} {
+        drop_unloaded_driver [$driver getInst]
+      }
+    }
+  }
+}
+
+# flops become scan flops of the same drive; SDFH has only QN, as DFFHQN
+proc swap_scan_flops {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set scan_enable [port_net $block scan_en]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive flavour]} {
+      continue
+    }
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+    if {$scan_master eq "NULL"} {
+      error "no scan flop for $master"
+    }
+    set name [$inst getName]
+    set scan_inst [odb::dbInst_create $block $scan_master "${name}_scan"]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm isSpecial]} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      $iterm disconnect
+      [$scan_inst findITerm $pin] connect $net
+    }
+    odb::dbInst_destroy $inst
+    $scan_inst rename $name
+    [$scan_inst findITerm SE] connect $scan_enable
+    incr swapped
+  }
+  set left 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock] && ![is_flop $inst] && ![string match ICG* [$master getName]]} {
+      puts "not scanned: [$inst getName] [[$inst getMaster] getName]"
+      incr left
+    }
+  }
+  if {$left > 0} {
+    error "$left sequential cells have no scan equivalent"
+  }
+  return $swapped
+}
+
+proc chain_order {flops} {
+  set left {}
+  set right {}
+  set xs [lsort -real [lmap flop $flops {lindex $flop 1}]]
+  set middle [lindex $xs [expr {[llength $xs] / 2}]]
+  foreach flop $flops {
+    if {[lindex $flop 1] < $middle} {
+      lappend left $flop
+    } else {
+      lappend right $flop
+    }
+  }
+  set up [lsort -real -index 2 $left]
+  set down [lsort -real -decreasing -index 2 $right]
+  return [concat $up $down]
+}
+
+# Each domain's flops are cut by x into as many columns as it has chains,
+# and each chain runs up its column and back down to the south pins.
+proc stitch_scan_chains {report} {
+  global level
+  set block [ord::get_db_block]
+  if {$level eq "rast_lane"} {
+    set counts [list clk [package_constant LANE_CLK_CHAINS] ring_clk [package_constant LANE_RING_CHAINS]]
+  } else {
+    set counts [list clk [package_constant TOP_CLK_CHAINS] ring_clk [package_constant TOP_RING_CHAINS]]
+  }
+  set limit 1000
+
+  set domain_of [dict create]
+  set members [dict create clk {} ring_clk {}]
+  foreach inst [$block getInsts] {
+    if {![is_flop $inst]} {
+      continue
+    }
+    set domain [clock_domain $inst]
+    if {![dict exists $members $domain]} {
+      error "flop [$inst getName] is clocked from $domain"
+    }
+    dict set domain_of [$inst getName] $domain
+    set location [$inst getLocation]
+    dict lappend members $domain [list $inst [lindex $location 0] [lindex $location 1]]
+  }
+
+  set out [open $report w]
+  puts $out [format "%-6s %-9s %6s  %s" chain domain flops "first / last"]
+  set first 0
+  foreach {domain chains} $counts {
+    set flops [lsort -real -index 1 [dict get $members $domain]]
+    set total [llength $flops]
+    if {$total > $chains * $limit} {
+      error "$domain has $total flops, more than $chains chains of $limit hold"
+    }
+    set size [expr {($total + $chains - 1) / $chains}]
+
+    # columns go to the chains in the order of their scan_out pins, west to east
+    set by_pin {}
+    for {set chain $first} {$chain < $first + $chains} {incr chain} {
+      set box [[$block findBTerm "scan_out\[$chain\]"] getBBox]
+      lappend by_pin [list $chain [$box xMin]]
+    }
+    set by_pin [lmap entry [lsort -integer -index 1 $by_pin] {lindex $entry 0}]
+    incr first $chains
+
+    for {set column 0} {$column < $chains} {incr column} {
+      set chain [lindex $by_pin $column]
+      set order [chain_order [lrange $flops [expr {$column * $size}] [expr {($column + 1) * $size - 1}]]]
+      set order [lmap flop $order {lindex $flop 0}]
+      if {[llength $order] == 0} {
+        error "scan chain $chain of $domain is empty"
+      }
+
+      # end on a flop that is no synchronizer stage
+      for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
+        if {![chain_end_suspect [lindex $order $i] $domain_of]} {
+          break
+        }
+      }
+      if {$i < 0} {
+        error "scan chain $chain has no flop to end on"
+      }
+      set last [lindex $order $i]
+      set order [concat [lreplace $order $i $i] [list $last]]
+
+      set in_net [port_net $block "scan_in\[$chain\]"]
+      [[lindex $order 0] findITerm SI] connect $in_net
+      for {set i 1} {$i < [llength $order]} {incr i} {
+        set previous [net_of [[lindex $order [expr {$i - 1}]] findITerm QN]]
+        [[lindex $order $i] findITerm SI] connect $previous
+      }
+
+      # scan_out is tied low in the netlist: its driver goes, the last flop drives it
+      set port [$block findBTerm "scan_out\[$chain\]"]
+      set old [$port getNet]
+      if {$old ne "NULL"} {
+        $port disconnect
+        set driver [net_driver $old]
+        if {$driver ne "NULL"} {
+          drop_unloaded_driver [$driver getInst]
+        } elseif {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
+          odb::dbNet_destroy $old
+        }
+      }
+      $port connect [net_of [$last findITerm QN]]
+
+      puts $out [format "%-6d %-9s %6d  %s / %s" $chain $domain [llength $order] [[lindex $order 0] getName] [$last getName]]
+    }
+  }
+  close $out
+  return $first
+}
