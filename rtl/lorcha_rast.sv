@@ -192,7 +192,7 @@ module lorcha_rast
   assign ring_valid[0] = top_out_valid;
   assign ring_data[0] = top_out_data;
 
-  rast_lane #(.R(R)) u_lane0 (
+  rast_lane u_lane0 (
     .clk            (clk),
     .ring_clk       (ring_clk),
     .rst_n          (lane_rst_n[0]),
@@ -215,7 +215,7 @@ module lorcha_rast
     .scan_out       (scan_out[TOP_SCAN_CHAINS + 0 * LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS])
   );
 
-  rast_lane #(.R(R)) u_lane1 (
+  rast_lane u_lane1 (
     .clk            (clk),
     .ring_clk       (ring_clk),
     .rst_n          (lane_rst_n[1]),
@@ -238,7 +238,7 @@ module lorcha_rast
     .scan_out       (scan_out[TOP_SCAN_CHAINS + 1 * LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS])
   );
 
-  rast_lane #(.R(R)) u_lane2 (
+  rast_lane u_lane2 (
     .clk            (clk),
     .ring_clk       (ring_clk),
     .rst_n          (lane_rst_n[2]),
@@ -261,7 +261,7 @@ module lorcha_rast
     .scan_out       (scan_out[TOP_SCAN_CHAINS + 2 * LANE_SCAN_CHAINS +: LANE_SCAN_CHAINS])
   );
 
-  rast_lane #(.R(R)) u_lane3 (
+  rast_lane u_lane3 (
     .clk            (clk),
     .ring_clk       (ring_clk),
     .rst_n          (lane_rst_n[3]),
