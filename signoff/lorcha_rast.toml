@@ -1,0 +1,73 @@
+include = ["signoff/lorcha_rast.limits.toml", "signoff/lorcha_rast.bumps.toml"]
+design = "design.json"
+
+[files]
+synth = "build/lorcha_rast/synth.v"
+def = "build/lorcha_rast/final.def"
+gds = "build/lorcha_rast/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "rast_lane"
+lef = "build/rast_lane/rast_lane.lef"
+gds = "build/rast_lane/final.gds"
+lib = { slow = "build/rast_lane/rast_lane_ss.lib", typical = "build/rast_lane/rast_lane_tt.lib", fast = "build/rast_lane/rast_lane_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lorcha_rast.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lorcha_rast.sdc"]
+
+# Scan ports carry no budget in functional mode in the locked limits, yet the
+# lanes' chains run from them to the lanes' pins, so they get half the period.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.357]
+output_ns = [0.0, 0.357]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace the plain ones after the floorplan and are stitched by location after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously at the pins and each passes a two-stage synchronizer in u_reset before it reaches any other register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request_toggle", "u_ring_node.snapshot_ack", "u_reset.west_ring_rst_n"]
+reason = "the ring node's commit request and status acknowledge toggles and its ring reset reach the core domain through the two-stage u_sync_to_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.accept_toggle", "u_ring_node.snapshot_toggle", "u_reset.west_rst_n"]
+reason = "the commit accept and status snapshot toggles and the node's core reset reach the ring domain through the two-stage u_sync_to_ring"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.g_entry*"]
+reason = "the staged table and lane enables are copied into the pending bank of u_calib only on commit_accept, which follows the synchronized request toggle while the ring holds them still"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.snapshot"]
+reason = "the status snapshot is loaded into the holding register only when the synchronized snapshot toggle differs from the acknowledge, and it stays still until that acknowledge returns"
