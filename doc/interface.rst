@@ -103,7 +103,7 @@ does not depend on ``trap_valid`` in the same cycle. Every transferred word is
 counted as accepted, and the drop rule then applies. The same rule holds at
 the lane's ``trap_valid``, ``trap_data`` and ``trap_ready``.
 
-``trap_ready`` is 0 within three cycles of ``rst_n`` falling, through the
+``trap_ready`` is 0 within six cycles of ``rst_n`` falling, through the
 core reset, and until every lane has finished its 256-cycle clear, at most
 270 cycles after ``rst_n`` rises. Words transferred in the cycles before the
 reset reaches the input register are lost with every other word in flight.
@@ -119,7 +119,8 @@ band the valid cycles follow each other without a gap. Between bands there is
 no gap while the renderer keeps up, and otherwise ``dc_valid[l]`` stays 0
 until the next band is ready. While ``dc_valid[l]`` is 0, lane *l*'s codes
 hold their last value and ``dc_band_start[l]`` is 0. ``dc_valid`` is 0 during
-a core reset. The first band after a core reset, and every band after an end
+a core reset, and the codes read 0 from the reset until the lane's first valid
+code. The first band after a core reset, and every band after an end
 of frame, is the first band of a frame. Codes of different lanes are not
 aligned with each other.
 

@@ -657,7 +657,7 @@ Core reset alone
 
 A core reset empties the input pipeline and the queues, stops every lane and
 discards every word, band and code in flight. ``trap_ready`` and ``dc_valid``
-are low within three core cycles of ``rst_n`` falling. Words accepted in
+are low within six core cycles of ``rst_n`` falling. Words accepted in
 those cycles are lost with the rest. The pending and active configurations
 return to the defaults, the staging registers keep their values, and the
 status counters return to zero. The band count restarts, so the next band is

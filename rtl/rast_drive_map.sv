@@ -109,9 +109,11 @@ module rast_drive_map
     end
   end
 
-  // codes hold their last value while dc_valid is low, a reset included
+  // codes hold their last value while dc_valid is low, and read 0 after a reset
   always_ff @(posedge clk) begin
-    if (lookup_valid && rst_n) begin
+    if (!rst_n) begin
+      dc_code <= '0;
+    end else if (lookup_valid) begin
       dc_code <= code;
     end
   end
