@@ -107,4 +107,15 @@ module rast_calib
     end
   end
 
+  // The pending table reaches the drive maps as a two-cycle path. It changes
+  // only on the edge after an acceptance, and no drive map loads it in the
+  // cycle that follows, because every map has loaded the previous table first.
+  logic pending_changed;
+
+  always_ff @(posedge clk) begin
+    pending_changed <= commit_accept;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(pending_changed && table_applied != '0));
+
 endmodule
