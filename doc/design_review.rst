@@ -90,7 +90,8 @@ result, and the run records give the results.
      - serious
      - The renderer walks word columns down the trapezoid's rows, one word a
        cycle, on changing SRAMs. The specification states the render budget,
-       738 words per band, and the workload stays within it.
+       700 words per band at *R* = 4 and 738 at *R* = 2 and 3, and the
+       workload stays within it.
      - bench runs ``workload`` (``FIGURE spots_per_cycle`` >= 15.8) and
        ``dense``
    * - DR-9
@@ -143,8 +144,9 @@ result, and the run records give the results.
        port slots each, and rendered at half rate.
      - minor
      - The word-column walk and the buffer mapping spread a row's words over
-       all eight SRAMs, and the render budget counts one-row trapezoids at
-       their true rate of one word a cycle.
+       all eight SRAMs. The render budget counts one word of a one-row
+       trapezoid as one cycle and, at *R* = 4, is set from their rate in
+       simulation.
      - bench run ``dense``
    * - DR-16
      - The plan said that fakeram7_128x64 had no model, while the kit ships
@@ -179,7 +181,7 @@ is fixed in this design.
      - In a long burst the queue's single write register overflowed, because
        every cycle in which a read won the port left one more word waiting.
      - serious
-     - A write FIFO of 4 words holds the waiting words, and its occupancy is
+     - A write FIFO of 6 words holds the waiting words, and its occupancy is
        part of the ``trap_ready`` credit.
      - bench run ``queue``
    * - SR-2
@@ -194,8 +196,8 @@ is fixed in this design.
        map, so the band met the wrong table.
      - serious
      - The top's pending bank takes a commit only after all four drive maps
-       have loaded the previous table. Lanes copy after the top, and a lane
-       with nothing to decide sends its switch at once as a token.
+       have loaded the previous table. Lanes copy after the top, and an idle
+       lane, between frames, sends its switch at once as a token.
      - bench run ``commit``
    * - SR-4
      - The commit had no defined path to every node, and a direct one

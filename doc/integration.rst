@@ -2,7 +2,7 @@
 LORCHA-RAST integration
 =======================
 
-``lorcha_rast`` is a hard block of 650 x 268 um that holds four hardened
+``lorcha_rast`` is a hard block of 671.4 x 278.1 um that holds four hardened
 ``rast_lane`` partitions. The chip carries four copies, one for each beam
 group. Each copy takes trapezoids from the fracturing block at its west edge
 and sends drive codes to the modulator link from its north edge. The port
@@ -27,7 +27,8 @@ Resets
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low, asserted
 asynchronously and synchronized inside the block. Each may be asserted alone
-or with the other, in any order, with both clocks running.
+or with the other, in any order, with both clocks running. ``trap_ready`` and
+``dc_valid`` fall within six core cycles of ``rst_n`` falling.
 
 ==============  ============================  ====================================================
 Reset           Minimum length                After release
@@ -41,7 +42,9 @@ Reset           Minimum length                After release
 At power-up hold both resets for their minimum length after both clocks are
 stable. A core reset keeps the staged configuration, so the host needs only a
 commit afterwards. A ring reset returns the staged configuration to its
-defaults, so the host writes it again and commits it.
+defaults, so the host writes it again and commits it. That commit also
+brings every lane's table back in step with its profile when the ring reset
+cut a commit.
 
 Port timing
 -----------
@@ -56,8 +59,8 @@ Ports                                               Direction    Delay
 ``trap_ready``                                      out          320 ps
 ``dc_valid``, ``dc_band_start``, ``dc_code``        out          355 ps
 ``ring_in_valid``, ``ring_in_data``                 in           4 ns
-``ring_in_ready``, ``ring_out_valid``,              out          4 ns
-``ring_out_data``
+``ring_in_ready``, ``ring_out_valid``               out          4 ns
+``ring_out_data``                                   out          4 ns
 all ports in the shift mode                         in, out      4 ns
 ==================================================  ===========  =================
 
@@ -72,14 +75,14 @@ Pins and placement
 ================================================  ======  ======================================
 Pins                                              Edge    Layer and order
 ================================================  ======  ======================================
-``trap_*``                                        west    M4, in the south 94 um
+``trap_*``                                        west    M4, beside the south strip (y below 97 um)
 ``ring_*``                                        west    M4, above the trapezoid pins
 ``dc_*``                                          north   M7, beam order, beam 0 at the west
-``clk``, ``ring_clk``, resets, ``scan_*``,        south   M5, clear of the keep-out
-``test_mode``
+``clk``, ``ring_clk``, resets, ``scan_*``         south   M5, clear of the keep-out
+``test_mode``                                     south   M5, clear of the keep-out
 ================================================  ======  ======================================
 
-A keep-out of 20 x 20 um on the south edge, at x = 240 to 260 um and
+A keep-out of 20 x 20 um on the south edge, at x = 248.1 to 268.1 um and
 y = 0 to 20 um, is left free for the chip's process and thermal monitor. The
 block has no cell, macro or signal wire there. The block routes signals on M1
 to M7 and uses M8 and M9 for power, and the chip routes no signal over it.
@@ -97,13 +100,13 @@ sign-off. Figures that rest on the SRAMs' typical timing views are estimates.
 Test
 ----
 
-Every flip-flop is on a scan chain. There are 56 chains
-(``scan_in[55:0]``, ``scan_out[55:0]``), each within one clock domain and at
-most 1,000 flip-flops long. Chains 0 to 6 and chain 7 are the top's ``clk``
-and ``ring_clk`` chains, and lane *l* uses chains 8 + 12l to 19 + 12l, the
-last of them on ``ring_clk``. ``test_mode`` bypasses the reset synchronizers,
-and ``scan_en`` or ``test_mode`` opens every clock gate. In the functional
-mode both are tied to 0.
+Every flip-flop is on a scan chain. There are 84 chains (``scan_in[83:0]``,
+``scan_out[83:0]``), each within one clock domain and at most 1,000 flip-flops
+long. Chains 0 to 9 and chains 10 and 11 are the top's ``clk`` and ``ring_clk``
+chains, and lane *l* uses chains 12 + 18l to 29 + 18l, the last two of them on
+``ring_clk``. ``test_mode`` bypasses the reset synchronizers, and ``scan_en``
+or ``test_mode`` opens every clock gate. In the functional mode both are tied
+to 0.
 
 Hand-off views
 --------------

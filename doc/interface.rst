@@ -39,15 +39,16 @@ Port                   Dir  Width       Clock           Edge    Meaning
 ``ring_out_data``      out  32          ``ring_clk``    west    returning ring word, 4 ns output delay
 ``scan_en``            in   1           static          south   scan shift enable
 ``test_mode``          in   1           static          south   test mode, bypasses the reset synchronizers
-``scan_in``            in   56          (shift clocks)  south   one per chain, lane *l* at [8+12l+11:8+12l]
-``scan_out``           out  56          (shift clocks)  south   one per chain, as ``scan_in``
+``scan_in``            in   84          (shift clocks)  south   one per chain, lane *l* at [12+18l+17:12+18l]
+``scan_out``           out  84          (shift clocks)  south   one per chain, as ``scan_in``
 =====================  ===  ==========  ==============  ======  =================================================
 
 Beam *b* = R l + i is row *i* of lane *l*. Beam 0 is at the west end of the
 north edge, and each lane's code pins lie above that lane. The scan port
-width is ``rast_pkg::SCAN_CHAINS``: the top's own chains are bits 0 to 7
-(0 to 6 on ``clk``, 7 on ``ring_clk``), and lane *l*'s twelve chains follow
-(the first eleven on ``clk``, the last on ``ring_clk``). In shift mode every
+width is ``rast_pkg::SCAN_CHAINS``, 84. The top's own chains are bits 0 to 11
+(0 to 9 on ``clk``, 10 and 11 on ``ring_clk``), and lane *l*'s 18 chains
+follow from bit 12 + 18l (the first 16 on ``clk``, the last two on
+``ring_clk``). In shift mode every
 port has 4 ns input and output delay on the 10 ns shift clocks.
 
 ``rast_lane`` ports
@@ -62,8 +63,10 @@ Port                   Dir  Width       Clock           Meaning
 =====================  ===  ==========  ==============  ========================================================
 ``clk``                in   1           (core clock)    core clock
 ``ring_clk``           in   1           (ring clock)    ring clock
-``rst_n``              in   1           ``clk``         core reset from the top's tree, active low, synchronous
-``ring_rst_n``         in   1           ``ring_clk``    ring reset from the top's tree, active low, synchronous
+``rst_n``              in   1           ``clk``         core reset from the top's tree, active low, synchronous,
+                                                        registered again at the pin
+``ring_rst_n``         in   1           ``ring_clk``    ring reset from the top's tree, active low, synchronous,
+                                                        registered again at the pin
 ``trap_valid``         in   1           ``clk``         a lane word is offered by the queue
 ``trap_data``          in   96          ``clk``         lane word in swath coordinates
 ``trap_ready``         out  1           ``clk``         the word offered in this cycle is taken
@@ -81,8 +84,8 @@ Port                   Dir  Width       Clock           Meaning
 ``ring_out_data``      out  32          ``ring_clk``    ring word to the next node
 ``scan_en``            in   1           static          scan shift enable
 ``test_mode``          in   1           static          test mode
-``scan_in``            in   12          (shift clocks)  chains 0 to 10 on ``clk``, chain 11 on ``ring_clk``
-``scan_out``           out  12          (shift clocks)  as ``scan_in``
+``scan_in``            in   18          (shift clocks)  chains 0 to 15 on ``clk``, chains 16 and 17 on ``ring_clk``
+``scan_out``           out  18          (shift clocks)  as ``scan_in``
 =====================  ===  ==========  ==============  ========================================================
 
 The lane's ``ring_in_ready`` is not a flow control. The links between nodes
@@ -103,7 +106,7 @@ does not depend on ``trap_valid`` in the same cycle. Every transferred word is
 counted as accepted, and the drop rule then applies. The same rule holds at
 the lane's ``trap_valid``, ``trap_data`` and ``trap_ready``.
 
-``trap_ready`` is 0 within six cycles of ``rst_n`` falling, through the
+``trap_ready`` is 0 within six core cycles of ``rst_n`` falling, through the
 core reset, and until every lane has finished its 256-cycle clear, at most
 270 cycles after ``rst_n`` rises. Words transferred in the cycles before the
 reset reaches the input register are lost with every other word in flight.
@@ -118,15 +121,18 @@ when *c* = 0. Columns come in order 0 to 1,023 and bands in order. Within a
 band the valid cycles follow each other without a gap. Between bands there is
 no gap while the renderer keeps up, and otherwise ``dc_valid[l]`` stays 0
 until the next band is ready. While ``dc_valid[l]`` is 0, lane *l*'s codes
-hold their last value and ``dc_band_start[l]`` is 0. ``dc_valid`` is 0 during
-a core reset, and the codes read 0 from the reset until the lane's first valid
-code. The first band after a core reset, and every band after an end
-of frame, is the first band of a frame. Codes of different lanes are not
-aligned with each other.
+hold their last value and ``dc_band_start[l]`` is 0. ``dc_valid`` is 0 within
+six core cycles of ``rst_n`` falling and through the core reset, and the codes
+read 0 from the reset until the lane's first valid code. A code leaves its
+register three cycles after the lane's ``lvl_*`` outputs carry its level.
+The first band after a core reset, and every band after an end of frame, is
+the first band of a frame. Codes of different lanes are not aligned with each
+other.
 
 The lane's ``lvl_*`` outputs follow the same rules, with ``lvl_level`` in
-place of the codes. A ``lvl_switch`` with ``lvl_valid`` = 0 is an idle token
-and carries no column.
+place of the codes, except that ``lvl_level`` has no reset and carries no
+meaning while ``lvl_valid`` is 0. A ``lvl_switch`` with ``lvl_valid`` = 0 is
+an idle token and carries no column.
 
 Configuration ring
 ~~~~~~~~~~~~~~~~~~
@@ -134,12 +140,13 @@ Configuration ring
 A word enters at a rising edge of ``ring_clk`` at which ``ring_in_valid`` and
 ``ring_in_ready`` are both 1. A word offered while ``ring_in_ready`` is 0 is
 ignored. Every word that enters comes back at ``ring_out`` with
-``ring_out_valid`` = 1, for one cycle, in the order of entry, at least 10
-cycles after it entered. ``ring_out`` has no ready, and the host must take
-every returning word. Executed words return with hop 0. A read returns with
-the register's value in its data field, and every other word returns with the
-data it entered with. A commit returns unchanged. A read, write or
-no-operation word with hop 6 or 7 reaches no node and returns with hop 1 or 2.
+``ring_out_valid`` = 1, for one cycle, in the order of entry. A read, write or
+no-operation word returns 10 cycles after it entered, and a commit later.
+``ring_out`` has no ready, and the host must take every returning word.
+Executed words return with hop 0. A read returns with the register's value in
+its data field, and every other word returns with the data it entered with. A
+commit returns unchanged. A read, write or no-operation word with hop 6 or 7
+reaches no node and returns with hop 1 or 2.
 
 The fields are op [31:30] (0 read, 1 write, 2 commit, 3 no operation), hop
 [29:27], addr [26:16] and data [15:0]. Hop 1 selects the top's node and hop
@@ -148,7 +155,8 @@ The fields are op [31:30] (0 read, 1 write, 2 commit, 3 no operation), hop
 ``ring_in_ready`` is 0:
 
 * while the ring reset is active, and until its release has reached every
-  node, at most 8 cycles after ``ring_rst_n`` rises
+  node, at most 8 cycles after ``ring_rst_n`` rises (7 after the first
+  ``ring_clk`` edge that samples the release)
 * while the core reset is active as seen in the ring domain, and until every
   node has cleared its ring end of the handshakes, at most 8 cycles after
   ``rst_n`` rises
@@ -171,35 +179,45 @@ Where requests meet
 Queue push against pop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each queue has one single-port 256x128 SRAM, a write FIFO of 4 words and a
+Each queue has one single-port 256x128 SRAM, a write FIFO of 6 words and a
 two-word output buffer toward the lane. In every case the lane receives the
 words kept for it in the order in which they were accepted at the input, each
 exactly once.
 
-============================================  ============================================================
-Case in one cycle                             Outcome
-============================================  ============================================================
-SRAM empty, no read in flight, output buffer  the pushed word goes straight into the output buffer
-has room, write FIFO empty, push
-SRAM empty, no read in flight, output buffer  the oldest waiting word goes into the output buffer, and a
-has room, write FIFO not empty                pushed word enters the write FIFO
-any other cycle with a word waiting or        the write wins the port with the oldest waiting word, or
-pushed                                        with the pushed word when none waits, and any other pushed
-                                              word enters the write FIFO
-output buffer empty, no read in flight, SRAM  the read wins the port, and a pushed word enters the write
-holds a word                                  FIFO
-no write, SRAM holds a word, output buffer    the port reads
-with a read in flight holds at most one word
-lane takes a word while another enters the    both happen, and the order is kept
-output buffer
-============================================  ============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case in one cycle
+     - Outcome
+   * - SRAM empty, no read in flight, output buffer has room, write FIFO
+       empty, push
+     - the pushed word goes straight into the output buffer
+   * - SRAM empty, no read in flight, output buffer has room, write FIFO not
+       empty
+     - the oldest waiting word goes into the output buffer, and a pushed word
+       enters the write FIFO
+   * - any other cycle with a word waiting or pushed
+     - the write wins the port with the oldest waiting word, or with the
+       pushed word when none waits, and any other pushed word enters the
+       write FIFO
+   * - output buffer empty, no read in flight, SRAM holds a word
+     - the read wins the port, and a pushed word enters the write FIFO
+   * - no write, SRAM holds a word, output buffer with a read in flight holds
+       at most one word
+     - the port reads
+   * - lane takes a word while another enters the output buffer
+     - both happen, and the order is kept
 
 A read in flight counts as a word in the output buffer, and two reads that win
 the port are at least three cycles apart. The write FIFO grows only when a
 read wins the port in a cycle with a push. ``trap_ready`` is set for the next
-cycle only when every queue has room for F = 10 more words, counting the SRAM,
+cycle only when every queue has room for F = 13 more words, counting the SRAM,
 the output buffer, a read in flight and the write FIFO, and its write FIFO has
-room for ceil(F / 3) = 4 more words. A full queue stops the whole stream. A
+room for ceil(F / 3) = 5 more words. That is, at most 245 of its 258 words are
+in use and at most one word waits in its write FIFO. F counts the words that
+may still be pushed after the queue state that decided ``trap_ready``. A full
+queue stops the whole stream. A
 run of words for one swath at one word a cycle passes at full rate while the
 lane takes a word every cycle, and slows the stream through ``trap_ready``
 while the lane is stalled.
@@ -210,16 +228,21 @@ Renderer against renderer, window and clear
 When two read-modify-writes of the renderer meet on one word, the result
 equals the two additions done in order, each saturating at 255. Because the
 additions are non-negative, this is the saturated sum of all the coverages
-added to the word, in any order.
+added to the word, in any order. Two read-modify-writes of one word that
+issue 1 to 7 cycles apart are forwarded from a seven-entry history of the sums
+in flight, 8 cycles apart never happens, and from 9 cycles apart the SRAM
+holds the earlier sum when the later one reads.
 
 The window's reads, the clears and the renderer meet only on an SRAM's port,
 never on one word. The renderer writes only rows of band *m*, which it may
 begin after the decider has begun band *m* - 2 and the clears of those rows
 are complete. The window then reads rows of bands *m* - 3 to *m* - 1 and the
 clears touch only rows that the window has finished. On the port the window's
-read wins, then the clear, then the renderer, which waits a cycle. The
-outcome is the same in every order, and only the render budget depends on
-the waits.
+read wins, then the clear, then the renderer's write, then its read. The
+renderer never loses the port, because its walk issues a word only when the
+word's SRAM is free of window and clear traffic at both its read and its
+write slot, and otherwise waits. The outcome is the same in every order, and
+only the render budget depends on the waits.
 
 Error store read against write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -229,9 +252,9 @@ column 8w, and the last row writes word *w* after it has left column
 8w + 7. The read of a word by band *n* returns the word written by band
 *n* - 1, because that write came about a band time earlier, and it comes
 before band *n*'s own write of the same word. A first band of a frame uses
-zero in place of what it reads and still writes. A read and a write of
-different words in one cycle are served in either order. The outcome does
-not depend on that order.
+zero in place of what it reads and still writes. When a read and a write of
+different words meet, the read is served first and the write in the next
+cycle. The outcome does not depend on that order.
 
 Commit against a band in progress
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -242,9 +265,10 @@ band at which a commit takes effect in a lane is free between the band in
 progress in that lane when the commit enters the ring, which keeps the
 previous configuration, and the first band that starts after the commit
 returns, which uses the new one. The lane's drive map switches its table at
-the same band as its lane, in the column of ``lvl_switch``. A lane with
-nothing to decide activates the configuration at once and sends
-``lvl_switch`` as a token, and its next band uses it. Different lanes may
+the same band as its lane, in the column of ``lvl_switch``. An idle lane,
+with no band in progress and the last band it started the last of its frame,
+activates the configuration at once and sends ``lvl_switch`` as a token, and
+its next band uses it. Different lanes may
 switch at different bands.
 
 The lane enables switch at one band of the input stream for all four lanes,
@@ -255,8 +279,14 @@ returns.
 A second commit is accepted only after the first has returned. Its copy into
 the top's pending bank waits until every drive map has loaded the first
 commit's table and the input has loaded its lane enables, and a lane's copy
-waits until the first commit's switch has left that lane. A commit therefore
-never changes a table or profile that an earlier band has yet to use.
+waits until the first commit's switch has left that lane. The input loads new
+lane enables at once when they equal the active ones or when the last word it
+accepted was a control word, and otherwise at the next control word. When the
+first commit changed the lane enables in mid-band, the second commit therefore
+waits at the top's node, with ``ring_in_ready`` 0, until the input stream
+reaches a band edge. A commit never changes a table or profile that an
+earlier band has yet to use, except after a ring reset that cut a commit (see
+below).
 
 Writes against a commit
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -292,15 +322,18 @@ Ring words during a reset
 Case                                       Outcome
 =========================================  ===================================================================
 word offered during either reset           ignored, because ``ring_in_ready`` is 0
-words on the ring when the ring reset      discarded, none returns, ``ring_out_valid`` is 0 during the reset
-reaches a node
+words on the ring at a ring reset          discarded when the reset reaches their node, none returns, and
+                                           ``ring_out_valid`` is 0 during the reset
 words on the ring during a core reset      continue and return. Reads return the holding registers, and writes
                                            reach the staging registers
 commit on the ring during a core reset     every node in reset forwards it without copying, so it is applied
                                            nowhere, and the pending banks hold the defaults after the reset
 commit on the ring during a ring reset     discarded. Each node's pending bank holds its earlier value, that
                                            commit's staged values, or the defaults, and the activation
-                                           counters show which lanes activated a configuration
+                                           counters show which lanes activated a configuration. The top
+                                           stops waiting for the drive maps, so a lane that copied the
+                                           commit may map its levels with a table that does not match its
+                                           profile until the next commit that it applies
 first cycle after a reset                  ``ring_in_ready`` is still 0, and a word offered then is ignored.
                                            The first word taken after ``ring_in_ready`` rises executes
                                            normally
@@ -316,8 +349,8 @@ Resets at the ports
 ==============  =========================  ==================================================================
 Reset           Minimum length             Ports held while it is active
 ==============  =========================  ==================================================================
-``rst_n``       32 ``ring_clk`` periods,   ``trap_ready`` = 0, ``dc_valid`` = 0, ``ring_in_ready`` = 0
-                320 ns
+``rst_n``       32 ``ring_clk`` periods,   ``trap_ready`` = 0 and ``dc_valid`` = 0 within six core cycles of
+                320 ns                     ``rst_n`` falling, ``ring_in_ready`` = 0
 ``ring_rst_n``  16 ``ring_clk`` periods,   ``ring_in_ready`` = 0, ``ring_out_valid`` = 0
                 160 ns
 ==============  =========================  ==================================================================

@@ -33,9 +33,10 @@ Spots per cycle             4R = 16
 Swath                       1,024 pixels per lane, 4,096 in all
 Subpixel grid               8 x 8 per pixel
 Gray levels                 64, mapped to 8-bit drive codes
-Standard cells              about 65,000 per lane, 30,000 at the top
+Standard cells              65,660 per lane, 24,833 at the top,
+                            287,473 in all (first synthesis)
 SRAMs                       40: 9 per lane, 4 at the top
-Die                         650 x 268 um
+Die                         671.4 x 278.1 um (first synthesis)
 ==========================  ======================================
 
 Data flow
@@ -43,12 +44,12 @@ Data flow
 
 Trapezoid words enter at the west edge on a 128-bit valid/ready stream, at
 most one word a cycle. The top registers each word, drops malformed words,
-computes the word's x extent, and broadcasts it east along the south strip of
-the die in two register stages. Beside each lane a clip unit keeps the words
-that overlap the lane's swath widened by two halo pixels on each side,
-translates their x coordinates into the swath and pushes them into the lane's
-queue. End-of-band and end-of-frame words go to all four queues, so every
-lane sees the same sequence of bands.
+computes the word's x extent in a short pipeline, and broadcasts it east along
+the south strip of the die in two register stages. Beside each lane a clip
+unit keeps the words that overlap the lane's swath widened by two halo pixels
+on each side, translates their x coordinates into the swath and pushes them
+into the lane's queue. End-of-band and end-of-frame words go to all four
+queues, so every lane sees the same sequence of bands.
 
 Each lane pops its queue and renders the coverage of every trapezoid into a
 16-row buffer of 8-bit pixels. The lane decides band *n*, its *R* rows, once
@@ -125,48 +126,61 @@ estimate.
 Clock gates are reached through ``rast_clock_gate`` (``clk``, ``enable``,
 ``test_enable``, ``clk_gated``), which holds the kit's ICGx1 cell.
 Synchronizers are reached through ``rast_sync`` (parameters ``WIDTH`` and
-``STAGES``, 2 by default, ports ``clk``, ``rst_n``, ``d`` and ``q``), made of
-plain flip-flops whose first stage feeds only the second.
+``STAGES``, 2 by default, ports ``clk``, ``d`` and ``q``), made of plain
+flip-flops whose first stage feeds only the second. It has no reset.
 
 RTL rules
 ~~~~~~~~~
 
 The RTL is SystemVerilog with one module per file, named after the module.
 Every module whose logic depends on *R* takes it as the parameter ``R``,
-defaulting to ``rast_pkg::ROWS_PER_BAND``, and every module uses the
-package's constants, never literals, for lanes, swath, words and scan chains. Resets are synchronous and
-active low. No stage holds more than one 8 x 8 partial-product array, or one
-compressor level and a carry-propagate adder, and no unregistered path crosses
-a module boundary with more than a little logic.
+defaulting to ``rast_pkg::ROWS_PER_BAND``, and every module uses the package's
+constants, never literals, for lanes, swath, words and scan chains. Resets are
+synchronous and active low. No stage holds more than one 8 x 8 partial-product
+array, or one compressor level and a carry-propagate adder, and no
+unregistered path crosses a module boundary with more than a little logic.
 
 Pipeline
 --------
 
-Every stage boundary below is a register. The counts are the plan for the RTL
-and are confirmed by its authors. The testbench depends only on the bounds
-named in this section.
+Every stage boundary below is a register, and the counts are those of the
+RTL. The testbench depends only on the bounds named in this section.
 
-=======================================  =================  ========================================
-Path                                     Cycles             Stages
-=======================================  =================  ========================================
-trapezoid port to queue push             6                  port register, drop and extent (2),
-                                                            broadcast (2), clip register
-queue output to first read-modify-write  5                  lane input register, span setup (2),
-                                                            SRAM read, read-data register
-read-modify-write, read to write         3                  read, add and saturate, write
-window read to dose                      14                 SRAM read, read-data register, window,
-                                                            partial products, compressor levels,
-                                                            normalization
-dose to level, row *i*                   2 + 2i             pre-add, error loop, row skew
-deskew and lane output                   2(R-1) - 2i + 1    deskew, ``lvl_*`` registers
-``lvl_*`` to ``dc_*``                    2                  capture register, lookup and output
-                                                            register
-=======================================  =================  ========================================
+=========================================  =========  ==============================================
+Path                                       Cycles     Stages
+=========================================  =========  ==============================================
+trapezoid port to queue push               8          port register, field check, slope row pairs,
+                                                      row sums, bottom corners, extent, broadcast,
+                                                      clip register
+queue push to lane pin, empty queue        1          output buffer
+lane pin to first walk issue               6          lane port register, input queue, setup (3),
+                                                      walk
+walk issue to SRAM read                    2          request, SRAM port register
+walk issue to SRAM write                   10         read request, coverage (4), add and
+                                                      saturate, history (3), SRAM port register
+lane pin to buffer write                   16         the two rows above
+closing control word to band rendered      10         from the walk, as the write pipeline
+decision to column 0, idle decider         9          lead-in group that reads and clears word 0
+                                                      (8), first column
+decider column to ``win_*``                18         column register, request delay (11), SRAM
+                                                      access and read data (3), response
+                                                      register, window (2)
+``win_*`` to ``dose_*`` (``lane_conv``)    7          window register, carry-save products, adder
+                                                      tree (4), normalization
+``dose_*`` to the quantizer's output       2R + 4     row skew (3 + 2i), prepared sums, error
+                                                      loop, deskew (2(R - 1 - i)), output register
+quantizer output to ``lvl_*``              1          lane output register
+``lvl_*`` to ``dc_*``                      3          capture register, lookup, output register
+=========================================  =========  ==============================================
 
-From the decider taking column 0 of a band to ``lvl_band_start`` is about
-2R + 15 cycles, and ``dc_band_start`` follows two cycles later. This latency
-must stay below 256 cycles, a quarter of a band, which the verification rule
-for configuration switches relies on.
+The write of a read-modify-write comes 8 cycles after its read, so the
+window's use of an SRAM falls on the same phase of the walk for both. From
+the decider taking column 0 of a band to ``lvl_band_start`` is 2R + 30
+cycles, 38 at *R* = 4, and ``dc_band_start`` follows three cycles later. From
+the decision to start an idle band to ``win_band_start`` is 27 cycles. The
+latency from column 0 to ``dc_band_start`` must stay below 256 cycles, a
+quarter of a band, which the verification rule for configuration switches
+relies on.
 
 Trapezoid word
 --------------
@@ -237,6 +251,11 @@ positions at rows y_top and y_end - 1:
    XMIN = min(XL(y_top), XL(y_end - 1))
    XMAX = max(XR(y_top), XR(y_end - 1))
 
+The extent is computed over pipelined stages. The bottom corner's offset, the
+slope times y_end - 1 - y_top (at most 31 rows), is summed from shifted copies
+of the slope two rows at a time, and the extent takes the minimum and maximum
+in a stage of its own.
+
 The clip of lane *l* keeps a trapezoid when
 
 .. code-block:: text
@@ -276,7 +295,7 @@ Queue
 -----
 
 Each lane's queue is a FIFO of lane words in one single-port 256x128 SRAM,
-with a write FIFO of 4 words in front of it and an output buffer of 2 words
+with a write FIFO of 6 words in front of it and an output buffer of 2 words
 behind it, 258 words in the SRAM and the buffer. Words leave in the order in
 which they were pushed. The SRAM port serves one access a cycle:
 
@@ -295,15 +314,32 @@ Between two reads that win the port the lane must take a word, so they are at
 least three cycles apart. The write FIFO grows only in a cycle in which a read
 wins the port while a word is pushed.
 
-``trap_ready`` is a register. It is set for the next cycle only when every
-queue has room for F more words, counting the SRAM, the output buffer, a read
-in flight and the write FIFO as used, and its write FIFO has room for
-ceil(F / 3) more words, where F = 10 is the number of words that may arrive
-after the decision, the stages between the port and the queue included. A
-full queue stops the whole input stream. With these rules no word is lost or
-duplicated. A run of words for one swath at
-one word a cycle passes at full rate while its lane pops a word every cycle,
-because every word then takes the bypass.
+``trap_ready`` is a register. Each queue computes a room flag from its state
+registers, and ``trap_ready`` is set for the next cycle only when every room
+flag is set. The flag is set when the queue has room for F more words,
+counting the SRAM, the output buffer, a read in flight and the write FIFO as
+used, and its write FIFO has room for ceil(F / 3) more words. F is the number
+of words that may be pushed after the state that the flag was computed from:
+
+=================================================  =====
+Words in flight                                    Count
+=================================================  =====
+stages from the port to the queue push             8
+two credit registers in the queue                  2
+relay register on the room flag                    1
+``trap_ready`` register                            1
+the word that ``trap_ready`` admits                1
+F                                                  13
+=================================================  =====
+
+With F = 13 a room flag requires at most 258 - 13 = 245 words in use and at
+most 6 - ceil(13 / 3) = 1 word waiting in the write FIFO, because the FIFO
+grows by at most one word in three cycles. A full queue stops the whole input
+stream. With these rules no word is lost or duplicated. A run of words for one
+swath at one word a cycle passes at full rate while its lane pops a word
+every cycle, because every word then takes the bypass. After a core reset a
+queue's room flag also waits for its lane's first ``trap_ready``, which comes
+when the lane's buffer clear has finished.
 
 Row buffer
 ----------
@@ -318,7 +354,12 @@ so do eight consecutive words of one row. Halo pixels -2, -1, 1,024 and 1,025
 of the 16 rows are held in a register array of 16 x 4 bytes.
 
 Each SRAM serves one access a cycle. The window's read has priority, then the
-clear, then the renderer's read or write, which waits a cycle when it loses.
+clear, then the renderer's write, then the renderer's read. The renderer never
+loses the port, because its walk issues a word only when the word's SRAM is
+free of window and clear traffic at both the word's read slot and its write
+slot, and waits otherwise. The walk also keeps a read off an SRAM that the
+word issued 8 cycles earlier writes in the same cycle, so the renderer's read
+and write never meet on one SRAM.
 
 A word is cleared, set to zero in the SRAM or the halo array, right after the
 window's last read of it. While band *n* is decided the window reads rows
@@ -329,11 +370,14 @@ clears all eight SRAMs and the halo array, 256 cycles, before it takes a word
 from its queue.
 
 When two read-modify-writes of the renderer meet on one word, the result
-equals the two additions done in order, each saturating at 255. The renderer
-forwards the pending sum or waits for the write. The renderer never writes a
-word that the window reads or that the clear has not yet cleared, because of
-the decision order below, so renderer, window and clear meet only on an SRAM's
-port and never on a word.
+equals the two additions done in order, each saturating at 255. When the two
+issue 1 to 7 cycles apart, the later one adds onto the newest sum of that word
+in a seven-entry history of the sums in flight. Issues 8 cycles apart never
+happen on one word, by the rule above, and from 9 cycles apart the SRAM read
+returns the earlier sum. The renderer never writes a word that the window
+reads or that the clear has not yet cleared, because of the decision order
+below, so renderer, window and clear meet only on an SRAM's port and never on
+a word.
 
 Rendering
 ---------
@@ -368,6 +412,10 @@ a word, because a row's consecutive words sit in different SRAMs.
 Render budget
 ~~~~~~~~~~~~~
 
+The render budget is the number of words that the trapezoids of one band may
+cost in one lane, counted as above, without making the decider wait. It is
+700 words at *R* = 4 and 738 words at *R* = 2 and 3.
+
 The decider needs 1,024 cycles for a band. The renderer may begin band
 *m* when the decider begins band *m* - 2, so it has one band time to render a
 band. Of those 1,024 cycles, 40 are set aside at the band edge for the
@@ -375,21 +423,38 @@ renderer's start condition (the clears of the rows it will write) and for its
 write pipeline to drain before the decider reads the band. Within any eight
 cycles each SRAM serves at most one window read, because the R + 4 window rows
 at one word sit in distinct SRAMs and each needs a new word every eight
-columns, and at most one clear, for the same reason. At least 6 of every 8
-cycles of any SRAM are therefore left to the renderer, and in the worst case it
-keeps 6 words in 8 cycles.
+columns, and at most one clear, for the same reason. Because a word's write
+comes exactly 8 cycles after its read, the window and the clear block the
+same phase of the walk at both slots, so at most 2 of every 8 cycles are lost
+to them.
 
 .. code-block:: text
 
    budget = (1024 - 40) x 6 / 8 = 738 words per band and lane
 
-The render budget is 738 words per band in each lane, for every *R*. A lane
-whose bands each count at most 738 never makes its decider wait, provided its
-queue holds the band's words when the renderer needs them. A denser band
-makes the decider stop at the band boundary, and ``lvl_valid`` falls until
-the band is rendered. The input takes one word a cycle for all four lanes, so
-the input words of a band, every kind counted once, must also stay within
-1,024 on average. The sustained workload keeps within both.
+This is the budget at *R* = 2 and 3. At *R* = 4 the window reads all eight
+SRAMs in one cycle, so the walk cannot issue in that cycle at all, and the
+wait that keeps a read off an SRAM written in the same cycle comes on top. A
+trapezoid one pixel row high steps to the next SRAM with every word and meets
+that wait once in every eight words issued without a stop. The budget at
+*R* = 4 is therefore set from simulation of the RTL:
+
+=========================================  ==========================  =============
+Band content, every lane                   Words per band              Decider
+=========================================  ==========================  =============
+trapezoids one pixel row high              704                         never waits
+trapezoids one pixel row high              733                         waits
+full-height trapezoids                     up to 709                   never waits
+=========================================  ==========================  =============
+
+The budget at *R* = 4 is 700 words, just below the 704 words that one-row
+trapezoids rendered without a wait. A
+lane whose bands each count at most the budget never makes its decider wait,
+provided its queue holds the band's words when the renderer needs them. A
+denser band makes the decider stop at the band boundary, and ``lvl_valid``
+falls until the band is rendered. The input takes one word a cycle for all
+four lanes, so the input words of a band, every kind counted once, must also
+stay within 1,024 on average. The sustained workload keeps within both.
 
 Decision order and window
 -------------------------
@@ -397,7 +462,9 @@ Decision order and window
 Band *n* is decided once band *n* + 1 has been rendered, that is, once the
 renderer has finished the control word that closes band *n* + 1, or at once
 when band *n* is the last band of its frame. An end of frame therefore counts
-as the next band rendered. When the renderer keeps up, bands follow each
+as the next band rendered. Each band starts with 8 cycles that read and clear
+its word 0, and these overlap the previous band's last 8 columns, which read
+no word of their own. When the renderer keeps up, bands therefore follow each
 other with no idle cycle.
 
 The renderer may begin band *m* once the decider has begun band *m* - 2 and
@@ -425,9 +492,12 @@ The profile K[dy][dx] has 25 unsigned 8-bit coefficients, dy and dx from 0 to
 
 *S* needs 21 bits (25 x 255 x 255 < 2^21). *norm* is 0 to 15. *D* is the
 desired dose in quarter levels, so one gray level is 4 dose units. The
-products are formed for all *R* rows at once, 25R multipliers, each stage
-holding at most one 8 x 8 partial-product array or one compressor level with
-a carry-propagate adder.
+products are formed for all *R* rows at once, 25R multipliers. Each
+multiplier's partial-product array is reduced to a sum row and a carry row,
+which are registered as they are (carry-save). Each row's adder tree then
+takes the 50 operands in four stages that each add three operands at a time,
+50 to 17 to 6 to 2 to 1, and a last stage shifts by *norm* and saturates. With
+the window register, ``lane_conv`` takes 7 cycles.
 
 Quantizer
 ---------
@@ -448,36 +518,44 @@ ed(-1, c) is the error store's value for column *c*, or 0 in the first band of
 a frame. x lies between -256 and 509, and er and ed both fit 8 signed bits.
 
 Row *i* works two cycles behind row *i* - 1, so the downward error has a
-register stage. The sum D + ed + 2 is formed a stage ahead, and the in-row
-loop is a single cycle: one 10-bit addition of the carried error, a clamp
-decided by the sum's top bits, the choice among three error values (the low
-two bits less 2 when the level is not clamped) and the fixed shift. This loop
-is copied 4R times in the block and is the design's tightest path.
+register stage. The sum D + ed is formed a stage ahead, together with the
+four clamp and saturation thresholds that it implies, each limited to -128
+to 128, and the low bits of the three candidate errors. The in-row loop is
+then a single cycle: 9-bit additions of the carried error to the thresholds
+and the low bits, the choice among the three error values (the low two bits
+of x + 2, less 2, when the level is not clamped) and the shift by *s*. This
+loop is copied 4R times in the block and is the design's tightest path.
 
 The band's last row writes its downward errors eight to a word into the error
 store, ed(R - 1, c) into byte c mod 8 of word c div 8, and row 0 of the next
 band reads word c div 8 before it reaches column 8 (c div 8). Within a band
 the read of a word comes before the write of the same word, and the write by
 band *n* comes about a band time before the read by band *n* + 1. A first band
-ignores what it reads and still writes. A deskew stage lines the rows up, so
-one output cycle carries column *c* of every row.
+ignores what it reads and still writes. The store's single port serves a read
+at once and a write that meets it in the next cycle, which is free because
+reads and writes each come at most once in eight cycles. A deskew stage lines
+the rows up, so one output cycle carries column *c* of every row.
 
 Bands, frames and the lane output
 ---------------------------------
 
 The lane presents one column a cycle on ``lvl_level``, row *i* at
-``lvl_level[6i+5:6i]``, with ``lvl_valid``. ``lvl_band_start`` marks column
-0 of every band. ``lvl_switch`` is 1 on the band-start column of the first
-band decided with a newly activated configuration. A lane that activates a
-configuration while it has nothing to decide sends ``lvl_switch`` with
-``lvl_valid`` low, as a token through its pipeline. A band and its frame flags
-travel together, so each band is decided with exactly one configuration.
+``lvl_level[6i+5:6i]``, with ``lvl_valid``. ``lvl_band_start`` marks column 0
+of every band. ``lvl_switch`` is 1 on the band-start column of the first band
+decided with a newly activated configuration. A lane that activates a
+configuration while it is idle, with no band in progress and the last band it
+started the last of its frame (or none started since the core reset), sends
+``lvl_switch`` with ``lvl_valid`` low, as a token through its pipeline. A band
+and its frame flags travel together, so each band is decided with exactly one
+configuration.
 
 Each drive map captures its lane's outputs, looks every level up in its active
 table and drives ``dc_valid[l]``, ``dc_band_start[l]`` and lane *l*'s
 *R* codes. Beam b = R l + i is row *i* of lane *l*, and its code is
-``dc_code[8b+7:8b]``. While ``dc_valid[l]`` is low, lane *l*'s codes hold
-their last value. The drive-code outputs have no ready, because the modulator
+``dc_code[8b+7:8b]``. A level reaches its code three cycles after it leaves
+the lane. While ``dc_valid[l]`` is low, lane *l*'s codes hold their last
+value, and after a core reset they read 0 until the lane's first valid code.
+The drive-code outputs have no ready, because the modulator
 link always accepts.
 
 Lane internal interfaces
@@ -559,8 +637,9 @@ decremented, and a word with hop 0 unchanged. Hop 1 therefore selects the
 top's node and hops 2 to 5 select lanes 0 to 3, so the four lanes need no
 strap. A word with hop 6 or 7 selects no node and returns with hop 1 or 2.
 Words come back at ``ring_out`` in the order in which they entered, at most
-one a cycle, at least 10 cycles after entry. Neither ``ring_out`` nor the
-links between nodes have a ready.
+one a cycle. A read, write or no-operation word reaches ``ring_out_valid`` 10
+ring cycles after it enters, and a commit takes longer. Neither ``ring_out``
+nor the links between nodes have a ready.
 
 A word enters at a rising edge of ``ring_clk`` with ``ring_in_valid`` and
 ``ring_in_ready`` both high, and a word offered while ``ring_in_ready`` is low
@@ -596,8 +675,13 @@ previous ``lvl_switch`` has left the lane. The top's pending bank, in
 table and the input has loaded the previous lane enables. Because the top's
 node is first on the ring and forwards only after its own copy, the top's
 pending bank holds the new table before any lane copies its part of the same
-commit. A commit's trip takes about five ring cycles a node, 25 in all, when
-every pending bank is free, and longer when a bank is still busy.
+commit. A commit's trip takes 26 ring cycles in simulation when every pending
+bank is free, and longer when a bank is still busy.
+
+The input loads new lane enables at once when they equal the active ones or
+when it is between bands, and otherwise at its next control word. A commit
+that changed the lane enables therefore makes the next commit wait at the
+top's node until the input stream reaches a band edge.
 
 A node whose core domain is in reset, as seen in the ring domain, forwards a
 commit at once without copying.
@@ -606,7 +690,8 @@ Banks and switching
 ~~~~~~~~~~~~~~~~~~~
 
 A lane moves its pending configuration to active at its next band start, or at
-once when it has nothing to decide. A flag travels with that band start through
+once when it is idle, with no band in progress and the last band it started
+the last of its frame. A flag travels with that band start through
 the window, the convolution, the quantizer rows, the deskew and
 ``lvl_switch``, so every stage switches exactly at the band edge of its data.
 Each drive map loads the top's pending table in the cycle in which its lane's
@@ -614,20 +699,24 @@ Each drive map loads the top's pending table in the cycle in which its lane's
 normalization, split and table therefore change at one band, the same band for
 all four parts of one commit.
 
-The input loads the top's pending lane enables at once when it is between
-bands, that is, when the last word it accepted was a control word or none has
-been accepted since reset, and otherwise when it accepts the next control
-word. A band is therefore clipped with one set of lane enables.
+The active lane enables are held in ``rast_input``. The input loads the top's
+pending lane enables at once when it is between bands, that is, when the last
+word it accepted was a control word or none has been accepted since reset,
+and otherwise when it accepts the next control word. A pending set equal to
+the active set loads at once. The enables travel with each word through the
+extent stages to the clips, so a band is clipped with one set of lane
+enables.
 
 Status
 ~~~~~~
 
 Each node's status counters live in the core domain. The ring side holds a
-copy in a holding register and refreshes it through a toggle handshake: the
-ring side toggles a request, the core side captures the counters into a
-register and toggles an acknowledge, and the ring side then loads the holding
-register from that register. A read returns the latest completed copy, a
-few ring cycles old. The handshake runs continuously.
+copy in a holding register and refreshes it through a toggle handshake. The
+core side captures the counters into a snapshot register and toggles a
+request, the ring side loads the holding register from the snapshot and
+toggles an acknowledge back, and the core side then takes the next snapshot.
+A read returns the latest completed copy, a few ring cycles old. The
+handshake runs continuously.
 
 Address map and defaults
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -641,7 +730,8 @@ Resets
 active low and asserted asynchronously at the pin. Each passes a two-stage
 synchronizer in ``rast_reset_sync`` and then resets registers synchronously,
 because the kit's scan flip-flops have no asynchronous reset. The top sends
-each lane copies of both resets through a two-stage registered tree. In
+each lane copies of both resets through a two-stage registered tree, and
+each lane registers both again at its pins. In
 ``test_mode`` the synchronizers are bypassed. The synchronized reset is ORed
 into every clock gate's enable, so gated registers are reset too. Only
 registers that need a reset have one. Pipeline data registers without reset
@@ -657,22 +747,23 @@ Core reset alone
 
 A core reset empties the input pipeline and the queues, stops every lane and
 discards every word, band and code in flight. ``trap_ready`` and ``dc_valid``
-are low within six core cycles of ``rst_n`` falling. Words accepted in
-those cycles are lost with the rest. The pending and active configurations
-return to the defaults, the staging registers keep their values, and the
-status counters return to zero. The band count restarts, so the next band is
-band 0 and the first band of a frame.
+are low within six core cycles of ``rst_n`` falling: two synchronizer stages
+and the alignment of the edge, two tree stages and the output register. Words
+accepted in those cycles are lost with the rest. The pending and active
+configurations return to the defaults, the staging registers keep their
+values, and the status counters return to zero. The band count restarts, so
+the next band is band 0 and the first band of a frame.
 
-After release each lane clears its buffer for 256 cycles. ``trap_ready``
-rises once every lane has finished, at most 270 core cycles after ``rst_n``
-rises. ``ring_in_ready`` is low while the core reset is active as seen in the
-ring domain and until every node's ring side has cleared its end of the
-handshakes, at most 8 ring cycles after ``rst_n`` rises. Ring words already on
-the ring continue: reads return the holding registers and writes reach the
-staging registers. A commit that meets a node in reset passes it without a
-copy, and because the minimum core reset is longer than a commit's trip, a
-commit on the ring during a core reset is applied in no node. To use the
-staged values after a core reset, the host sends a commit.
+After release each lane clears its buffer for 256 cycles. ``trap_ready`` rises
+once every lane has finished, at most 270 core cycles after ``rst_n`` rises
+(268 in simulation). ``ring_in_ready`` is low while the core reset is active
+as seen in the ring domain and until every node's ring side has cleared its
+end of the handshakes, at most 8 ring cycles after ``rst_n`` rises. Ring words
+already on the ring continue: reads return the holding registers and writes
+reach the staging registers. A commit that meets a node in reset passes it
+without a copy, and because the minimum core reset is longer than a commit's
+trip, a commit on the ring during a core reset is applied in no node. To use
+the staged values after a core reset, the host sends a commit.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
@@ -680,13 +771,23 @@ Ring reset alone
 A ring reset returns the staging registers to their defaults, clears the
 status holding registers and discards every word on the ring.
 ``ring_in_ready`` and ``ring_out_valid`` are low while it is active, and
-``ring_in_ready`` rises once the release has reached every node, at most 8
-ring cycles after ``ring_rst_n`` rises. Pending and active configurations,
+``ring_in_ready`` rises once the release has reached every node, 7 ring
+cycles after the first ``ring_clk`` edge that samples the release and at most
+8 ring cycles after ``ring_rst_n`` rises. Pending and active configurations,
 trapezoid traffic and codes are not affected. A commit interrupted by a ring
 reset leaves each node's pending bank either as it was, or holding that
 commit's staged values, or holding the defaults, and the activation counters
 show which lanes changed. After a ring reset the host writes the configuration
 again and commits it.
+
+``rast_calib`` also takes the ring reset. A lane that had not copied a commit
+when the ring reset cut it will never switch to it, so the ring reset ends the
+top's wait for every drive map to load the previous table. A lane that had
+copied the cut commit still switches at its next band start, and its drive
+map then loads the table that the top's pending bank holds at that moment,
+which may already belong to a later commit. After a ring reset that cut a
+commit, a lane may therefore map its levels with a table that does not match
+its profile until the next commit that it applies.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -694,35 +795,39 @@ Minimum lengths
 A pin is asynchronous, so one cycle is added to every synchronizer for the
 alignment of the edge.
 
-=========================================================  ==================
-Contribution to the minimum core reset                     Length
-=========================================================  ==================
-core synchronizer and edge alignment                       3 core cycles
-registered tree to the lanes                               2 core cycles
-one edge at every register, valid bits of every pipeline   1 core cycle
-core reset seen in the ring domain of every node           3 ring cycles
-commit trip past five nodes forwarding at once, with one   15 ring cycles
-node finishing a handshake that began before the reset
-=========================================================  ==================
+==================================================================  ==============
+Contribution to the minimum core reset                              Length
+==================================================================  ==============
+core synchronizer and edge alignment                                3 core cycles
+registered tree to the lanes                                        2 core cycles
+lane pin register                                                   1 core cycle
+one edge at every register, valid bits of every pipeline            1 core cycle
+core reset seen in the ring domain of every node                    3 ring cycles
+trip of a commit that entered just before ``ring_in_ready`` fell    26 ring cycles
+==================================================================  ==============
 
-The six core cycles, 4.3 ns, lie inside the first ring cycle. The ring-domain
-view must then hold for the whole trip of a commit that entered just before
-``ring_in_ready`` fell, 3 + 15 = 18 ring cycles, and it also covers the
-status and commit handshakes, whose slower clock is the ring clock. The
-lanes' 256-cycle clear follows the release and lengthens the time to the
-first accepted word, not the reset. **The minimum core reset is 32 ring
-cycles, 320 ns**, which leaves 14 cycles for the RTL's confirmed latencies.
+The seven core cycles, 5.0 ns, lie inside the first ring cycle. The
+ring-domain view must then hold until a commit that entered just before
+``ring_in_ready`` fell has left the ring, so that no node copies it after its
+core leaves reset. A node whose core is in reset forwards the commit at once,
+two ring cycles a node, and 26 ring cycles, the commit's whole trip with every
+pending bank free as measured in simulation, bounds this with margin. The
+view also covers the status and commit handshakes, whose slower clock is the
+ring clock. This gives 1 + 3 + 26 = 30 ring cycles. The lanes' 256-cycle clear
+follows the release and lengthens the time to the first accepted word, not
+the reset. **The minimum core reset is 32 ring cycles, 320 ns.**
 
-=========================================================  ==================
-Contribution to the minimum ring reset                     Length
-=========================================================  ==================
-ring synchronizer and edge alignment                       3 ring cycles
-registered tree to the lanes                               2 ring cycles
-one edge at every node register                            1 ring cycle
-ring reset seen in the core domain of every node           3 core cycles
-=========================================================  ==================
+==================================================================  ==============
+Contribution to the minimum ring reset                              Length
+==================================================================  ==============
+ring synchronizer and edge alignment                                3 ring cycles
+registered tree to the lanes                                        2 ring cycles
+lane pin register                                                   1 ring cycle
+one edge at every node register                                     1 ring cycle
+ring reset seen in the core domain of each node and ``rast_calib``  3 core cycles
+==================================================================  ==============
 
-The core-domain view, 2.1 ns, completes within the last ring cycle, so 6 ring
+The core-domain view, 2.1 ns, completes within the last ring cycle, so 7 ring
 cycles are needed. **The minimum ring reset is 16 ring cycles, 160 ns.**
 Both minimums hold for each reset alone and for both together, from any state.
 
@@ -751,11 +856,22 @@ holding registers. Nothing else crosses.
 
 Every flip-flop is scanned. A chain stays in one clock domain, holds at most
 1,000 flip-flops and never ends on a synchronizer's first stage. The chain
-counts are set from the first synthesis at one more than the 1,000 limit needs
-in each domain and are given by the package constants ``LANE_CLK_CHAINS``,
-``LANE_RING_CHAINS``, ``TOP_CLK_CHAINS`` and ``TOP_RING_CHAINS``, now 11 and
-1 a lane and 7 and 1 at the top, 56 chains in all. Each lane's chains have
-their own top-level ports. Flip-flops become scan flip-flops after the
+counts are given by the package constants ``LANE_CLK_CHAINS``,
+``LANE_RING_CHAINS``, ``TOP_CLK_CHAINS`` and ``TOP_RING_CHAINS``. They were
+set from the first synthesis at one chain more than the 1,000 limit needed in
+each domain:
+
+=========  ====================  ========================  ==========
+Level      ``clk`` flip-flops    ``ring_clk`` flip-flops   Chains
+=========  ====================  ========================  ==========
+lane       about 14,650          about 350                 16 and 2
+top        about 8,000           about 700                 10 and 2
+=========  ====================  ========================  ==========
+
+The top's own chains are scan ports 0 to 11, the ``clk`` chains first, and
+lane *l*'s 18 chains are scan ports 12 + 18l onward, its 16 ``clk`` chains
+before its two ``ring_clk`` chains, 84 scan ports in all. Each lane's chains
+have their own top-level ports. Flip-flops become scan flip-flops after the
 floorplan and are stitched by location after global placement. In RTL
 ``scan_out`` is tied to 0 and ``scan_in`` is unread.
 
@@ -769,8 +885,9 @@ Floorplan
 
 Utilization at either level is the synthesized standard-cell area plus the
 macro area, the lanes included at the top, over the core area. Both levels
-start at 62%. The first floorplan rests on 0.14 um^2 a cell and is derived
-again from the first synthesis.
+start at 62%. The plan's first estimate rested on 0.14 um^2 a cell, and the
+outlines below are derived from the first synthesis. The core keeps 1.08 um
+to the die edge on every side.
 
 =========================  ===============  ============================
 Macro                      Size (um)        Area (um^2)
@@ -783,12 +900,24 @@ fakeram_256x128            16.72 x 84.0     1,404.5
 Lane
 ~~~~
 
-65,000 cells take 9,100 um^2 and the nine SRAMs 5,979 um^2, 15,079 um^2 in
-all. At 62% that is 24,321 um^2, so the lane is 140 x 174 um (24,360 um^2,
-61.9%). The eight buffer SRAMs stand upright in two columns of four along the
-west and east edges, 4 x 42 = 168 um of the 174 um height. Their pins lie on
-one long edge, so the west column is mirrored and both columns face the logic
-between them, which is 140 - 2 x 16.72 = 106.6 um wide. The convolution sits
+The plan estimated 65,000 cells at 9,100 um^2, a lane of 140 x 174 um. The
+first synthesis gives these figures:
+
+=================================  ==========================================
+Figure                             Lane, first synthesis
+=================================  ==========================================
+cells                              65,669: 65,660 standard cells and 9 SRAMs
+standard-cell area                 9,803.3 um^2
+SRAM area                          5,979.1 um^2
+core at 62%                        143.2 x 177.9 um, 25,471.4 um^2
+die                                145.3 x 180.1 um
+=================================  ==========================================
+
+The core keeps the plan's aspect ratio of 174 to 140. The eight buffer SRAMs
+stand upright in two columns of four along the west and east edges,
+4 x 42 = 168 um of the 177.9 um core height. Their pins lie on one long edge,
+so the west column is mirrored and both columns face the logic between them,
+which is 143.2 - 2 x 16.72 = 109.7 um wide. The convolution sits
 in the middle between the read-data registers of the two columns. The error
 store stands near the south edge beside the quantizers, and the renderer and
 control sit south, near the pins. All lane pins are on the south edge, on M5,
@@ -798,31 +927,47 @@ microns of its pin.
 Top
 ~~~
 
-The die is 650 x 268 um, 2.4:1, and the core is the die. The lanes fill
-97,440 um^2, the queues 5,618 um^2 and the top's 30,000 cells 4,200 um^2,
-107,258 um^2 or 61.6% of 174,200 um^2. The four lanes stand in a row along
-the north edge, at x = 30 + 150 l um and y = 94 to 268 um, with 10 um channels
-between them, within the limit of 12 um. The south strip, 94 um high, holds
-the input stage and the ring node at its west end and, beneath each lane, its
-clip unit, its queue SRAM upright with its pins facing the clip and the lane's
-pins, and its drive map. The 84 um queue SRAMs leave 10 um of the strip's
-height. SRAMs are placed unrotated or mirrored, never turned by 90 degrees,
-because the fins run one way.
+The plan estimated a die of 650 x 268 um, 2.4:1, from 30,000 cells at the
+top. The first synthesis gives these figures:
+
+=================================  ==========================================
+Figure                             Top, first synthesis
+=================================  ==========================================
+cells                              24,841: 24,833 standard cells, 4 SRAMs and
+                                   4 lanes
+standard cells in the block        287,473 (4 x 65,660 + 24,833)
+standard-cell area                 4,198.6 um^2
+macro area                         110,296.3 um^2 (4 lanes of 26,169.6 um^2
+                                   and 4 queue SRAMs)
+core at 62%                        669.3 x 275.9 um, 184,680 um^2
+die                                671.4 x 278.1 um, 2.4:1
+=================================  ==========================================
+
+The four lanes stand in a row along the north edge of the core, at
+x = 30.1, 185.5, 340.8 and 496.2 um and y = 96.9 to 277.0 um. The channels
+between them are 10.01 to 10.06 um wide, because the lanes' origins snap to
+the placement grid, within the limit of 12 um. The south strip, 95.9 um high,
+holds the input stage and the ring node at its west end and, beneath each
+lane, its clip unit, its queue SRAM upright with its pins facing the clip and
+the lane's pins, and its drive map in a band just below the lane, where its
+registers drive the codes. The queue SRAMs stand at y = 8.4 to 92.4 um.
+SRAMs are placed unrotated or mirrored, never turned by 90 degrees, because
+the fins run one way.
 
 The keep-out for the chip's process and thermal monitor is 20 x 20 um on the
-south edge below the centre of lane 1, at x = 240 to 260 um and y = 0 to
+south edge below the centre of lane 1, at x = 248.1 to 268.1 um and y = 0 to
 20 um. It holds no cell, macro or signal wire, and the broadcast runs above it.
 
-=========================================  ==========  ======================================
-Pins                                       Edge        Order
-=========================================  ==========  ======================================
-``trap_*``                                 west        within the strip's height
-``ring_in_*``, ``ring_out_*``              west        above the trapezoid pins
-``dc_code``, ``dc_valid``,                 north       beam order, beam 0 at the west end,
-``dc_band_start``                                      each lane's pins above that lane
-``clk``, ``ring_clk``, resets,             south       clear of the keep-out
-``scan_*``, ``test_mode``
-=========================================  ==========  ======================================
+=================================================  ======  ======================================
+Pins                                               Edge    Order
+=================================================  ======  ======================================
+``trap_*``                                         west    within the strip's height
+``ring_in_*``, ``ring_out_*``                      west    above the trapezoid pins
+``dc_code``, ``dc_valid``, ``dc_band_start``       north   beam order, beam 0 at the west end,
+                                                           each lane's pins above that lane
+``clk``, ``ring_clk``, resets, ``scan_*``          south   clear of the keep-out
+``test_mode``                                      south   clear of the keep-out
+=================================================  ======  ======================================
 
 West pins are on M4, north pins on M7 and south pins on M5, following the
 layers' directions.
@@ -844,7 +989,7 @@ bump in every 50 um of each direction, each given as source points under its
 The 3% static drop is shared out, 0.5% inside a lane and 2.5% at the top,
 because a lane's drop adds to the top's drop at the lane's pins. At about
 2.5 W/mm^2 the top's drop with 50 um bumps is near 2.0%, and a lane needs
-about 0.3%. A lane's SRAMs draw 35 mW (8 x 4 + 3) over its 0.024 mm^2, and
+about 0.3%. A lane's SRAMs draw 35 mW (8 x 4 + 3) over its 0.026 mm^2, and
 the top carries the whole block's current to the lanes' pins. The queue SRAMs
 draw 6 mW each.
 
@@ -883,6 +1028,21 @@ registers at the lane ports to the lanes' insertion delay, about 300 ps at SS
 as the lanes' timing model gives it, so each side of a lane port keeps half
 the period.
 
+The pending calibration table in ``rast_calib`` reaches the active tables of
+the four drive maps along the south strip, about 500 um. That path is timed
+as a two-cycle multicycle path. The pending table changes only in the cycle
+after a commit is accepted at the top, and no drive map loads it within the
+two cycles after that. Every drive map has applied the previous table before
+a commit is accepted, and a lane switches to the new table only after the
+commit word has travelled the ring to that lane and the lane has copied it,
+tens of core cycles later. The one exception follows a ring reset that cut a
+commit, which ends the wait for the drive maps (see the section on resets). A
+lane that copied the cut commit may then switch within two cycles of a later
+commit's acceptance, and its drive map may load a table that mixes the two.
+That is one more case of a table that does not match the lane's profile until
+the next commit. An assertion in ``rast_calib`` checks in every simulation
+that no drive map loads the pending table in the cycle after it changes.
+
 At most 25% of the cells at each level are SLVT. The base design stays a few
 points below that, about 20%, so that the late kit update can still upsize.
 The rest are LVT.
@@ -920,13 +1080,14 @@ configuration of (*l*, *k*), and the lane enable bit *l* from it as well for
 the clipping of band *k*. The last band of the input is decided only when an
 end of frame closes it, as in the design.
 
-``lane_code_slice(codes, c)`` packs column *c* of a band into the value of lane
-*l*'s slice ``dc_code[8R(l+1)-1:8Rl]``, and ``lane_code_stream`` lists a lane's
-valid output cycles as pairs of band start and that value. ``count_input_words`` gives the
-expected words-accepted and words-dropped counters, ``render_budget_counts``
-the render count of every band in every lane against ``RENDER_BUDGET_WORDS``,
-and ``configuration_words`` and ``ring_write``, ``ring_read`` and
-``ring_commit`` the ring words of a configuration.
+``lane_code_slice(codes, c)`` packs column *c* of a band into the value of
+lane *l*'s slice ``dc_code[8R(l+1)-1:8Rl]``, and ``lane_code_stream`` lists a
+lane's valid output cycles as pairs of band start and that value.
+``count_input_words`` gives the expected words-accepted and words-dropped
+counters, ``render_budget_counts`` the render count of every band in every
+lane, to be held to the render budget (``RENDER_BUDGET_WORDS`` holds 738, the
+budget at *R* = 2 and 3), and ``configuration_words`` and ``ring_write``,
+``ring_read`` and ``ring_commit`` the ring words of a configuration.
 
 Configuration switches
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -956,6 +1117,10 @@ Runs
 ==============  ================================================================================
 Run             Content
 ==============  ================================================================================
+``smoke``       ring reads and writes of every kind, hops that reach no node, a few bands in
+                every lane
+``random``      random configurations and bands with malformed words and reserved bits, two
+                frames, one of them with gaps in the input stream
 ``workload``    sustained random workload within the render budget, prints
                 ``FIGURE spots_per_cycle`` (at least 15.8) and gives the activity for power
 ``dense``       full-coverage bands back to back and one-row trapezoids, prints the decider's

@@ -9,7 +9,7 @@ package rast_pkg;
   localparam int LANE_CLK_CHAINS = 16;
   localparam int LANE_RING_CHAINS = 2;
   localparam int LANE_SCAN_CHAINS = LANE_CLK_CHAINS + LANE_RING_CHAINS;
-  localparam int TOP_CLK_CHAINS = 9;
+  localparam int TOP_CLK_CHAINS = 10;
   localparam int TOP_RING_CHAINS = 2;
   localparam int TOP_SCAN_CHAINS = TOP_CLK_CHAINS + TOP_RING_CHAINS;
   localparam int SCAN_CHAINS = TOP_SCAN_CHAINS + LANES * LANE_SCAN_CHAINS;
