@@ -116,6 +116,6 @@ module rast_calib
     pending_changed <= commit_accept;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(pending_changed && table_applied != '0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pending_changed && table_applied != '0));
 
 endmodule
