@@ -49,6 +49,10 @@ RENDER_EDGE_CYCLES = 40
 RENDER_FREE_SLOTS = 6
 RENDER_BUDGET_WORDS = (RENDER_BAND_CYCLES - RENDER_EDGE_CYCLES) * RENDER_FREE_SLOTS // 8
 
+# At four rows the window takes all eight SRAMs in one cycle of every eight, so the
+# budget comes from simulation of the RTL and not from the formula above.
+RENDER_BUDGET_WORDS_FOUR_ROWS = 700
+
 
 def to_signed(value, bits):
     value &= (1 << bits) - 1
@@ -344,6 +348,13 @@ def render_lane_bands(words, lane, rows_per_band, enabled=None):
         cost = sum(render_cost(t, lane) for t in kept) + 1
         result.append(Band(pixels, band.first, band.last, cost))
     return result
+
+
+def render_budget(rows_per_band):
+    check_rows_per_band(rows_per_band)
+    if rows_per_band == 4:
+        return RENDER_BUDGET_WORDS_FOUR_ROWS
+    return RENDER_BUDGET_WORDS
 
 
 def render_budget_counts(words, rows_per_band, lane_enable=0xF):

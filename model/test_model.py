@@ -249,6 +249,9 @@ def test_render_cost():
     words = [rectangle(0, 8 * R, -2, 4095), model.end_of_band_word()]
     assert model.render_budget_counts(words, R) == [[R * 130 + 1] * 3 + [R * 129 + 1]]
     assert model.RENDER_BUDGET_WORDS == 738
+    assert model.render_budget(2) == 738
+    assert model.render_budget(3) == 738
+    assert model.render_budget(4) == 700
 
 
 def test_buffer_placement():

@@ -817,6 +817,31 @@ def build_commit():
     case.send(frame(bands))
     case.done()
     case.read_status()
+
+    # Back to back in mid band. The second commit enters right after the first returns, while every
+    # lane still decides the band in which it copied the first, and it changes the profiles and the
+    # table again. The top must hold it until every drive map has loaded the first table.
+    case.new_part()
+    configs_e = [random_config(rng) for _ in range(model.LANES)]
+    case.write_config(configs_e)
+    bands = [random_band(rng, 500, 500) for _ in range(6)]
+    case.send(frame(bands))
+    case.wait_out(1, 8)
+    case.commit(1, 3, wait=False)
+    table = list(case.staged[0].table)
+    for q in range(2, model.GRAY_LEVELS, 4):
+        table[q] = (table[q] + 97) % 256
+    case.write_top(model.Config(table=table, lane_enable=0xF))
+    for lane in range(model.LANES):
+        staged = case.staged[lane]
+        profile = list(staged.profile)
+        profile[12] = (profile[12] + 60) % 256
+        profile[7] = (profile[7] + 25) % 256
+        case.write_lane(lane, model.Config(profile, staged.norm, staged.split))
+    case.commit(2, 5, after=True, wait=False)
+    case.ring_wait()
+    case.done()
+    case.read_status()
     case.finish()
     return case
 
@@ -1022,8 +1047,39 @@ def build_dense():
         case.ring_read(model.lane_node(lane), model.LANE_DECIDER_WAITS, 1, 0xFFFE, slot=lane)
     case.ring_wait()
     case.op(OP_FIGURE, 0)
+
+    # waits of every length from 1 to about 17 cycles between two bands, so that the error store's
+    # reads of one band meet the last writes of the band before
+    case.new_part()
+    columns = [GAP_FIRST_COLUMN + GAP_STEPS + 6] + [GAP_FIRST_COLUMN + k for k in range(GAP_STEPS)]
+    bands = [gap_band(rng, index) for index in range(len(columns) + 2)]
+    case.send(bands[0] + [END_OF_BAND] + bands[1] + [END_OF_BAND])
+    for index, column in enumerate(columns):
+        case.send(bands[index + 2])
+        case.send_wait()
+        case.wait_out(index, column)
+        case.send([END_OF_FRAME if index == len(columns) - 1 else END_OF_BAND])
+    case.done()
+    case.read_status()
     case.finish()
     return case
+
+
+# The closing word of band n + 1 is held until band n - 1 reaches an output column. A long first
+# wait lines the four lanes up. The column then moves on by one for each band, so the wait before
+# the next band grows by one cycle a band, after a few bands with no wait at all.
+GAP_FIRST_COLUMN = 939
+GAP_STEPS = 24
+
+
+def gap_band(rng, index):
+    band = random_band(rng, 200, 120, max_width=16)
+    for lane in range(model.LANES):
+        right = 1024 * lane + 1024
+        band.append(trapezoid(8 * (R - 1) + index % 5, SUBROWS, PIXEL * (right - 40 + index % 7),
+                              min((1 << 19) - 1, PIXEL * right - 3 * index), 37 * (index % 9 - 4), -23 * (index % 5)))
+        band.append(rectangle(8 * (R - 2) + index % 3, 8 * (R - 1) + 3, right - 30 + index, right - 4))
+    return band
 
 
 def build_workload(band_count):
@@ -1034,7 +1090,7 @@ def build_workload(band_count):
                for lane in range(model.LANES)]
     case.write_config(configs)
     case.commit()
-    budget = model.RENDER_BUDGET_WORDS
+    budget = model.render_budget(R)
     bands = [random_band(rng, budget - 60, 900, max_width=rng.choice((10, 30))) for _ in range(band_count)]
     counts = model.render_budget_counts(frame(bands), R)
     if max(max(c) for c in counts) > budget:
