@@ -14,20 +14,25 @@ TOP_DESIGN := design.json
 LANE_RTL := $(shell $(PYTHON) scripts/design_files.py $(LANE_DESIGN) rtl)
 TOP_RTL := $(shell $(PYTHON) scripts/design_files.py $(TOP_DESIGN) rtl)
 
-FLOW_SCRIPTS = $(wildcard flow/*.tcl)
-FLOORPLAN_SCRIPT := flow/floorplan.tcl
-PLACE_SCRIPT := flow/place.tcl
-ABSTRACT_SCRIPT := flow/abstract.tcl
+# each stage's scripts; settings.tcl and the helpers are read by every stage
+COMMON_SCRIPTS := flow/settings.tcl flow/outline.tcl flow/cells.tcl flow/scan.tcl
+FLOORPLAN_SCRIPTS := $(COMMON_SCRIPTS) flow/floorplan.tcl flow/lane_floorplan.tcl flow/lane_grid.tcl \
+	flow/top_floorplan.tcl flow/top_grid.tcl
+PLACE_SCRIPTS := $(COMMON_SCRIPTS) flow/place.tcl
+CTS_SCRIPTS := $(COMMON_SCRIPTS) flow/cts.tcl
+ROUTE_SCRIPTS := $(COMMON_SCRIPTS) flow/route.tcl
+FINAL_SCRIPTS := $(COMMON_SCRIPTS) flow/final.tcl
+ABSTRACT_SCRIPTS := $(COMMON_SCRIPTS) flow/abstract.tcl
 
-# views of the placed lane, which the top reads in place of the lane's RTL
+# views of the routed lane, which the top reads in place of the lane's RTL
 LANE_VIEWS := build/$(LANE)/$(LANE).lef build/$(LANE)/$(LANE)_ss.lib build/$(LANE)/$(LANE)_tt.lib build/$(LANE)/$(LANE)_ff.lib
 LANE_SYNTH_VIEW := build/$(LANE)/synth_view.lib
 
-.PHONY: all ci synth floorplan place abstract check bench mutants signoff-early signoff model-test clean \
-	$(foreach level,$(LEVELS),synth-$(level) floorplan-$(level) place-$(level) check-$(level) signoff-early-$(level) signoff-$(level)) \
-	lane-synth-view counts check-bumps bumps
+.PHONY: all ci synth floorplan place cts route final abstract flat check check-route bench mutants signoff-early signoff \
+	model-test clean lane-synth-view counts check-bumps bumps \
+	$(foreach level,$(LEVELS),$(foreach step,synth floorplan place cts route final check check-route signoff-early signoff,$(step)-$(level)))
 
-all: place
+all: final
 
 # Steps run one at a time, each with THREADS threads, and the top's floorplan
 # needs the lane's views in place before the top is synthesized against them.
@@ -52,40 +57,62 @@ lane-synth-view: synth-$(LANE)
 		--in build/$(LANE)/synth.v --in constraints/$(LANE).sdc --in rtl/rast_pkg.sv --in tools/lane_view.tcl \
 		-- $(call lane_view,build/$(LANE)/synth.v,$(LANE_SYNTH_VIEW))
 
-# The top takes the lane's slow view of the placed lane where it exists, else
-# the one written from the lane's synthesized netlist.
-synth-$(TOP): build/$(TOP)/rtl.f lane-synth-view
-	lane_lib=$$(test -f build/$(LANE)/$(LANE)_ss.lib && echo build/$(LANE)/$(LANE)_ss.lib || echo $(LANE_SYNTH_VIEW)); \
+# The top is synthesized against the slow view of the routed lane, so the
+# lane is built through routing first. The view from the lane's synthesized
+# netlist (lane-synth-view) serves trials that start the top early.
+synth-$(TOP): build/$(TOP)/rtl.f abstract
 	$(STAMP) build/$(TOP)/synth.stamp --out build/$(TOP)/synth.v \
-		--in build/$(TOP)/rtl.f $(addprefix --in ,$(TOP_RTL)) --in constraints/$(TOP).sdc --in tools/synth.tcl --in $$lane_lib \
-		-- $(call synthesize,$(TOP),build/$(TOP)/rtl.f,constraints/$(TOP).sdc,build/$(TOP),$(TOP_MACROS),$$lane_lib)
+		--in build/$(TOP)/rtl.f $(addprefix --in ,$(TOP_RTL)) --in constraints/$(TOP).sdc --in tools/synth.tcl \
+		--in build/$(LANE)/$(LANE)_ss.lib \
+		-- $(call synthesize,$(TOP),build/$(TOP)/rtl.f,constraints/$(TOP).sdc,build/$(TOP),$(TOP_MACROS),build/$(LANE)/$(LANE)_ss.lib)
 	$(PYTHON) scripts/cell_counts.py build/$(TOP)/synth.v --level $(TOP) --block $(LANE)=$$(awk '/^standard cells:/ {print $$3}' build/$(LANE)/unit_cells.rpt) \
 		| tee build/$(TOP)/unit_cells.rpt
 
 counts:
 	@cat build/$(LANE)/unit_cells.rpt build/$(TOP)/unit_cells.rpt
 
-# floorplan and placement
-# The lane goes first, because the top places the lane's abstract.
+# layout
+# The lane goes first, through routing, because the top places the routed
+# lane's abstract and times it by the routed lane's views.
 floorplan: floorplan-$(LANE) floorplan-$(TOP)
 place: place-$(LANE) place-$(TOP)
+cts: cts-$(LANE) cts-$(TOP)
+route: route-$(LANE) route-$(TOP)
+final: final-$(LANE) final-$(TOP)
 abstract: build/$(LANE)/abstract.stamp
+
+# $(call stage,LEVEL,NAME,INPUT STAGE,OUTPUT STAGE,SCRIPTS,EXTRA INPUTS,EXTRA OUTPUTS)
+define stage
+	$$(STAMP) build/$(1)/$(2).stamp --out build/$(4).odb --out build/$(4).def $(7) \
+		--in build/$(3) --in constraints/$(1).sdc --in rtl/rast_pkg.sv $$(addprefix --in ,$(5)) \
+		$(if $(filter $(TOP),$(1)),$$(addprefix --in ,$$(LANE_VIEWS))) $(6) \
+		-- $$(call route,$(1),flow/$(2).tcl)
+endef
 
 define physical_steps
 floorplan-$(1): $(if $(filter $(TOP),$(1)),abstract) synth-$(1)
-	$$(STAMP) build/$(1)/floorplan.stamp --out build/$(1)/2_floorplan.odb --out build/$(1)/2_floorplan.def \
-		--in build/$(1)/synth.v --in constraints/$(1).sdc --in rtl/rast_pkg.sv $$(addprefix --in ,$$(FLOW_SCRIPTS)) \
-		$(if $(filter $(TOP),$(1)),$$(addprefix --in ,$$(LANE_VIEWS))) \
-		-- $$(call route,$(1),$$(FLOORPLAN_SCRIPT))
+$(call stage,$(1),floorplan,$(1)/synth.v,$(1)/2_floorplan,$$(FLOORPLAN_SCRIPTS))
 
 place-$(1): floorplan-$(1)
-	$$(STAMP) build/$(1)/place.stamp --out build/$(1)/3_place.odb --out build/$(1)/3_place.def \
-		--in build/$(1)/2_floorplan.odb --in constraints/$(1).sdc --in rtl/rast_pkg.sv $$(addprefix --in ,$$(FLOW_SCRIPTS)) \
-		$(if $(filter $(TOP),$(1)),$$(addprefix --in ,$$(LANE_VIEWS))) \
-		-- $$(call route,$(1),$$(PLACE_SCRIPT))
+$(call stage,$(1),place,$(1)/2_floorplan.odb,$(1)/3_place,$$(PLACE_SCRIPTS))
+
+cts-$(1): place-$(1)
+$(call stage,$(1),cts,$(1)/3_place.odb,$(1)/4_cts,$$(CTS_SCRIPTS))
+
+# The route stage stops before detailed routing when the global routes
+# overflow or miss timing by far, and fails then. Its routed figures are held
+# to signoff/pending by check-route.
+route-$(1): cts-$(1)
+$(call stage,$(1),route,$(1)/4_cts.odb,$(1)/5_route,$$(ROUTE_SCRIPTS),,--out build/$(1)/5_route.spef)
+
+final-$(1): route-$(1)
+$(call stage,$(1),final,$(1)/5_route.odb,$(1)/6_final,$$(FINAL_SCRIPTS),$(if $(filter $(TOP),$(1)),--in build/$(LANE)/6_final.gds),--out build/$(1)/6_final.gds --out build/$(1)/6_final.v)
 
 check-$(1):
 	env LEVEL=$(1) BUILD_DIR=build/$(1) $$(PYTHON) scripts/check_floorplan.py
+
+check-route-$(1):
+	$$(PYTHON) scripts/check_route.py $(1) build/$(1)/reports/route.txt signoff/pending
 
 # Early sign-off judges the placed DEF where placement has run, else the
 # synthesized netlist.
@@ -100,13 +127,19 @@ $(foreach level,$(LEVELS),$(eval $(call physical_steps,$(level))))
 
 # One session for each corner, since a view written with several corners
 # loaded takes the slow clock-to-output at every corner.
-build/$(LANE)/abstract.stamp: place-$(LANE)
+build/$(LANE)/abstract.stamp: final-$(LANE)
 	$(STAMP) $@ $(addprefix --out ,$(LANE_VIEWS)) \
-		--in build/$(LANE)/3_place.odb --in constraints/$(LANE).sdc $(addprefix --in ,$(FLOW_SCRIPTS)) \
-		-- sh -c 'for corner in ss tt ff; do CORNER=$$corner $(call route,$(LANE),$(ABSTRACT_SCRIPT),_$$corner) || exit 1; done'
+		--in build/$(LANE)/6_final.odb --in constraints/$(LANE).sdc --in rtl/rast_pkg.sv $(addprefix --in ,$(ABSTRACT_SCRIPTS)) \
+		-- sh -c 'for corner in ss tt ff; do CORNER=$$corner $(call route,$(LANE),flow/abstract.tcl,_$$corner) || exit 1; done'
+
+# flat timing of the top with its lanes, on the final layouts of both levels
+flat: final
+	env FLAT_STAGE=6_final THREADS=$(THREADS) $(ROUTER) -no_init -no_splash -threads $(THREADS) -exit \
+		-log build/$(TOP)/flat_timing.log scripts/flat_timing.tcl
 
 # checks
 check: $(foreach level,$(LEVELS),check-$(level)) check-bumps
+check-route: $(foreach level,$(LEVELS),check-route-$(level))
 
 # The top's supply sources stand under the bumps on its M9 straps. The list in
 # signoff/ must follow the placed die, and make bumps writes it anew.
@@ -133,13 +166,27 @@ signoff: signoff-$(LANE) signoff-$(TOP)
 
 # continuous integration
 # Every step runs and is timed, and a failure in any of them fails the whole.
-CI_STEPS := bench mutants model-test synth floorplan place signoff-early check
+# The flow runs level by level through detailed routing. Once a layout step of
+# a level fails, that level's later layout steps and every step of the top,
+# which needs the routed lane, are skipped and counted as failed.
+FLOW_STEPS = $(foreach level,$(LEVELS),$(addsuffix -$(level),synth floorplan place cts route final) $(if $(filter $(LANE),$(level)),abstract))
+CI_STEPS = bench mutants model-test $(FLOW_STEPS) check-route signoff-early check
 
 ci:
-	@mkdir -p build; : > build/ci_steps.txt; failed=; \
+	@mkdir -p build; : > build/ci_steps.txt; failed=; blocked=; \
 	for step in $(CI_STEPS); do \
 		start=$$(date +%s); \
-		if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; failed="$$failed $$step"; fi; \
+		level=$$(echo $$step | sed -n 's/^[a-z]*-\($(LANE)\|$(TOP)\)$$/\1/p'); \
+		test "$$step" = abstract && level=$(LANE); \
+		skip=; \
+		if test -n "$$level"; then case " $$blocked " in *" $$level "*) skip=1;; esac; fi; \
+		if test -n "$$skip"; then result=skipped; failed="$$failed $$step"; \
+		elif $(MAKE) --no-print-directory $$step; then result=pass; \
+		else \
+			result=FAIL; failed="$$failed $$step"; \
+			test -n "$$level" && blocked="$$blocked $$level"; \
+			test "$$level" = $(LANE) && blocked="$$blocked $(TOP)"; \
+		fi; \
 		echo "$$step $$result $$(( $$(date +%s) - start )) s" >> build/ci_steps.txt; \
 	done; \
 	echo; echo "ci steps (step, result, seconds):"; cat build/ci_steps.txt; \

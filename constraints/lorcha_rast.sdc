@@ -79,14 +79,19 @@ foreach group $groups {
 }
 
 # budgets
+# In functional mode the scan ports carry no data, since the chains shift only
+# with scan_en high. They get 100 ps outside, and each lane's 300 ps for its
+# scan ports covers these and up to 200 ps in the top's port buffer and wire.
 if {$mode eq "shift"} {
   set trap_budget 4000
   set code_budget 4000
   set test_budget 4000
+  set scan_budget 4000
 } else {
   set trap_budget 320
   set code_budget 355
   set test_budget 357
+  set scan_budget 100
 }
 set ring_budget 4000
 set core_reference [at_mean_arrival clk]
@@ -112,10 +117,11 @@ set_output_delay {*}$ring_reference -max $ring_budget $ring_outputs
 set_output_delay {*}$ring_reference -min 0 $ring_outputs
 
 # scan and test pins
-set core_test_inputs [get_ports [concat scan_en test_mode $clk_scan_in]]
-set_input_delay {*}$core_reference -max $test_budget $core_test_inputs
-set_input_delay {*}$core_reference -min 0 $core_test_inputs
-set_output_delay {*}$core_reference -max $test_budget [get_ports $clk_scan_out]
+set_input_delay {*}$core_reference -max $test_budget [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_reference -min 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_reference -max $scan_budget [get_ports $clk_scan_in]
+set_input_delay {*}$core_reference -min 0 [get_ports $clk_scan_in]
+set_output_delay {*}$core_reference -max $scan_budget [get_ports $clk_scan_out]
 set_output_delay {*}$core_reference -min 0 [get_ports $clk_scan_out]
 set_input_delay {*}$ring_reference -max $ring_budget [get_ports $ring_scan_in]
 set_input_delay {*}$ring_reference -min 0 [get_ports $ring_scan_in]
@@ -129,9 +135,10 @@ if {$mode eq "shift"} {
   set_input_delay {*}$ring_reference -max $ring_budget [get_ports ring_rst_n]
   set_input_delay {*}$ring_reference -min 0 [get_ports ring_rst_n]
 } else {
-  # pin arrivals for the delay bounds below
-  set_input_delay {*}$core_reference 0 [get_ports rst_n]
-  set_input_delay {*}$ring_reference 0 [get_ports ring_rst_n]
+  # The asynchronous resets take no reference pin: the bounds below count from
+  # the pin itself, not from the tree's latency at a register.
+  set_input_delay -clock clk 0 [get_ports rst_n]
+  set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
   # rst_n is asserted asynchronously at the pin and reaches only the first stage of its two-stage synchronizer. One core period bounds that wire.
   set_max_delay -ignore_clock_latency -from [get_ports rst_n] 714
   # hold is not checked from the asynchronous rst_n
@@ -140,6 +147,14 @@ if {$mode eq "shift"} {
   set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 714
   # hold is not checked from the asynchronous ring_rst_n
   set_false_path -hold -from [get_ports ring_rst_n]
+}
+
+# calibration table
+if {$mode eq "func"} {
+  # The pending table in u_calib changes only on the edge after a commit is accepted, and no drive map loads it into its active table on the next edge (an assertion in rast_calib checks it), so each table bit has two cycles to reach every active copy.
+  set_multicycle_path -setup 2 -from [get_cells {u_calib.pending_table*}] -to [get_cells {g_column*.u_drive_map.active_table*}]
+  # hold stays on the launching edge of the two-cycle table paths above
+  set_multicycle_path -hold 1 -from [get_cells {u_calib.pending_table*}] -to [get_cells {g_column*.u_drive_map.active_table*}]
 }
 
 # crossings

@@ -73,18 +73,27 @@ for {set chain 0} {$chain < $count(LANE_CLK_CHAINS) + $count(LANE_RING_CHAINS)} 
 }
 
 # core clock ports
+# In functional mode the scan ports carry no data. The top gives them 100 ps
+# outside its pins, and their budget here adds up to 200 ps for the top's port
+# buffer and the wire between its scan pins and the lane's.
 if {$mode eq "shift"} {
   set core_budget 5000
+  set scan_budget 5000
 } else {
   set core_budget 357
+  set scan_budget 300
 }
 set core_reference [at_mean_arrival clk]
-set core_inputs [get_ports [concat trap_valid trap_data* rst_n scan_en test_mode $clk_scan_in]]
-set core_outputs [get_ports [concat trap_ready lvl_* $clk_scan_out]]
+set core_inputs [get_ports [concat trap_valid trap_data* rst_n scan_en test_mode]]
+set core_outputs [get_ports [concat trap_ready lvl_*]]
 set_input_delay {*}$core_reference -max $core_budget $core_inputs
 set_input_delay {*}$core_reference -min 0 $core_inputs
 set_output_delay {*}$core_reference -max $core_budget $core_outputs
 set_output_delay {*}$core_reference -min 0 $core_outputs
+set_input_delay {*}$core_reference -max $scan_budget [get_ports $clk_scan_in]
+set_input_delay {*}$core_reference -min 0 [get_ports $clk_scan_in]
+set_output_delay {*}$core_reference -max $scan_budget [get_ports $clk_scan_out]
+set_output_delay {*}$core_reference -min 0 [get_ports $clk_scan_out]
 
 # ring clock ports
 set ring_budget 5000

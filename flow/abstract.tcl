@@ -5,7 +5,7 @@ read_views $corner
 if {[info exists ::env(ABSTRACT_SOURCE)]} {
   set source_stage $::env(ABSTRACT_SOURCE)
 } else {
-  set source_stage 3_place
+  set source_stage 6_final
 }
 read_db $build_dir/$source_stage.odb
 
@@ -21,10 +21,28 @@ foreach line [split [read $source] \n] {
 }
 close $source
 close $target
-read_sdc $model_sdc
 
+# Past placement the tree is built: the port budgets take their reference pins
+# from it, and the views carry its latency.
+set placed [expr {$source_stage in {2_floorplan 3_place}}]
+if {!$placed} {
+  set ::clock_tree_built 1
+}
+read_sdc $model_sdc
 set_layers_and_rc
-estimate_parasitics -placement
+if {$placed} {
+  estimate_parasitics -placement
+} else {
+  set_propagated_clock [all_clocks]
+  if {$source_stage eq "4_cts"} {
+    estimate_parasitics -placement
+  } else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $build_dir/${source_stage}_$corner.spef
+    read_spef $build_dir/${source_stage}_$corner.spef
+  }
+}
+
 write_timing_model -library_name ${level}_$corner $build_dir/${level}_$corner.lib
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$level.lef

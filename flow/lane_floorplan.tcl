@@ -27,6 +27,8 @@ set core_ux [expr {$core_margin + $core_width}]
 set core_uy [expr {$core_margin + $core_height}]
 
 # buffer SRAMs: four along each side, pins (left edge) turned toward the middle
+# place_macro moves each macro a little, onto the routing tracks, so that its
+# M4 pins lie on them; the router reaches no pin off its track.
 if {[llength $buffer_srams] != 8} {
   error "expected 8 buffer SRAMs, found [llength $buffer_srams]"
 }
@@ -35,9 +37,9 @@ foreach sram $buffer_srams {
   set slot [expr {$index % 4}]
   set y [expr {$core_uy - ($slot + 1) * $sram_pitch}]
   if {$index < 4} {
-    place_macro -macro_name $sram -location [list $core_lx $y] -orientation MY -exact
+    place_macro -macro_name $sram -location [list $core_lx $y] -orientation MY
   } else {
-    place_macro -macro_name $sram -location [list [expr {$core_ux - $sram_width}] $y] -orientation R0 -exact
+    place_macro -macro_name $sram -location [list [expr {$core_ux - $sram_width}] $y] -orientation R0
   }
   [[ord::get_db_block] findInst $sram] setPlacementStatus FIRM
   incr index
@@ -50,7 +52,7 @@ if {[llength $error_store] != 1} {
 }
 set store_x [snap_down [expr {$core_lx + 0.62 * $core_width}] $site_width]
 set store_y [expr {$core_ly + 40 * $row_height}]
-place_macro -macro_name [lindex $error_store 0] -location [list $store_x $store_y] -orientation R0 -exact
+place_macro -macro_name [lindex $error_store 0] -location [list $store_x $store_y] -orientation R0
 [[ord::get_db_block] findInst [lindex $error_store 0]] setPlacementStatus FIRM
 
 # pins on the south edge, west to east, in the order the top wires them

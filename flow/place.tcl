@@ -36,7 +36,9 @@ global_placement -density $density -skip_io
 set chains [stitch_scan_chains $reports_dir/scan_chains.txt]
 puts "scan chains: $chains"
 
-global_placement -density $density -skip_io -timing_driven -routability_driven
+# The pins are placed, so this pass goes without -skip_io, which would turn
+# the timing and routability aims off.
+global_placement -density $density -timing_driven -routability_driven
 estimate_parasitics -placement
 
 # The flow's own slew limit (ps), below the kit's, so that long nets to the

@@ -133,3 +133,142 @@ proc set_layers_and_rc {} {
     set_routing_layers -signal $top_signal_layers -clock $top_clock_layers
   }
 }
+
+# clock tree, routing and final stages
+
+# The tree is built for the slow corner, where clock-pin slews are largest, a
+# little under the 60 ps limit that holds at typical.
+set clock_max_slew 50
+set clock_max_skew 25
+set clock_slew_repair 55
+set timing_corners {ss tt ff}
+# Hold is repaired to 20 ps: routing took up to 10 ps of it in the lane, and
+# flat timing reads hold inside a lane a few ps worse than the lane alone.
+set hold_margin 20
+set sram_clock_pin clk
+set sram_clock_reach 20
+set sram_clock_driver BUFx12f_ASAP7_75t_L
+set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set global_route_adjustment 0.25
+set route_time_limit 1500
+set route_start_slack -15
+
+proc read_corner_views {corners} {
+  global tech_lef cell_lefs platform level_macros level lane_build_dir
+  define_corners {*}$corners
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach macro $level_macros($level) {
+    if {$macro eq "rast_lane"} {
+      read_lef $lane_build_dir/rast_lane.lef
+    } else {
+      read_lef $platform/lef/$macro.lef
+    }
+  }
+  foreach corner $corners {
+    foreach file [corner_libraries $corner] {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+proc report_stage_figures {file} {
+  global timing_corners
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![is_physical $master] || [$master getType] eq "CORE_WELLTAP"} {
+      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+  }
+  lassign [threshold_counts] cells slvt
+  set out [open $file w]
+  foreach corner $timing_corners {
+    puts $out [format "setup_wns_%s_ps %.1f" $corner [worst_slack -max -scene $corner]]
+    puts $out [format "setup_tns_%s_ps %.1f" $corner [total_negative_slack -max -scene $corner]]
+    puts $out [format "hold_wns_%s_ps %.1f" $corner [worst_slack -min -scene $corner]]
+    puts $out [format "hold_tns_%s_ps %.1f" $corner [total_negative_slack -min -scene $corner]]
+  }
+  puts $out "cells $cells"
+  puts $out [format "slvt_share_pct %.1f" [expr {100.0 * $slvt / $cells}]]
+  puts $out [format "utilization_pct %.1f" [expr {100.0 * $area / $core_area}]]
+  close $out
+}
+
+# every input pin of the clock networks: the registers' and gates' clock pins
+# and every net of the trees above them
+proc clock_input_pins {} {
+  set nets {}
+  foreach pin [get_pins -hierarchical -quiet -filter "is_clock == 1" *] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set nets [$iterm getNet] 1
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set nets $net 1
+    }
+  }
+  set pins {}
+  foreach net [dict keys $nets] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend pins [sta::db_to_sta_pin $iterm]
+      }
+    }
+  }
+  return $pins
+}
+
+# latency of the rising-edge registers and slew at every pin of the clock networks, by corner
+proc report_clock_figures {file} {
+  global timing_corners
+  set out [open $file w]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set latencies [::clock_arrival::sinks $name]
+    foreach corner $timing_corners {
+      if {![dict exists $latencies $corner]} {
+        continue
+      }
+      set times {}
+      dict for {pin time} [dict get $latencies $corner] {
+        if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+          lappend times $time
+        }
+      }
+      set low [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      puts $out [format "%s_%s_latency_ps min %.1f mean %.1f max %.1f spread %.1f registers %d" \
+        $name $corner $low $mean $high [expr {$high - $low}] [llength $times]]
+    }
+  }
+  set pins [clock_input_pins]
+  foreach corner $timing_corners {
+    set worst 0.0
+    set worst_pin ""
+    foreach pin $pins {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      with_output_to_variable text [list report_slews -scenes $corner -digits 1 $pin]
+      foreach value [regexp -all -inline {\d+\.\d} $text] {
+        if {$value > $worst} {
+          set worst $value
+          set worst_pin [get_full_name $pin]
+        }
+      }
+    }
+    puts $out [format "clock_pin_slew_%s_ps %.1f %s" $corner $worst $worst_pin]
+  }
+  puts $out "clock_pins [llength $pins]"
+  close $out
+  report_clock_skew -digits 1 >> $file
+}

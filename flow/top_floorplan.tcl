@@ -46,27 +46,39 @@ set lane_left {}
 set index 0
 foreach lane $lanes {
   set x [expr {$first_x + $index * $lane_step}]
-  place_macro -macro_name $lane -location [list $x $lane_y] -orientation R0 -exact
-  [$block findInst $lane] setPlacementStatus FIRM
-  lappend lane_left $x
+  place_macro -macro_name $lane -location [list $x $lane_y] -orientation R0
+  set inst [$block findInst $lane]
+  $inst setPlacementStatus FIRM
+  lappend lane_left [microns [lindex [$inst getLocation] 0]]
   incr index
 }
+set lane_y [microns [lindex [[$block findInst [lindex $lanes 0]] getLocation] 1]]
 
-# each queue SRAM stands upright below its lane, east of the lane's trap pins and the
-# keep-out, with its pins (left edge) toward the clip logic and the lane's trap pins
-set queue_y [snap_down [expr {$lane_y - $queue_gap - $queue_height}] $row_height]
+# Each queue SRAM stands upright below its lane, east of the lane's trap pins and the
+# keep-out, with its pins (left edge) toward the clip logic and the lane's trap pins.
+# It stands on the core's south edge, so that the wires along the strip (the
+# broadcast and the pending calibration table) pass above it in one channel.
+set queue_right {}
 set index 0
 foreach queue $queues {
   set x [snap_down [expr {[lindex $lane_left $index] + 0.59 * $lane_width}] $site_width]
-  place_macro -macro_name $queue -location [list $x $queue_y] -orientation R0 -exact
-  [$block findInst $queue] setPlacementStatus FIRM
+  place_macro -macro_name $queue -location [list $x $core_ly] -orientation R0
+  set inst [$block findInst $queue]
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  lappend queue_right [microns [$box xMax]]
+
+  # The placer would fill the channel above the SRAM with logic, and the wires
+  # along the strip then overflow there, so global placement keeps out of it.
+  create_blockage -soft -region [list [microns [$box xMin]] [microns [$box yMax]] [microns [$box xMax]] $lane_y]
   incr index
 }
 
 # Each lane's drive map, the unit whose registers drive that lane's codes, is held
-# in a band at the top of the strip below its lane, so the codes leave from registers
-# straight below their pins. The rest of the strip stays free for the shared logic.
-# The band is sized for half density and is at least 40 rows high.
+# in a block at the top of the strip below the lane's level pins, east of the
+# queue SRAM and clear of the channel above it, so the codes leave from registers
+# close below their pins. The block is sized for half density and is at least
+# 40 rows high.
 set index 0
 foreach x $lane_left {
   set unit [driving_unit "dc_code\[[expr {8 * $rows_per_band * $index}]\]"]
@@ -79,16 +91,18 @@ foreach x $lane_left {
       set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
   }
-  set band [snap [expr {max(10.8, 2.0 * $area / $lane_width)}] $row_height]
+  set west [snap [expr {[lindex $queue_right $index] + $macro_halo}] $site_width]
+  set east [expr {$x + $lane_width}]
+  set band [snap [expr {max(10.8, 2.0 * $area / ($east - $west))}] $row_height]
   set region [odb::dbRegion_create $block "drive_map_$index"]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [database_units $x] [database_units [expr {$lane_y - $band}]] \
-    [database_units [expr {$x + $lane_width}]] [database_units $lane_y]
+  odb::dbBox_create $region [database_units $west] [database_units [expr {$lane_y - $band}]] \
+    [database_units $east] [database_units $lane_y]
   set group [odb::dbGroup_create $region "drive_map_$index"]
   foreach inst $members {
     $group addInst $inst
   }
-  puts [format "drive map %s: %d cells in a band of %.2f um" $unit [llength $members] $band]
+  puts [format "drive map %s: %d cells, %.1f um2, in %.2f x %.2f um" $unit [llength $members] $area [expr {$east - $west}] $band]
   incr index
 }
 

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/lorcha_rast/synth.v"
-def = "build/lorcha_rast/final.def"
-gds = "build/lorcha_rast/final.gds"
+def = "build/lorcha_rast/6_final.def"
+gds = "build/lorcha_rast/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -21,7 +21,7 @@ model = ["tb/models/fakeram7_128x64.sv"]
 [[macro]]
 name = "rast_lane"
 lef = "build/rast_lane/rast_lane.lef"
-gds = "build/rast_lane/final.gds"
+gds = "build/rast_lane/6_final.gds"
 lib = { slow = "build/rast_lane/rast_lane_ss.lib", typical = "build/rast_lane/rast_lane_tt.lib", fast = "build/rast_lane/rast_lane_ff.lib" }
 
 [[mode]]
@@ -32,13 +32,14 @@ sdc = ["constraints/lorcha_rast.sdc"]
 name = "shift"
 sdc = ["constraints/lorcha_rast.sdc"]
 
-# Scan ports carry no budget in functional mode in the locked limits, yet the
-# lanes' chains run from them to the lanes' pins, so they get half the period.
+# In functional mode the scan ports carry no data, since the chains shift only
+# with scan_en high. They get 100 ps outside, and the lane's budget for its own
+# scan ports holds these and the top's port buffer and wire.
 [[timing.port]]
-name = ["scan_*"]
+name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.357]
-output_ns = [0.0, 0.357]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -3,8 +3,8 @@ design = "designs/rast_lane.json"
 
 [files]
 synth = "build/rast_lane/synth.v"
-def = "build/rast_lane/final.def"
-gds = "build/rast_lane/final.gds"
+def = "build/rast_lane/6_final.def"
+gds = "build/rast_lane/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -23,10 +23,21 @@ name = "shift"
 sdc = ["constraints/rast_lane.sdc"]
 
 [[timing.port]]
-name = ["trap_*", "lvl_*", "rst_n", "scan_*", "test_mode"]
+name = ["trap_*", "lvl_*", "rst_n", "scan_en", "test_mode"]
 modes = ["func"]
 input_ns = [0.0, 0.357]
 output_ns = [0.0, 0.357]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+# In functional mode the scan ports carry no data. Outside the lane they take
+# the top's 100 ps beyond its pins and up to 200 ps in the top's port buffer
+# and wire.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+output_ns = [0.0, 0.3]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 

@@ -1,0 +1,148 @@
+source [file dirname [info script]]/settings.tcl
+source $repository/flow/outline.tcl
+source $repository/flow/scan.tcl
+source $repository/flow/cells.tcl
+
+# an instance name as a pattern, its brackets escaped once
+proc sta_pattern {name} {
+  return [string map [list "\\\[" "\\\[" "\\\]" "\\\]" "\[" "\\\[" "\]" "\\\]"] $name]
+}
+
+read_corner_views $timing_corners
+read_db $build_dir/3_place.odb
+read_sdc $sdc_file
+set_layers_and_rc
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# The tree builder would put the SRAMs on a tree of their own, clocked well
+# before the registers that face them. They leave the clock net while the tree
+# is built. After it, each gets a buffer of its own driven from the net of the
+# nearest leaf buffer of its clock, since its 25 fF clock pin on a shared leaf
+# net gave a clock slew of over 200 ps.
+set detached {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "rast_lane"} {
+    continue
+  }
+  set pin [$inst findITerm $sram_clock_pin]
+  set net [$pin getNet]
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[is_flop [$iterm getInst]]} {
+      lappend registers [$iterm getInst]
+    }
+  }
+  if {[llength $registers] == 0} {
+    error "no register shares the clock net of [$inst getName]"
+  }
+  $pin disconnect
+  lappend detached [list $pin $registers]
+}
+puts "SRAM clock pins off the tree: [llength $detached]"
+
+# tree
+# A limit on the clock paths' slew makes the builder hold every net of the tree
+# to it, and not only the nets at the registers.
+set_max_transition -clock_path $clock_max_slew [all_clocks]
+set start [clock seconds]
+# Where blocks cover most of the core, as the lanes do at the top, the builder
+# would put its double-spaced rule on every level, the nets into the lanes'
+# clock pins too. Those pins are reached under the M7 straps through gcells
+# with room for a plain wire only, so the rule stays on the root half.
+clock_tree_synthesis -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr half
+puts "clock_tree_synthesis: [expr {[clock seconds] - $start}] s"
+set ::clock_tree_built 1
+
+foreach entry $detached {
+  lassign $entry pin registers
+  set box [$pin getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  set leaf_buffers {}
+  foreach register $registers {
+    dict set leaf_buffers [[net_driver [[$register findITerm CLK] getNet]] getInst] 1
+  }
+  set nearest ""
+  foreach leaf_buffer [dict keys $leaf_buffers] {
+    set leaf_box [$leaf_buffer getBBox]
+    set distance [expr {abs([$leaf_box xCenter] - $x) + abs([$leaf_box yCenter] - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf_buffer
+      set best $distance
+    }
+  }
+  set parent [[$nearest findITerm A] getNet]
+  set sram [[$pin getInst] getName]
+  set sram_pin [get_pins [sta_pattern $sram]/$sram_clock_pin]
+  set box [$nearest getBBox]
+  # A far SRAM takes its clock one level higher, through a buffer beside the
+  # leaf buffer's driver that drives the way to it, and so keeps the same depth.
+  set far [expr {[microns $best] > $sram_clock_reach}]
+  if {$far} {
+    set branch [[net_driver $parent] getInst]
+    set parent [[$branch findITerm A] getNet]
+    set box [$branch getBBox]
+  }
+  $pin connect $parent
+  set buffer [insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins $sram_pin \
+    -location [list [microns $x] [microns $y]] -buffer_name ${sram}_clock -net_name ${sram}_clock]
+  if {$far} {
+    insert_buffer -buffer_cell $sram_clock_driver -load_pins [get_pins -of_objects $buffer -filter "direction == input"] \
+      -location [list [microns [$box xCenter]] [microns [$box yCenter]]] -buffer_name ${sram}_clock_far -net_name ${sram}_clock_far
+  }
+  puts [format "%s beside %s (%.1f um)" $sram [$nearest getName] [microns $best]]
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Any clock pin still over the limit, such as a clock gate at the far end of a
+# long branch, gets a buffer of its own beside the branch's driver.
+foreach pin [clock_input_pins] {
+  if {[get_property $pin slew_max] <= $clock_slew_repair} {
+    continue
+  }
+  set name [get_full_name [get_cells -of_objects $pin]]
+  set driver [[net_driver [[sta::sta_to_db_pin $pin] getNet]] getInst]
+  set box [$driver getBBox]
+  set buffer_cell [[$driver getMaster] getName]
+  if {![string match BUF* $buffer_cell]} {
+    set buffer_cell BUFx12f_ASAP7_75t_L
+  }
+  puts [format "%s: clock slew %.1f ps, buffer beside %s" [get_full_name $pin] [get_property $pin slew_max] [$driver getName]]
+  insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+    -location [list [microns [$box xCenter]] [microns [$box yCenter]]] -buffer_name ${name}_clock -net_name ${name}_clock
+}
+estimate_parasitics -placement
+report_clock_figures $reports_dir/cts_tree.txt
+
+# Port budgets count from the mean clock arrival, which the tree has only now
+# set, so the constraints are read again before timing is repaired.
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+lassign [threshold_counts] cells slvt
+if {$slvt > $slvt_share_target * $cells} {
+  limit_threshold_share $slvt_share_target
+  set_dont_use {*_ASAP7_75t_SL}
+  repair_timing -setup
+  repair_timing -hold -hold_margin $hold_margin
+}
+
+detailed_placement
+check_placement
+global_connect
+estimate_parasitics -placement
+
+report_stage_figures $reports_dir/cts.txt
+report_clock_figures $reports_dir/cts_clock.txt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports_dir/cts_setup_paths.txt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 > $reports_dir/cts_hold_paths.txt
+
+write_db $build_dir/4_cts.odb
+write_def $build_dir/4_cts.def

@@ -1,0 +1,75 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import sys
+from pathlib import Path
+
+
+def read_figures(path):
+    figures = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if len(words) >= 2:
+            figures[words[0]] = words[1]
+    return figures
+
+
+def read_pending(path):
+    keys = []
+    if Path(path).exists():
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if words and not words[0].startswith("#"):
+                keys.append(words[0])
+    return keys
+
+
+def main():
+    parser = argparse.ArgumentParser(description="holds a routed level's figures to zero faults and positive slack")
+    parser.add_argument("level")
+    parser.add_argument("figures", help="the route stage's figures (reports/route.txt)")
+    parser.add_argument("pending", help="signoff/pending; rows LEVEL.route.ITEM excuse a miss")
+    args = parser.parse_args()
+
+    if not Path(args.figures).exists():
+        print(f"{args.level}: FAIL (no routed figures in {args.figures})")
+        return 1
+    figures = read_figures(args.figures)
+    pending = read_pending(args.pending)
+
+    # each item and whether it is met
+    items = {}
+    for name in ("wiring_faults", "router_violations"):
+        if name not in figures:
+            items[name] = (None, False)
+        else:
+            items[name] = (figures[name], int(figures[name]) == 0)
+    corners = sorted({key.split("_")[2] for key in figures if key.startswith(("setup_wns_", "hold_wns_"))})
+    if not corners:
+        items["slack"] = (None, False)
+    for corner in corners:
+        for check in ("setup", "hold"):
+            value = figures.get(f"{check}_wns_{corner}_ps")
+            items[f"{check}_{corner}"] = (value, value is not None and float(value) >= 0)
+
+    failed = 0
+    for item, (value, met) in items.items():
+        key = f"{args.level}.route.{item}"
+        listed = any(fnmatch.fnmatchcase(key, pattern) for pattern in pending)
+        if met:
+            verdict = "pass"
+        elif listed:
+            verdict = "pending"
+        else:
+            verdict = "FAIL"
+            failed += 1
+        print(f"{key:40s} {value if value is not None else 'missing':>10s}  {verdict}")
+        if met and listed:
+            print(f"{key:40s} is met: remove its row from {args.pending}")
+            failed += 1
+    print(f"{args.level}: {'FAIL' if failed else 'PASS'}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
