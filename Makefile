@@ -29,7 +29,7 @@ LANE_VIEWS := build/$(LANE)/$(LANE).lef build/$(LANE)/$(LANE)_ss.lib build/$(LAN
 LANE_SYNTH_VIEW := build/$(LANE)/synth_view.lib
 
 .PHONY: all ci synth floorplan place cts route final abstract flat check check-route bench mutants signoff-early signoff \
-	model-test clean lane-synth-view counts check-bumps bumps \
+	four-state scan-shift model-test clean lane-synth-view counts check-bumps bumps \
 	$(foreach level,$(LEVELS),$(foreach step,synth floorplan place cts route final check check-route signoff-early signoff,$(step)-$(level)))
 
 all: final
@@ -120,7 +120,7 @@ signoff-early-$(1):
 	target=$$$$(test -f build/$(1)/3_place.def && echo build/$(1)/3_place.def || echo build/$(1)/synth.v); \
 	$$(SIGNOFF) run -j $(THREADS) signoff/$(1).toml --early $$$$target
 
-signoff-$(1):
+signoff-$(1): final-$(1) $(if $(filter $(LANE),$(1)),abstract)
 	$$(SIGNOFF) run -j $(THREADS) signoff/$(1).toml
 endef
 $(foreach level,$(LEVELS),$(eval $(call physical_steps,$(level))))
@@ -160,9 +160,21 @@ mutants:
 model-test:
 	$(PYTHON) -m pytest -q model/
 
+# project checks that the sign-off command does not make
+# The four-state run starts from unknown registers on the RTL and on the
+# synthesized netlists; the scan run shifts through every chain of the placed levels.
+four-state:
+	env SIMULATOR=$(SIMULATOR) THREADS=3 tools/four_state.sh --seed 1
+	env SIMULATOR=$(SIMULATOR) THREADS=3 tools/four_state.sh --netlist --seed 1
+
+scan-shift:
+	env SIMULATOR=$(SIMULATOR) ROUTER=$(ROUTER) THREADS=3 $(PYTHON) tools/scan_shift.py $(LANE)
+	env SIMULATOR=$(SIMULATOR) ROUTER=$(ROUTER) THREADS=3 $(PYTHON) tools/scan_shift.py $(TOP)
+
 signoff-early: $(foreach level,$(LEVELS),signoff-early-$(level))
 
-signoff: signoff-$(LANE) signoff-$(TOP)
+# the whole sign-off of both levels, lane first, and the project's own checks
+signoff: signoff-$(LANE) signoff-$(TOP) flat four-state scan-shift check check-route
 
 # continuous integration
 # Every step runs and is timed, and a failure in any of them fails the whole.
@@ -170,7 +182,7 @@ signoff: signoff-$(LANE) signoff-$(TOP)
 # a level fails, that level's later layout steps and every step of the top,
 # which needs the routed lane, are skipped and counted as failed.
 FLOW_STEPS = $(foreach level,$(LEVELS),$(addsuffix -$(level),synth floorplan place cts route final) $(if $(filter $(LANE),$(level)),abstract))
-CI_STEPS = bench mutants model-test $(FLOW_STEPS) check-route signoff-early check
+CI_STEPS = bench mutants model-test $(FLOW_STEPS) check-route flat four-state scan-shift signoff-early check
 
 ci:
 	@mkdir -p build; : > build/ci_steps.txt; failed=; blocked=; \
