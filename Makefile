@@ -29,7 +29,7 @@ LANE_VIEWS := build/$(LANE)/$(LANE).lef build/$(LANE)/$(LANE)_ss.lib build/$(LAN
 LANE_SYNTH_VIEW := build/$(LANE)/synth_view.lib
 
 .PHONY: all ci synth floorplan place cts route final abstract flat check check-route bench mutants signoff-early signoff \
-	four-state scan-shift model-test clean lane-synth-view counts check-bumps bumps \
+	four-state scan-shift kit eco-trial-$(LANE) model-test clean lane-synth-view counts check-bumps bumps \
 	$(foreach level,$(LEVELS),$(foreach step,synth floorplan place cts route final check check-route signoff-early signoff,$(step)-$(level)))
 
 all: final
@@ -159,6 +159,20 @@ mutants:
 
 model-test:
 	$(PYTHON) -m pytest -q model/
+
+# late kit update
+# The updated kit is derived into build/ from the installed one. The trial
+# swaps every banned cell of the routed lane and reroutes on the new RC.
+KIT_HOME := $(CURDIR)/build/kit
+
+kit:
+	$(PYTHON) scripts/derive_kit.py --platform $(PLATFORM_DIR) --out $(KIT_HOME)
+
+eco-trial-$(LANE): kit final-$(LANE)
+	mkdir -p build/eco/$(LANE)
+	cp build/$(LANE)/6_final.odb build/eco/$(LANE)/
+	env LEVEL=$(LANE) BUILD_DIR=build/eco/$(LANE) THREADS=$(THREADS) FLOW_HOME=$(KIT_HOME) ECO_BASE_PLATFORM=$(PLATFORM_DIR) \
+		$(ROUTER) -no_init -no_splash -threads $(THREADS) -exit -log build/eco/$(LANE)/eco_swap.log flow/eco_swap.tcl
 
 # project checks that the sign-off command does not make
 # The four-state run starts from unknown registers on the RTL and on the
