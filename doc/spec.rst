@@ -1052,7 +1052,13 @@ more inputs, and raises wire capacitance 10% on M1 to M7. Swapping a
 four-input AOI for its allowed equivalent costs 25 to 40 ps at SS. The kit
 derivation and the swap are run on the first routed trial of each level, and
 the setup reserve that the base design keeps at SS is set to the loss they
-measure, about 60 ps as expected, before closure starts.
+measure. On the lane's first routed trial the swap replaced 1,200 banned
+instances (almost all OAI22) and the endpoints within 100 ps of failing lost
+5.8 ps at the median, 40.1 ps at the 99th percentile and 62.5 ps at worst,
+the RC change alone at most 14.7 ps. **Closure keeps a setup reserve of
+65 ps at SS** at both levels, so that the update needs no repair of setup.
+The top's trial waits for its first routed database that meets timing, and
+its M7 drive-code wires may lose more than the lane's.
 
 Verification
 ------------
