@@ -949,8 +949,13 @@ between them are 10.01 to 10.06 um wide, because the lanes' origins snap to
 the placement grid, within the limit of 12 um. The south strip, 95.9 um high,
 holds the input stage and the ring node at its west end and, beneath each
 lane, its clip unit, its queue SRAM upright with its pins facing the clip and
-the lane's pins, and its drive map in a band just below the lane, where its
-registers drive the codes. The queue SRAMs stand at y = 8.4 to 92.4 um.
+the lane's pins, and its drive map. The queue SRAMs stand on the core's south
+edge, at y = 1.1 to 85.1 um, which leaves an 11.6 um channel under the lanes
+for the east-west wiring of the broadcast and the pending table. A soft
+placement blockage keeps that channel free of logic. Each drive map is held
+in a region of about 40.7 x 20.3 um at the top of the strip, east of its
+queue and below the lane's level pins, so that its output registers sit close
+to the M7 wires that carry the codes north.
 SRAMs are placed unrotated or mirrored, never turned by 90 degrees, because
 the fins run one way.
 
@@ -1014,7 +1019,11 @@ drive codes                        714 - 355 - 20 = 339 ps from the mean clock a
                                    to the pin, straight from registers in the strip
                                    and about 180 um of M7 over the lane
 lane ports                         half the period, 357 ps, on each side of the pin
+lane scan ports, functional mode   300 ps at the lane, 100 ps outside the top, since
+                                   the chains carry no data with ``scan_en`` low
 ring ports                         4 ns input and output delay on the 10 ns ring clock
+resets                             asynchronous at the pin, bounded at 714 ps into the
+                                   first synchronizer stage with no clock latency
 SRAM read (estimate)               218 ps clock to output in the typical view, 240 ps
                                    with its derate, into a register beside the macro,
                                    about 400 ps left
