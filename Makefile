@@ -29,7 +29,7 @@ LANE_VIEWS := build/$(LANE)/$(LANE).lef build/$(LANE)/$(LANE)_ss.lib build/$(LAN
 LANE_SYNTH_VIEW := build/$(LANE)/synth_view.lib
 
 .PHONY: all ci synth floorplan place cts route final abstract flat check check-route bench mutants signoff-early signoff \
-	four-state scan-shift kit eco-trial-$(LANE) model-test clean lane-synth-view counts check-bumps bumps \
+	four-state scan-shift images kit eco-trial-$(LANE) model-test clean lane-synth-view counts check-bumps bumps \
 	$(foreach level,$(LEVELS),$(foreach step,synth floorplan place cts route final check check-route signoff-early signoff,$(step)-$(level)))
 
 all: final
@@ -173,6 +173,13 @@ eco-trial-$(LANE): kit final-$(LANE)
 	cp build/$(LANE)/6_final.odb build/eco/$(LANE)/
 	env LEVEL=$(LANE) BUILD_DIR=build/eco/$(LANE) THREADS=$(THREADS) FLOW_HOME=$(KIT_HOME) ECO_BASE_PLATFORM=$(PLATFORM_DIR) \
 		$(ROUTER) -no_init -no_splash -threads $(THREADS) -exit -log build/eco/$(LANE)/eco_swap.log flow/eco_swap.tcl
+
+# pictures of the final layouts, small enough for the run records
+images:
+	for level in $(LEVELS); do \
+		env QT_QPA_PLATFORM=offscreen LEVEL=$$level BUILD_DIR=build/$$level STAGE=6_final IMAGE_RESOLUTION=0.5 \
+			openroad -exit -no_init -no_splash -threads $(THREADS) scripts/layout_image.tcl || exit 1; \
+	done
 
 # project checks that the sign-off command does not make
 # The four-state run starts from unknown registers on the RTL and on the

@@ -21,8 +21,14 @@ foreach macro $level_macros($level) {
 }
 read_def $build_dir/$stage.def
 
+if {[info exists ::env(IMAGE_RESOLUTION)]} {
+  set resolution $::env(IMAGE_RESOLUTION)
+} else {
+  set resolution 0.1
+}
+
 # the grid would hide the cells, so supply nets are left out of the picture
-save_image -resolution 0.1 \
+save_image -resolution $resolution \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   $build_dir/$stage.png
