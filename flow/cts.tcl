@@ -55,6 +55,10 @@ clock_tree_synthesis -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_
 puts "clock_tree_synthesis: [expr {[clock seconds] - $start}] s"
 set ::clock_tree_built 1
 
+# New clock buffers take plain numbered names, because names built from a
+# hierarchical instance with brackets are written to SPEF in a form that the
+# timer cannot read back.
+set clock_buffer_index 0
 foreach entry $detached {
   lassign $entry pin registers
   set box [$pin getBBox]
@@ -86,11 +90,12 @@ foreach entry $detached {
     set box [$branch getBBox]
   }
   $pin connect $parent
+  incr clock_buffer_index
   set buffer [insert_buffer -buffer_cell [[$nearest getMaster] getName] -load_pins $sram_pin \
-    -location [list [microns $x] [microns $y]] -buffer_name ${sram}_clock -net_name ${sram}_clock]
+    -location [list [microns $x] [microns $y]] -buffer_name sram_clock_$clock_buffer_index -net_name sram_clock_$clock_buffer_index]
   if {$far} {
     insert_buffer -buffer_cell $sram_clock_driver -load_pins [get_pins -of_objects $buffer -filter "direction == input"] \
-      -location [list [microns [$box xCenter]] [microns [$box yCenter]]] -buffer_name ${sram}_clock_far -net_name ${sram}_clock_far
+      -location [list [microns [$box xCenter]] [microns [$box yCenter]]] -buffer_name sram_clock_far_$clock_buffer_index -net_name sram_clock_far_$clock_buffer_index
   }
   puts [format "%s beside %s (%.1f um)" $sram [$nearest getName] [microns $best]]
 }
@@ -111,8 +116,9 @@ foreach pin [clock_input_pins] {
     set buffer_cell BUFx12f_ASAP7_75t_L
   }
   puts [format "%s: clock slew %.1f ps, buffer beside %s" [get_full_name $pin] [get_property $pin slew_max] [$driver getName]]
+  incr clock_buffer_index
   insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
-    -location [list [microns [$box xCenter]] [microns [$box yCenter]]] -buffer_name ${name}_clock -net_name ${name}_clock
+    -location [list [microns [$box xCenter]] [microns [$box yCenter]]] -buffer_name clock_pin_buffer_$clock_buffer_index -net_name clock_pin_buffer_$clock_buffer_index
 }
 estimate_parasitics -placement
 report_clock_figures $reports_dir/cts_tree.txt

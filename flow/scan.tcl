@@ -317,6 +317,13 @@ proc stitch_scan_chains {report} {
           odb::dbNet_destroy $old
         }
       }
+      # Synthesis may share the tie net of scan_out with other constant inputs,
+      # and the net keeps the port's name. Renamed, it no longer merges with
+      # the port in a written netlist.
+      set shared [$block findNet "scan_out\[$chain\]"]
+      if {$shared ne "NULL"} {
+        $shared rename "scan_tie_$chain"
+      }
       $port connect [net_of [$last findITerm QN]]
 
       puts $out [format "%-6d %-9s %6d  %s / %s" $chain $domain [llength $order] [[lindex $order 0] getName] [$last getName]]
