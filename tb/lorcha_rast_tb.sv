@@ -146,6 +146,7 @@ module lorcha_rast_tb;
   bit trap_ready_rose;
   bit core_reset_seen;
   bit ring_reset_seen;
+  bit ring_reset_acted;
   bit first_ready_pending;
   bit first_ring_ready_pending;
 
@@ -406,7 +407,8 @@ module lorcha_rast_tb;
     if (since_commit_return < 100) begin
       since_commit_return = since_commit_return + 1;
     end
-    if (ring_out_valid === 1'b1 && !ring_discard) begin
+    // From a random start the ring output means nothing until the ring reset has acted.
+    if (ring_out_valid === 1'b1 && !ring_discard && ring_reset_acted) begin
       if ($isunknown(ring_out_data)) begin
         fail("ring_out_data unknown while ring_out_valid");
       end
@@ -774,6 +776,7 @@ module lorcha_rast_tb;
     trap_ready_rose = 1'b0;
     core_reset_seen = 1'b0;
     ring_reset_seen = 1'b0;
+    ring_reset_acted = 1'b0;
     first_ready_pending = 1'b0;
     first_ring_ready_pending = 1'b0;
   end
@@ -841,6 +844,9 @@ module lorcha_rast_tb;
     end
     if (ring_low_ring > RING_ASSERT_LATENCY && ring_out_valid !== 1'b0) begin
       fail("ring_out_valid not low while ring_rst_n is asserted");
+    end
+    if (ring_low_ring > RING_ASSERT_LATENCY) begin
+      ring_reset_acted = 1'b1;
     end
     if (core_low_ring > CORE_IN_RING_LATENCY && ring_in_ready !== 1'b0) begin
       fail("ring_in_ready not low while rst_n is asserted");
