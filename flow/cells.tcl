@@ -138,3 +138,53 @@ proc place_buffers_below_lanes {} {
   }
   return $moved
 }
+
+# One gate drives the test enable of every clock gate of a level, and repair
+# leaves that net unbuffered. Each group of nearby clock gates gets a buffer.
+proc buffer_clock_gate_enables {group_size buffer_cell} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL"} {
+      dict lappend groups [$net getName] $inst
+    }
+  }
+  set index 0
+  dict for {name gates} $groups {
+    if {[llength $gates] <= $group_size} {
+      continue
+    }
+    set placed {}
+    foreach gate $gates {
+      set box [$gate getBBox]
+      lappend placed [list [expr {[$box xCenter] + [$box yCenter]}] $gate]
+    }
+    set ordered {}
+    foreach entry [lsort -integer -index 0 $placed] {
+      lappend ordered [lindex $entry 1]
+    }
+    for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
+      set pins {}
+      set x 0
+      set y 0
+      set members [lrange $ordered $first [expr {$first + $group_size - 1}]]
+      foreach gate $members {
+        set pattern [string map [list "\\\[" "\\\[" "\\\]" "\\\]" "\[" "\\\[" "\]" "\\\]"] [$gate getName]]
+        lappend pins [get_pins $pattern/SE]
+        set box [$gate getBBox]
+        set x [expr {$x + [$box xCenter]}]
+        set y [expr {$y + [$box yCenter]}]
+      }
+      set count [llength $members]
+      incr index
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
+        -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]] \
+        -buffer_name test_enable_buffer_$index -net_name test_enable_$index
+    }
+    puts "test enable $name: [llength $gates] clock gates in groups of at most $group_size"
+  }
+}

@@ -53,6 +53,7 @@ foreach buffer $held_buffers {
 # the case is lifted while repair builds the scan enable's buffer tree.
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+buffer_clock_gate_enables 8 BUFx4f_ASAP7_75t_L
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup
 

@@ -324,7 +324,17 @@ proc stitch_scan_chains {report} {
       if {$shared ne "NULL"} {
         $shared rename "scan_tie_$chain"
       }
-      $port connect [net_of [$last findITerm QN]]
+      # The last flop's output also feeds its own logic, so the port gets a
+      # buffer of its own between them.
+      set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+      set buffer [odb::dbInst_create $block $master "scan_out_buffer_$chain"]
+      [$buffer findITerm A] connect [net_of [$last findITerm QN]]
+      set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
+      [$buffer findITerm Y] connect $out_net
+      $port connect $out_net
+      set box [$last getBBox]
+      $buffer setLocation [$box xMin] [$box yMin]
+      $buffer setPlacementStatus PLACED
 
       puts $out [format "%-6d %-9s %6d  %s / %s" $chain $domain [llength $order] [[lindex $order 0] getName] [$last getName]]
     }
