@@ -50,7 +50,9 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # are taken as ideal here rather than with an estimated tree at the ports.
 set_clock_latency 0 [all_clocks]
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence proof of the final netlist; they
+# leave the netlist as it is.
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages
 
 # outputs
 write_netlist -flat -paths $out/synth.v
