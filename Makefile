@@ -29,7 +29,7 @@ LANE_VIEWS := build/$(LANE)/$(LANE).lef build/$(LANE)/$(LANE)_ss.lib build/$(LAN
 LANE_SYNTH_VIEW := build/$(LANE)/synth_view.lib
 
 .PHONY: all ci synth floorplan place cts route final abstract flat check check-route bench mutants signoff-early signoff \
-	four-state scan-shift images kit eco-trial-$(LANE) model-test clean lane-synth-view counts check-bumps bumps \
+	four-state scan-shift images kit equiv equiv-$(LANE) equiv-$(TOP) eco-trial-$(LANE) model-test clean lane-synth-view counts check-bumps bumps \
 	$(foreach level,$(LEVELS),$(foreach step,synth floorplan place cts route final check check-route signoff-early signoff,$(step)-$(level)))
 
 all: final
@@ -181,6 +181,15 @@ images:
 			openroad -exit -no_init -no_splash -threads $(THREADS) scripts/layout_image.tcl || exit 1; \
 	done
 
+# equivalence of each level's final netlist with its RTL, scan held off
+equiv: equiv-$(LANE) equiv-$(TOP)
+
+equiv-$(LANE): final-$(LANE)
+	env SYNTHESIS=$(SYNTHESIS) EQUIVALENCE=$(EQUIVALENCE) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/equiv.sh $(LANE)
+
+equiv-$(TOP): final-$(TOP)
+	env SYNTHESIS=$(SYNTHESIS) EQUIVALENCE=$(EQUIVALENCE) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) tools/equiv.sh $(TOP)
+
 # project checks that the sign-off command does not make
 # The four-state run starts from unknown registers on the RTL and on the
 # synthesized netlists; the scan run shifts through every chain of the placed levels.
@@ -203,7 +212,7 @@ signoff: signoff-$(LANE) signoff-$(TOP) flat four-state scan-shift check check-r
 # a level fails, that level's later layout steps and every step of the top,
 # which needs the routed lane, are skipped and counted as failed.
 FLOW_STEPS = $(foreach level,$(LEVELS),$(addsuffix -$(level),synth floorplan place cts route final) $(if $(filter $(LANE),$(level)),abstract))
-CI_STEPS = bench mutants model-test $(FLOW_STEPS) check-route flat four-state scan-shift signoff-early check
+CI_STEPS = bench mutants model-test $(FLOW_STEPS) equiv-$(TOP) equiv-$(LANE) check-route flat four-state scan-shift signoff-early check
 
 ci:
 	@mkdir -p build; : > build/ci_steps.txt; failed=; blocked=; \
