@@ -116,6 +116,16 @@ module rast_calib
     pending_changed <= commit_accept;
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pending_changed && table_applied != '0));
+  // The check starts at the first reset. The register's initial value is
+  // for simulation from a random start and synthesis drops the register.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen) !(pending_changed && table_applied != '0));
 
 endmodule
