@@ -72,3 +72,8 @@ reason = "the staged table and lane enables are copied into the pending bank of 
 scheme = "qualified"
 from = ["u_ring_node.snapshot"]
 reason = "the status snapshot is loaded into the holding register only when the synchronized snapshot toggle differs from the acknowledge, and it stays still until that acknowledge returns"
+
+[[allow]]
+what = "unread_input"
+names = ["trap_data[94]", "trap_data[95]", "trap_data[96]", "trap_data[97]", "trap_data[98]", "trap_data[99]", "trap_data[100]", "trap_data[101]", "trap_data[102]", "trap_data[103]", "trap_data[104]", "trap_data[105]", "trap_data[106]", "trap_data[107]", "trap_data[108]", "trap_data[109]", "trap_data[110]", "trap_data[111]", "trap_data[112]", "trap_data[113]", "trap_data[114]", "trap_data[115]", "trap_data[116]", "trap_data[117]", "trap_data[118]", "trap_data[119]", "trap_data[120]", "trap_data[121]", "trap_data[122]", "trap_data[123]", "trap_data[124]", "trap_data[125]", "trap_data[126]", "trap_data[127]"]
+reason = "bits 94 to 127 of the trapezoid word are its reserved field, which the specification has the hardware ignore"
