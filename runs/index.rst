@@ -17,12 +17,16 @@ routing trial, top          4eaee5f     global route   -303.8 ps  -68.3 ns  -36.
 kit update trial, lane      5a1f106     ECO route      +6.0 ps    0         +9.6 ps    0         0      25,471 um2
 CI, lane                    4b2c737     detail route   +24.6 ps   0         +9.0 ps    0         0      25,471 um2
 CI, top                     4b2c737     detail route   +19.5 ps   0         +15.4 ps   716       0      184,876 um2
+CI, lane                    12191cb     detail route   +43.8 ps   0         +6.5 ps    0         0      25,471 um2
+CI, top                     12191cb     detail route   +55.0 ps   0         +17.0 ps   289       0      184,891 um2
+sign-off, lane              12191cb     sign-off PASS  +48.8 ps   0         +5.8 ps    0         0      25,471 um2
 ==========================  ==========  =============  =========  ========  =========  ========  =====  ============
 
 The first placements ran on the tree committed as f9568e7 with the RTL of
 that time; the routing and kit update trials used the stage scripts before
 they were committed, as their records say. The CI rows come from a clean
-clone of commit 4b2c737 run by ``.ci/run`` with an empty home folder.
+clone of commit 4b2c737 or 12191cb run by ``.ci/run`` with an empty home
+folder. The sign-off row is ``signoff run`` itself, on its own extraction.
 
 Records
 -------
@@ -32,4 +36,6 @@ Records
 * ``route-trial.rst``: the first clock tree and routing of both levels.
 * ``eco-trial.rst``: the late kit update tried on the routed lane.
 * ``ci-4b2c737.rst``: both levels routed clean in CI.
+* ``lane-signoff.rst``: the lane's whole sign-off runs, ending in SIGNOFF PASS.
+* ``ci-12191cb.rst``: both levels routed in CI after the sign-off fixes.
 * ``mutants.rst``: the mutant check and its survivors.

@@ -12,48 +12,54 @@ top level, `lorcha_rast`, holding four copies of the hardened partition
 ![Top level after routing, lanes along the north edge](runs/img/lorcha_rast_route.png)
 
 The design is **not signed off**. Both levels are built at full size through
-synthesis, floorplan, placement, clock tree and detailed routing to GDS, and
-the RTL passes its testbench. The whole sign-off has not yet passed at either
-level, and the late kit update has been tried on the lane only. Open items
-stand in `signoff/pending` and in the table below.
+synthesis, floorplan, placement, clock tree and detailed routing to GDS in CI,
+and the RTL passes its testbench. The lane partition `rast_lane` gives
+**SIGNOFF PASS** in a whole run of the sign-off command (`runs/lane-signoff.rst`).
+The top level `lorcha_rast` has not yet passed a whole run, and the late kit
+update has been tried on the lane only. Open items stand in `signoff/pending`
+and in the table below.
 
 ## Targets and results
 
-Figures come from the CI run of commit 4b2c737 (`runs/ci-4b2c737.rst`)
-unless the row names another run. Timing is the flow's own, with the SRAMs'
-typical views, so it is an estimate until sign-off times the same layouts.
+Figures come from the CI run of commit 12191cb (`runs/ci-12191cb.rst`) unless
+the row names another run. Flow timing uses the flow's own extraction and the
+SRAMs' typical views, so it is an estimate until sign-off times the same
+layout. The lane's sign-off figures are the sign-off command's own.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 714 ps, setup slack >= 0 | lane +24.6 ps, top +19.5 ps routed | ci-4b2c737 |
-| Hold at FF, 8 ps uncertainty | >= 0 | lane +9.0 ps, top +15.4 ps routed | ci-4b2c737 |
-| Flat timing across both levels | >= 0 | setup +15.3 ps at SS, hold +3.1 ps at FF | ci-4b2c737 |
-| Setup reserve for the late kit update | 65 ps at SS (from the trial) | not kept yet: +24.6 and +19.5 ps | eco-trial |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 714 ps, setup slack >= 0 | lane +48.8 ps (sign-off); top +55.0 ps routed (flow) | lane-signoff, ci-12191cb |
+| Hold at FF, 8 ps uncertainty | >= 0 | lane +5.8 ps (sign-off); top +17.0 ps routed (flow) | lane-signoff, ci-12191cb |
+| Flat timing across both levels | >= 0 | setup +28.9 ps at SS; hold -0.3 ps at FF on one scan input (open) | ci-12191cb |
+| Setup reserve for the late kit update | 65 ps at SS (from the trial) | not kept yet: lane +48.8 ps, top +55.0 ps | eco-trial |
 | Spots per cycle | >= 15.8 | 16.0 | bench `workload` |
-| Standard cells | about 290,000 | 287,316 (4 x 65,660 + 24,676) synthesized | ci-4b2c737 |
-| SRAMs | 40 | 40 (9 a lane, 4 at the top) | ci-4b2c737 |
-| Utilization at the floorplan | 62% at both levels | lane 62.0%, top 61.9% | ci-4b2c737 |
-| Aspect ratio | about 2.5:1 | 671.5 x 278.4 um, 2.41:1 | ci-4b2c737 |
-| Channels between lanes | <= 12 um | 10.01 to 10.06 um | ci-4b2c737 |
-| Monitor keep-out, 20 x 20 um | no cell, macro or signal wire | held (floorplan check) | ci-4b2c737 |
-| Routing layers | lane M1 to M6, top to M7, M8 and M9 supply | held (floorplan check) | ci-4b2c737 |
-| SLVT share | <= 25% per level | lane 0.8%, top 1.4% | ci-4b2c737 |
-| Clock-pin slew at TT | <= 60 ps | lane 35.0 ps, top 47.8 ps (flow) | ci-4b2c737 |
-| Scan chains | <= 1,000 flops, one domain | 84 chains, longest 915, all shift | ci-4b2c737 |
-| Static IR drop | 0.5% lane, 2.5% top | not measured yet | |
-| DRC and LVS | no error beyond a stock block's | not run yet | |
+| Standard cells | about 290,000 | 287,308 (4 x 65,660 + 24,668) synthesized | ci-12191cb |
+| SRAMs | 40 | 40 (9 a lane, 4 at the top) | ci-12191cb |
+| Utilization at the floorplan | 62% at both levels | lane 62.0%, top 61.9% | ci-12191cb |
+| Aspect ratio | about 2.5:1 | 671.5 x 278.4 um, 2.41:1 | ci-12191cb |
+| Channels between lanes | <= 12 um | 10.01 to 10.06 um | ci-12191cb |
+| Monitor keep-out, 20 x 20 um | no cell, macro or signal wire | held (floorplan check) | ci-12191cb |
+| Routing layers | lane M1 to M6, top to M7, M8 and M9 supply | held (floorplan check) | ci-12191cb |
+| SLVT share | <= 25% per level | lane 0.7%, top 1.7% | ci-12191cb |
+| Clock-pin slew at TT | <= 60 ps | lane 33.8 ps (sign-off); top 47.1 ps (flow) | lane-signoff, ci-12191cb |
+| Scan chains | <= 1,000 flops, one domain | 84 chains, longest 915, all shift | ci-12191cb |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.452% (estimate); top not measured yet | lane-signoff |
+| DRC and LVS | no error beyond a stock block's | lane passes; top not run yet | lane-signoff |
+| Equivalence of the final netlists | proved | both levels proved | ci-12191cb |
 | Late kit update | no banned cell, targets met on the new extraction | lane trial: 1,200 cells swapped, 0 left, +6.0 ps | eco-trial |
-| Mutants | 85% of 30, 70% of 20 in control | top 80% and 90% (open), lane passes | ci-4b2c737 |
-| Coverage | 90% of lines and branches | passes | signoff `coverage` on commit 7f04cf7 |
+| Mutants | 85% of 30, 70% of 20 in control | lane passes; top 80% and 90% (open) | lane-signoff, ci-12191cb |
+| Coverage | 90% of lines and branches | passes | lane-signoff |
 
 ## Building
 
 The test command is `make ci`. It runs the bench, mutants and the model's own
 test, then the flow of both levels through detailed routing to GDS, the
-routed-figure check, flat timing, the four-state reset simulation, the scan
-shift simulation, early sign-off on each placed layout and the floorplan
-check. `.ci/run` installs what it needs and calls it. It took 27 minutes with
-8 threads.
+equivalence proof of both final netlists, the routed-figure check, flat
+timing, the four-state reset simulation, the scan shift simulation, early
+sign-off on each placed layout and the floorplan check. `.ci/run` installs
+what it needs and calls it. It took 23 minutes with 8 threads at commit
+12191cb. `make signoff` rebuilds both levels to GDS and runs the whole
+sign-off of the lane, then of the top, and the project's own checks.
 
 | Target | What it does |
 |---|---|
@@ -64,6 +70,7 @@ check. `.ci/run` installs what it needs and calls it. It took 27 minutes with
 | `make four-state`, `make scan-shift` | the four-state reset simulation and the shift through every chain |
 | `make kit`, `make eco-trial-rast_lane` | the updated kit, and the late kit update tried on the routed lane |
 | `make images` | small pictures of both final layouts |
+| `make equiv` | the equivalence proof of each level's final netlist with its RTL |
 | `make abstract` | the lane's LEF and its SS, TT and FF timing views |
 | `make check` | the floorplan and scan targets of both placed levels |
 | `make bench`, `make mutants` | the testbench and the mutant check through `signoff` |
