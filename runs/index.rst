@@ -38,4 +38,5 @@ Records
 * ``ci-4b2c737.rst``: both levels routed clean in CI.
 * ``lane-signoff.rst``: the lane's whole sign-off runs, ending in SIGNOFF PASS.
 * ``ci-12191cb.rst``: both levels routed in CI after the sign-off fixes.
+* ``top-signoff.rst``: the top's first whole sign-off run, as far as it had gone.
 * ``mutants.rst``: the mutant check and its survivors.

@@ -15,8 +15,10 @@ The design is **not signed off**. Both levels are built at full size through
 synthesis, floorplan, placement, clock tree and detailed routing to GDS in CI,
 and the RTL passes its testbench. The lane partition `rast_lane` gives
 **SIGNOFF PASS** in a whole run of the sign-off command (`runs/lane-signoff.rst`).
-The top level `lorcha_rast` has not yet passed a whole run, and the late kit
-update has been tried on the lane only. Open items stand in `signoff/pending`
+The top level `lorcha_rast` has not yet passed a whole run: its first run
+(`runs/top-signoff.rst`) passed equivalence, gate simulation, crossings,
+power, grid, LVS and corners and failed on the reset inputs' slew and shift
+hold. The late kit update has been tried on the lane only. Open items stand in `signoff/pending`
 and in the table below.
 
 ## Targets and results
@@ -44,7 +46,7 @@ layout. The lane's sign-off figures are the sign-off command's own.
 | Clock-pin slew at TT | <= 60 ps | lane 33.8 ps (sign-off); top 47.1 ps (flow) | lane-signoff, ci-12191cb |
 | Scan chains | <= 1,000 flops, one domain | 84 chains, longest 915, all shift | ci-12191cb |
 | Static IR drop | 0.5% lane, 2.5% top | lane 0.452% (estimate); top not measured yet | lane-signoff |
-| DRC and LVS | no error beyond a stock block's | lane passes; top not run yet | lane-signoff |
+| DRC and LVS | no error beyond a stock block's | lane passes; top LVS passes, DRC not finished | lane-signoff, top-signoff |
 | Equivalence of the final netlists | proved | both levels proved | ci-12191cb |
 | Late kit update | no banned cell, targets met on the new extraction | lane trial: 1,200 cells swapped, 0 left, +6.0 ps | eco-trial |
 | Mutants | 85% of 30, 70% of 20 in control | lane passes; top 80% and 90% (open) | lane-signoff, ci-12191cb |
