@@ -14,7 +14,7 @@ TOP_DESIGN := design.json
 LANE_RTL := $(shell $(PYTHON) scripts/design_files.py $(LANE_DESIGN) rtl)
 TOP_RTL := $(shell $(PYTHON) scripts/design_files.py $(TOP_DESIGN) rtl)
 
-# each stage's scripts; settings.tcl and the helpers are read by every stage
+# each stage's scripts; settings.tcl and the shared procedures are read by every stage
 COMMON_SCRIPTS := flow/settings.tcl flow/outline.tcl flow/cells.tcl flow/scan.tcl
 FLOORPLAN_SCRIPTS := $(COMMON_SCRIPTS) flow/floorplan.tcl flow/lane_floorplan.tcl flow/lane_grid.tcl \
 	flow/top_floorplan.tcl flow/top_grid.tcl
