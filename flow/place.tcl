@@ -23,7 +23,11 @@ puts [format "placement density %.3f (cells %.0f um2 in rows of %.0f um2)" $dens
 
 # synthesis buffers go before placement, repair buffers nets by their places
 remove_buffers
+# buffer_ports passes over inputs held by case analysis, which left test_mode
+# driving the reset bypass and every lane from its pin.
+unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 # Every output gets a strong port buffer: the drive codes cross a whole lane
 # unbuffered. Those of the north pins are held at the top of the strip below
 # their pins while the cells are placed around them.
@@ -49,9 +53,11 @@ foreach buffer $held_buffers {
   $buffer setPlacementStatus PLACED
 }
 
-# The functional mode holds scan_en constant, which hides its load from repair:
-# the case is lifted while repair builds the scan enable's buffer tree.
+# The functional mode holds scan_en and test_mode constant, which hides their
+# loads from repair: the case is lifted while repair builds their buffer trees.
+# Nets under case analysis get no wire estimate, so the estimate is made again.
 unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
 repair_design
 buffer_clock_gate_enables 8 BUFx4f_ASAP7_75t_L
 set_case_analysis 0 [get_ports {scan_en test_mode}]
