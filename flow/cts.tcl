@@ -10,6 +10,7 @@ proc sta_pattern {name} {
 
 read_corner_views $timing_corners
 read_db $build_dir/3_place.odb
+set_mode func
 read_sdc $sdc_file
 set_layers_and_rc
 set_dont_use $dont_use_cells
@@ -126,6 +127,7 @@ report_clock_figures $reports_dir/cts_tree.txt
 # Port budgets count from the mean clock arrival, which the tree has only now
 # set, so the constraints are read again before timing is repaired.
 read_sdc $sdc_file
+time_shift_mode
 estimate_parasitics -placement
 
 repair_timing -setup

@@ -5,8 +5,10 @@ source $repository/flow/cells.tcl
 read_corner_views $timing_corners
 read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
+set_mode func
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+time_shift_mode
 set_layers_and_rc
 set_dont_use $dont_use_cells
 lassign [threshold_counts] cells slvt
@@ -15,13 +17,13 @@ if {$slvt > $slvt_share_target * $cells} {
 }
 
 proc worst_setup {} {
-  global timing_corners
-  return [tcl::mathfunc::min {*}[lmap corner $timing_corners {worst_slack -max -scene $corner}]]
+  global timed_scenes
+  return [tcl::mathfunc::min {*}[lmap scene $timed_scenes {worst_slack -max -scene $scene}]]
 }
 
 proc worst_hold {} {
-  global timing_corners
-  return [tcl::mathfunc::min {*}[lmap corner $timing_corners {worst_slack -min -scene $corner}]]
+  global timed_scenes
+  return [tcl::mathfunc::min {*}[lmap scene $timed_scenes {worst_slack -min -scene $scene}]]
 }
 
 # gcell edges over the adjusted capacity, as the global router's congestion report lists them

@@ -142,6 +142,7 @@ set clock_max_slew 50
 set clock_max_skew 25
 set clock_slew_repair 55
 set timing_corners {ss tt ff}
+set timed_scenes $timing_corners
 # Hold is repaired to 20 ps: routing took up to 10 ps of it in the lane, and
 # flat timing reads hold inside a lane a few ps worse than the lane alone.
 set hold_margin 20
@@ -174,8 +175,24 @@ proc read_corner_views {corners} {
   }
 }
 
+# Scan shift is timed beside the functional mode from the tree on, so that
+# repair also sees the paths that only shift times, such as the reset pins
+# through the synchronizers' test bypass. The functional mode must be named
+# before its constraints are read, since a new mode replaces an unnamed one.
+proc time_shift_mode {} {
+  global sdc_file timing_corners timed_scenes
+  set ::SIGNOFF_MODE shift
+  read_sdc -mode shift $sdc_file
+  unset ::SIGNOFF_MODE
+  foreach corner $timing_corners {
+    define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
+    lappend timed_scenes shift_$corner
+  }
+  set_scene [lindex $timing_corners 0]
+}
+
 proc report_stage_figures {file} {
-  global timing_corners
+  global timed_scenes
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
@@ -188,7 +205,7 @@ proc report_stage_figures {file} {
   }
   lassign [threshold_counts] cells slvt
   set out [open $file w]
-  foreach corner $timing_corners {
+  foreach corner $timed_scenes {
     puts $out [format "setup_wns_%s_ps %.1f" $corner [worst_slack -max -scene $corner]]
     puts $out [format "setup_tns_%s_ps %.1f" $corner [total_negative_slack -max -scene $corner]]
     puts $out [format "hold_wns_%s_ps %.1f" $corner [worst_slack -min -scene $corner]]

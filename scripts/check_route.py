@@ -1,8 +1,12 @@
 #!/usr/bin/env python3
 import argparse
 import fnmatch
+import re
 import sys
 from pathlib import Path
+
+# slack figures by scene: a corner (ss) or a mode and corner (shift_ss)
+SLACK_KEY = re.compile(r"^(setup|hold)_wns_(\w+?)_ps$")
 
 
 def read_figures(path):
@@ -44,7 +48,7 @@ def main():
             items[name] = (None, False)
         else:
             items[name] = (figures[name], int(figures[name]) == 0)
-    corners = sorted({key.split("_")[2] for key in figures if key.startswith(("setup_wns_", "hold_wns_"))})
+    corners = sorted({match.group(2) for match in map(SLACK_KEY.match, figures) if match})
     if not corners:
         items["slack"] = (None, False)
     for corner in corners:
