@@ -29,7 +29,7 @@ LANE_VIEWS := build/$(LANE)/$(LANE).lef build/$(LANE)/$(LANE)_ss.lib build/$(LAN
 LANE_SYNTH_VIEW := build/$(LANE)/synth_view.lib
 
 .PHONY: all ci synth floorplan place cts route final abstract flat check check-route bench mutants signoff-early signoff \
-	four-state scan-shift images kit equiv equiv-$(LANE) equiv-$(TOP) eco-trial-$(LANE) model-test clean lane-synth-view counts check-bumps bumps \
+	four-state scan-shift images kit equiv equiv-$(LANE) equiv-$(TOP) eco-trial-$(LANE) eco-trial-$(TOP) model-test clean lane-synth-view counts check-bumps bumps \
 	$(foreach level,$(LEVELS),$(foreach step,synth floorplan place cts route final check check-route signoff-early signoff,$(step)-$(level)))
 
 all: final
@@ -168,11 +168,16 @@ KIT_HOME := $(CURDIR)/build/kit
 kit:
 	$(PYTHON) scripts/derive_kit.py --platform $(PLATFORM_DIR) --out $(KIT_HOME)
 
-eco-trial-$(LANE): kit final-$(LANE)
-	mkdir -p build/eco/$(LANE)
-	cp build/$(LANE)/6_final.odb build/eco/$(LANE)/
-	env LEVEL=$(LANE) BUILD_DIR=build/eco/$(LANE) THREADS=$(THREADS) FLOW_HOME=$(KIT_HOME) ECO_BASE_PLATFORM=$(PLATFORM_DIR) \
-		$(ROUTER) -no_init -no_splash -threads $(THREADS) -exit -log build/eco/$(LANE)/eco_swap.log flow/eco_swap.tcl
+# The top's trial keeps the lane's views from the installed kit, so it
+# measures the top's own loss.
+define eco_trial
+eco-trial-$(1): kit final-$(1)
+	mkdir -p build/eco/$(1)
+	cp build/$(1)/6_final.odb build/eco/$(1)/
+	env LEVEL=$(1) BUILD_DIR=build/eco/$(1) LANE_BUILD_DIR=build/$(LANE) THREADS=$$(THREADS) FLOW_HOME=$$(KIT_HOME) ECO_BASE_PLATFORM=$$(PLATFORM_DIR) \
+		$$(ROUTER) -no_init -no_splash -threads $$(THREADS) -exit -log build/eco/$(1)/eco_swap.log flow/eco_swap.tcl
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_trial,$(level))))
 
 # pictures of the final layouts, small enough for the run records
 images:
