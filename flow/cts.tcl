@@ -130,13 +130,13 @@ read_sdc $sdc_file
 time_shift_mode
 estimate_parasitics -placement
 
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_aim
 repair_timing -hold -hold_margin $hold_margin
 lassign [threshold_counts] cells slvt
 if {$slvt > $slvt_share_target * $cells} {
   limit_threshold_share $slvt_share_target
   set_dont_use {*_ASAP7_75t_SL}
-  repair_timing -setup
+  repair_timing -setup -setup_margin $setup_aim
   repair_timing -hold -hold_margin $hold_margin
 }
 

@@ -61,12 +61,12 @@ estimate_parasitics -placement
 repair_design
 buffer_clock_gate_enables 8 BUFx4f_ASAP7_75t_L
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_aim
 
 # SLVT share: slack-rich SLVT cells go back to LVT, then repair uses LVT only
 limit_threshold_share $slvt_share_target
 set_dont_use {*_ASAP7_75t_SL}
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_aim
 
 detailed_placement
 optimize_mirroring

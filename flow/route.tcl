@@ -51,11 +51,11 @@ puts "global_route: [expr {[clock seconds] - $start}] s"
 estimate_parasitics -global_routing
 report_stage_figures $reports_dir/global_route.txt
 
-# Repair on the global routes only where they show a miss, or hold within
-# half its margin; each repair reroutes the nets that it touched.
-if {[worst_setup] < 0 || [worst_hold] < $hold_margin / 2.0} {
+# Repair on the global routes only where they fall short of the setup aim, or
+# hold within half its margin; each repair reroutes the nets that it touched.
+if {[worst_setup] < $setup_aim || [worst_hold] < $hold_margin / 2.0} {
   global_route -start_incremental
-  repair_timing -setup
+  repair_timing -setup -setup_margin $setup_aim
   repair_timing -hold -hold_margin $hold_margin
   detailed_placement
   global_route -end_incremental
@@ -119,6 +119,7 @@ set out [open $reports_dir/route.txt a]
 puts $out "router_violations $violations"
 puts $out "wiring_faults $opens"
 puts $out "antenna_violations $antenna_violations"
+puts $out "setup_reserve_ps $setup_reserve($level)"
 close $out
 report_clock_figures $reports_dir/route_clock.txt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \

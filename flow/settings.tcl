@@ -146,6 +146,11 @@ set timed_scenes $timing_corners
 # Hold is repaired to 20 ps: routing took up to 10 ps of it in the lane, and
 # flat timing reads hold inside a lane a few ps worse than the lane alone.
 set hold_margin 20
+# Setup kept in hand at SS for the late kit update, by level, from the trial of
+# each (timing plan). Repair aims 5 ps above it.
+set setup_reserve(rast_lane) 65
+set setup_reserve(lorcha_rast) 25
+set setup_aim [expr {$setup_reserve($level) + 5}]
 set sram_clock_pin clk
 set sram_clock_reach 20
 set sram_clock_driver BUFx12f_ASAP7_75t_L

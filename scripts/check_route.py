@@ -56,6 +56,14 @@ def main():
             value = figures.get(f"{check}_wns_{corner}_ps")
             items[f"{check}_{corner}"] = (value, value is not None and float(value) >= 0)
 
+    # the setup reserve for the late kit update, at SS
+    reserve = figures.get("setup_reserve_ps")
+    slow = figures.get("setup_wns_ss_ps")
+    if reserve is None or slow is None:
+        items["setup_reserve"] = (None, False)
+    else:
+        items["setup_reserve"] = (slow, float(slow) >= float(reserve))
+
     failed = 0
     for item, (value, met) in items.items():
         key = f"{args.level}.route.{item}"
