@@ -230,7 +230,6 @@ if {[info exists ::env(ECO_BASE_PLATFORM)]} {
   measure base $::env(ECO_BASE_PLATFORM)/rcx_patterns.rules
 }
 measure rc $platform/rcx_patterns.rules
-set start_hold [tcl::mathfunc::min {*}[lmap corner $timing_corners {worst_slack -min -scene $corner}]]
 
 set found [banned_instances]
 set out [open $reports_dir/eco_banned.txt w]
@@ -324,22 +323,25 @@ measure swap $platform/rcx_patterns.rules
 
 # repair
 # Repair keeps to sizing and buffering on the new RC and rebuilds no logic.
-# Hold is held to the flow's margin or to what the routed database had, if
-# less, since padding every end of a routed block to the full margin would
-# add thousands of buffers that the update does not call for.
+# Hold is repaired only where an end misses it. The higher capacitance slows
+# the fast paths too, and a repair to a margin padded thousands of ends that
+# already met hold.
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   set setup_margin $::env(ECO_SETUP_MARGIN)
 } else {
   set setup_margin 0
 }
-set eco_hold_margin [expr {min($hold_margin, max(0.0, $start_hold))}]
-puts [format "repair margins: setup %.1f ps, hold %.1f ps" $setup_margin $eco_hold_margin]
+puts [format "setup margin of the repair: %.1f ps" $setup_margin]
 set places_before [cell_places]
 set pins_before [net_pins]
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+set eco_hold [tcl::mathfunc::min {*}[lmap corner $timing_corners {worst_slack -min -scene $corner}]]
+puts [format "hold before its repair: %.1f ps" $eco_hold]
+if {$eco_hold < 0} {
+  repair_timing -hold -hold_margin 0
+}
 legalize [changed_cells $places_before]
 set touched [reroute $pins_before]
 fill_and_connect
