@@ -1059,15 +1059,20 @@ The rest are LVT.
 The late kit update bans every xp33 cell and every AOI or OAI cell of four or
 more inputs, and raises wire capacitance 10% on M1 to M7. Swapping a
 four-input AOI for its allowed equivalent costs 25 to 40 ps at SS. The kit
-derivation and the swap are run on the first routed trial of each level, and
-the setup reserve that the base design keeps at SS is set to the loss they
+derivation and the swap are run on a routed database of each level, and the
+setup reserve that the base design keeps at SS is set to the loss they
 measure. On the lane's first routed trial the swap replaced 1,200 banned
 instances (almost all OAI22) and the endpoints within 100 ps of failing lost
 5.8 ps at the median, 40.1 ps at the 99th percentile and 62.5 ps at worst,
-the RC change alone at most 14.7 ps. **Closure keeps a setup reserve of
-65 ps at SS** at both levels, so that the update needs no repair of setup.
-The top's trial waits for its first routed database that meets timing, and
-its M7 drive-code wires may lose more than the lane's.
+the RC change alone at most 14.7 ps. The top holds few banned cells (19 in
+its trial), and its core-clock endpoints lost at most 29.1 ps, almost all of
+it to the higher wire capacitance, worst on the broadcast along the strip.
+Closure therefore keeps
+a **setup reserve at SS of 65 ps in the lane and 30 ps at the top**, so that
+the update needs no repair of setup. Repair in the flow aims 5 ps above each.
+The top's trial used the lanes' views from the installed kit, so the lanes'
+own loss on their port paths is not in its figure. Those paths start or end
+at a register beside the pin and have a half-period budget on each side.
 
 Verification
 ------------

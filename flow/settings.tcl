@@ -149,7 +149,7 @@ set hold_margin 20
 # Setup kept in hand at SS for the late kit update, by level, from the trial of
 # each (timing plan). Repair aims 5 ps above it.
 set setup_reserve(rast_lane) 65
-set setup_reserve(lorcha_rast) 25
+set setup_reserve(lorcha_rast) 30
 set setup_aim [expr {$setup_reserve($level) + 5}]
 set sram_clock_pin clk
 set sram_clock_reach 20

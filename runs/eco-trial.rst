@@ -131,12 +131,56 @@ without any repair. The 99th percentile loss (40 ps) would serve only if the
 ECO's repair can win back the rest, which the margin run shows for the lane
 at its present SLVT share.
 
+Second trial, both levels
+-------------------------
+
+The trial ran again on the routed databases of both levels built at commit
+4efd523, whose repair already aims at a setup reserve, with the ECO script of
+commit cffd127. That script repairs hold only where an end misses it: the
+earlier repair to a margin added 1,318 buffers to the lane, and on a trial
+top built from the same flow it added 3,354 to ends that met hold. The top's
+trial reads the lanes' views from the installed kit.
+
+============================  ==========  ===========  ======  =======
+Lane                          Setup SS    Hold FF      Cells   Banned
+============================  ==========  ===========  ======  =======
+routed, installed kit         +88.8 ps    +17.3 ps     83,079  1,089
+new RC, before the swap       +87.0 ps    +18.4 ps     83,079  1,089
+after the swap                +65.5 ps    +17.2 ps     84,168  0
+after repair                  +65.5 ps    +17.2 ps     84,168  0
+============================  ==========  ===========  ======  =======
+
+============================  ==========  ===========  ======  =======
+Top                           Setup SS    Hold FF      Cells   Banned
+============================  ==========  ===========  ======  =======
+routed, installed kit         +62.7 ps    +17.2 ps     45,152  19
+new RC, before the swap       +56.1 ps    +18.1 ps     45,152  19
+after the swap                +56.1 ps    +17.5 ps     45,171  0
+after repair                  +56.1 ps    +17.5 ps     45,171  0
+============================  ==========  ===========  ======  =======
+
+Neither level needed repair, no hold end missed, and the router reported
+no violation. The loss per endpoint with less than 700 ps of slack, which
+takes in every endpoint of the core clock and none of the ring clock, was as
+follows (``scripts/eco_loss.py`` on each trial's reports).
+
+==========================  ===========  ========  ===============  ========
+Level, change               Endpoints    Median    99th percentile  Worst
+==========================  ===========  ========  ===============  ========
+lane, RC alone              29,979       1.7 ps    14.0 ps          21.2 ps
+lane, RC and swap           29,979       1.6 ps    20.5 ps          39.8 ps
+top, RC alone               17,172       2.9 ps    18.8 ps          29.1 ps
+top, RC and swap            17,172       2.8 ps    19.0 ps          29.1 ps
+==========================  ===========  ========  ===============  ========
+
+The top's worst loss fell on ``g_column[3].u_clip.push_word[44]``, at the
+end of the broadcast along the strip. The top's reserve is therefore
+30 ps, and the lane keeps the 65 ps that the first trial called for.
+
 Not run
 -------
 
-The top was not tried, because its routed database does not exist yet.
-Its drive-code wires cross the lanes on M7, so its share of the RC loss may
-be larger than the lane's. Sign-off was not run on the ECO's database, and
+Sign-off was not run on the ECO's database, and
 its timing rests on the flow's own extraction. Sign-off's own equivalence
 check was not run either. The SRAMs have typical timing views only, so
 every figure above is an estimate.
