@@ -17,6 +17,7 @@ set threads [setting THREADS 4]
 set part [setting FLAT_PART all]
 set levels [list rast_lane $lane_build_dir lorcha_rast $top_build_dir]
 set corners {ss ff}
+set modes {func shift}
 
 proc need_file {file} {
   if {![file readable $file] || [file size $file] == 0} {
@@ -90,6 +91,7 @@ proc slack_of {paths} {
 proc time_corner {} {
   global repository stage flat_dir
   set corner $::env(FLAT_CORNER)
+  set mode $::env(FLAT_MODE)
   set ::env(LEVEL) lorcha_rast
   set ::env(BUILD_DIR) $flat_dir
   uplevel #0 [list source $repository/flow/settings.tcl]
@@ -135,7 +137,7 @@ proc time_corner {} {
   if {$stage ne "3_place"} {
     set ::clock_tree_built 1
   }
-  set ::env(SIGNOFF_MODE) func
+  set ::env(SIGNOFF_MODE) $mode
   uplevel #0 [list source $repository/constraints/lorcha_rast.sdc]
   if {$stage ne "3_place"} {
     set_propagated_clock [all_clocks]
@@ -152,7 +154,7 @@ proc time_corner {} {
   }
   set setup_violations [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
   set hold_violations [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
-  set out [open $flat_dir/corner_$corner.txt w]
+  set out [open $flat_dir/corner_${mode}_$corner.txt w]
   puts $out "lanes [llength $lanes]"
   puts $out [format "setup_wns_ps %.1f" [worst_slack -max]]
   puts $out [format "setup_tns_ps %.1f" [total_negative_slack -max]]
@@ -172,11 +174,11 @@ proc time_corner {} {
   puts $out [format "lane_register_hold_ps %s" [slack_of [find_timing_paths -from $registers -through $lane_ports -to $registers -path_delay min]]]
   close $out
 
-  report_parasitic_annotation > $flat_dir/annotation_$corner.txt
-  report_checks -path_delay max -group_path_count 5 -fields {slew cap} -digits 1 > $flat_dir/setup_paths_$corner.txt
-  report_checks -path_delay min -group_path_count 5 -fields {slew cap} -digits 1 > $flat_dir/hold_paths_$corner.txt
-  report_checks -through $lane_ports -path_delay min_max -digits 1 > $flat_dir/lane_port_paths_$corner.txt
-  report_clock_latency -digits 1 > $flat_dir/clock_latency_$corner.txt
+  report_parasitic_annotation > $flat_dir/annotation_${mode}_$corner.txt
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap} -digits 1 > $flat_dir/setup_paths_${mode}_$corner.txt
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap} -digits 1 > $flat_dir/hold_paths_${mode}_$corner.txt
+  report_checks -through $lane_ports -path_delay min_max -digits 1 > $flat_dir/lane_port_paths_${mode}_$corner.txt
+  report_clock_latency -digits 1 > $flat_dir/clock_latency_${mode}_$corner.txt
 }
 
 proc read_figures {file} {
@@ -205,42 +207,86 @@ switch $part {
       file delete $flat_dir/$level.v $flat_dir/$level.spef
       run_part level $flat_dir/$level.log LEVEL $level BUILD_DIR $build_dir LANE_BUILD_DIR $lane_build_dir
     }
-    foreach corner $corners {
-      file delete $flat_dir/corner_$corner.txt
-      run_part corner $flat_dir/corner_$corner.log FLAT_CORNER $corner
+    foreach mode $modes {
+      foreach corner $corners {
+        file delete $flat_dir/corner_${mode}_$corner.txt
+        run_part corner $flat_dir/corner_${mode}_$corner.log FLAT_CORNER $corner FLAT_MODE $mode
+      }
     }
 
-    # report: setup at SS, hold at FF; every figure must be there and be a number
-    set slow [read_figures $flat_dir/corner_ss.txt]
-    set fast [read_figures $flat_dir/corner_ff.txt]
-    set rows [list \
-      "setup WNS (ps), SS" $slow setup_wns_ps \
-      "setup TNS (ps), SS" $slow setup_tns_ps \
-      "setup failing endpoints, SS" $slow setup_violations \
-      "setup through lane ports (ps), SS" $slow lane_port_setup_ps \
-      "hold WNS (ps), FF" $fast hold_wns_ps \
-      "hold TNS (ps), FF" $fast hold_tns_ps \
-      "hold failing endpoints, FF" $fast hold_violations \
-      "hold through lane ports (ps), FF" $fast lane_port_hold_ps \
-      "hold WNS (ps), SS" $slow hold_wns_ps \
-      "register to register setup (ps), SS" $slow register_setup_ps \
-      "register to register hold (ps), FF" $fast register_hold_ps \
-      "registers across lane ports setup (ps), SS" $slow lane_register_setup_ps \
-      "registers across lane ports hold (ps), FF" $fast lane_register_hold_ps \
-      "lanes linked" $slow lanes]
+    # report: setup at SS, hold at FF and SS, in each mode; every figure must
+    # be there and be a number
     set report $flat_dir/flat_timing.txt
     set out [open $report w]
-    puts $out "flat timing of lorcha_rast with its lanes, stage $stage, mode func"
+    puts $out "flat timing of lorcha_rast with its lanes, stage $stage"
     puts $out "top: $top_build_dir/$stage.odb"
     puts $out "lane: $lane_build_dir/$stage.odb"
-    puts $out ""
     set missing {}
-    foreach {label figures key} $rows {
-      if {![dict exists $figures $key] || ![string is double -strict [dict get $figures $key]]} {
-        lappend missing $key
-        puts $out [format "%-44s %s" $label missing]
-      } else {
+    set judged {}
+    foreach mode $modes {
+      set slow [read_figures $flat_dir/corner_${mode}_ss.txt]
+      set fast [read_figures $flat_dir/corner_${mode}_ff.txt]
+      set rows [list \
+        "setup WNS (ps), SS" $slow setup_wns_ps setup_ss \
+        "setup TNS (ps), SS" $slow setup_tns_ps "" \
+        "setup failing endpoints, SS" $slow setup_violations "" \
+        "setup through lane ports (ps), SS" $slow lane_port_setup_ps "" \
+        "hold WNS (ps), FF" $fast hold_wns_ps hold_ff \
+        "hold TNS (ps), FF" $fast hold_tns_ps "" \
+        "hold failing endpoints, FF" $fast hold_violations "" \
+        "hold through lane ports (ps), FF" $fast lane_port_hold_ps "" \
+        "hold WNS (ps), SS" $slow hold_wns_ps hold_ss \
+        "register to register setup (ps), SS" $slow register_setup_ps "" \
+        "register to register hold (ps), FF" $fast register_hold_ps "" \
+        "registers across lane ports setup (ps), SS" $slow lane_register_setup_ps "" \
+        "registers across lane ports hold (ps), FF" $fast lane_register_hold_ps "" \
+        "lanes linked" $slow lanes ""]
+      puts $out ""
+      puts $out "mode $mode"
+      foreach {label figures key item} $rows {
+        if {![dict exists $figures $key] || ![string is double -strict [dict get $figures $key]]} {
+          lappend missing $mode.$key
+          puts $out [format "%-44s %s" $label missing]
+          continue
+        }
         puts $out [format "%-44s %s" $label [dict get $figures $key]]
+        if {$item ne ""} {
+          lappend judged flat.${item}_$mode [dict get $figures $key]
+        }
+      }
+    }
+
+    # A negative slack fails unless signoff/pending lists it, and a listed
+    # item that is met fails too, so that the list stays true.
+    set pending {}
+    set in [open $repository/signoff/pending]
+    foreach line [split [read $in] \n] {
+      if {[regexp {^(flat\.\S+)} $line -> item]} {
+        lappend pending $item
+      }
+    }
+    close $in
+    set failed {}
+    puts $out ""
+    foreach {item value} $judged {
+      set listed [expr {$item in $pending}]
+      if {$value >= 0 && !$listed} {
+        set verdict pass
+      } elseif {$value >= 0} {
+        set verdict "FAIL (met, but listed in signoff/pending)"
+        lappend failed $item
+      } elseif {$listed} {
+        set verdict pending
+      } else {
+        set verdict FAIL
+        lappend failed $item
+      }
+      puts $out [format "%-44s %10s  %s" $item $value $verdict]
+    }
+    foreach item $pending {
+      if {![dict exists $judged $item]} {
+        puts $out [format "%-44s %10s  %s" $item "" "FAIL (no such item)"]
+        lappend failed $item
       }
     }
     close $out
@@ -249,6 +295,9 @@ switch $part {
     close $in
     if {[llength $missing] > 0} {
       error "flat timing: report lacks $missing"
+    }
+    if {[llength $failed] > 0} {
+      error "flat timing: failed $failed"
     }
   }
   default {
