@@ -28,7 +28,7 @@ ABSTRACT_SCRIPTS := $(COMMON_SCRIPTS) flow/abstract.tcl
 LANE_VIEWS := build/$(LANE)/$(LANE).lef build/$(LANE)/$(LANE)_ss.lib build/$(LANE)/$(LANE)_tt.lib build/$(LANE)/$(LANE)_ff.lib
 LANE_SYNTH_VIEW := build/$(LANE)/synth_view.lib
 
-.PHONY: all ci synth floorplan place cts route final abstract flat check check-route bench mutants signoff-early signoff \
+.PHONY: all ci synth floorplan place cts route final abstract flat check check-route bench coverage mutants signoff-early signoff \
 	four-state scan-shift images kit equiv equiv-$(LANE) equiv-$(TOP) eco-trial-$(LANE) eco-trial-$(TOP) model-test clean lane-synth-view counts check-bumps bumps \
 	$(foreach level,$(LEVELS),$(foreach step,synth floorplan place cts route final check check-route signoff-early signoff,$(step)-$(level)))
 
@@ -149,13 +149,20 @@ check-bumps:
 bumps:
 	$(PYTHON) scripts/bump_sources.py build/$(TOP)/3_place.def --write signoff/$(TOP).bumps.toml
 
+# Partial runs keep their own folders, since a run empties its folder and the
+# top's whole run reads the lane's from build/signoff/rast_lane.
 bench:
-	$(SIGNOFF) run -j $(THREADS) signoff/$(TOP).toml --only lock,design,bench
-	$(SIGNOFF) run -j $(THREADS) signoff/$(LANE).toml --only lock,design,bench
+	$(SIGNOFF) run -j $(THREADS) signoff/$(TOP).toml --only lock,design,bench --out build/signoff/$(TOP).bench
+	$(SIGNOFF) run -j $(THREADS) signoff/$(LANE).toml --only lock,design,bench --out build/signoff/$(LANE).bench
 
 mutants:
-	$(SIGNOFF) run -j $(THREADS) signoff/$(TOP).toml --only mutants
-	$(SIGNOFF) run -j $(THREADS) signoff/$(LANE).toml --only mutants
+	$(SIGNOFF) run -j $(THREADS) signoff/$(TOP).toml --only mutants --out build/signoff/$(TOP).mutants
+	$(SIGNOFF) run -j $(THREADS) signoff/$(LANE).toml --only mutants --out build/signoff/$(LANE).mutants
+
+# The RTL is frozen, so coverage runs on every change.
+coverage:
+	$(SIGNOFF) run -j $(THREADS) signoff/$(TOP).toml --only coverage --out build/signoff/$(TOP).coverage
+	$(SIGNOFF) run -j $(THREADS) signoff/$(LANE).toml --only coverage --out build/signoff/$(LANE).coverage
 
 model-test:
 	$(PYTHON) -m pytest -q model/
@@ -217,7 +224,7 @@ signoff: signoff-$(LANE) signoff-$(TOP) flat four-state scan-shift check check-r
 # a level fails, that level's later layout steps and every step of the top,
 # which needs the routed lane, are skipped and counted as failed.
 FLOW_STEPS = $(foreach level,$(LEVELS),$(addsuffix -$(level),synth floorplan place cts route final) $(if $(filter $(LANE),$(level)),abstract))
-CI_STEPS = bench mutants model-test $(FLOW_STEPS) equiv-$(TOP) equiv-$(LANE) check-route flat four-state scan-shift signoff-early check
+CI_STEPS = bench coverage mutants model-test $(FLOW_STEPS) equiv-$(TOP) equiv-$(LANE) check-route flat four-state scan-shift signoff-early check
 
 ci:
 	@mkdir -p build; : > build/ci_steps.txt; failed=; blocked=; \
