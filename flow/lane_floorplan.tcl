@@ -13,6 +13,9 @@ if {$core_height < $column_height} {
   set core_height [snap $column_height $row_height]
   set core_width [snap [expr {$core_area / $core_height}] $site_width]
 }
+if {[info exists frozen_core($level)]} {
+  lassign $frozen_core($level) core_width core_height
+}
 
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

@@ -3,6 +3,9 @@ lassign [netlist_areas] synthesized_cell_area synthesized_macro_area
 set core_area [expr {($synthesized_cell_area + $synthesized_macro_area) / $target_utilization}]
 set core_width [snap [expr {sqrt($core_area * $top_aspect)}] $site_width]
 set core_height [snap [expr {$core_area / $core_width}] $row_height]
+if {[info exists frozen_core($level)]} {
+  lassign $frozen_core($level) core_width core_height
+}
 
 set lane_count [package_constant LANES]
 set rows_per_band [package_constant ROWS_PER_BAND]
