@@ -49,7 +49,7 @@ set target_utilization 0.62
 # Core outline of each level (um) at the target utilization from the frozen
 # RTL's synthesis. It stays fixed, so that a later netlist keeps the outline.
 set frozen_core(rast_lane) {143.154 177.930}
-set frozen_core(lorcha_rast) {669.438 276.210}
+set frozen_core(lorcha_rast) {669.330 276.210}
 set lane_aspect [expr {174.0 / 140.0}]
 set top_aspect [expr {650.0 / 268.0}]
 set core_margin 1.08
