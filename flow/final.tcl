@@ -76,7 +76,10 @@ result.create_cell(top_name).copy_tree(layout.cell(top_name))
 missing = [cell.name for cell in result.each_cell() if cell.is_empty() and not re.match(allow_empty, cell.name)]
 for name in missing:
     print("no layout for cell " + name)
-result.write(out_file)
+# no timestamps, so that a rebuild gives the same bytes
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+result.write(out_file, save_options)
 sys.exit(1 if missing else 0)
 }
 set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python3"}]
