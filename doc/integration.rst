@@ -2,7 +2,7 @@
 LORCHA-RAST integration
 =======================
 
-``lorcha_rast`` is a hard block of 671.4 x 278.1 um that holds four hardened
+``lorcha_rast`` is a hard block of 671.490 x 278.370 um that holds four hardened
 ``rast_lane`` partitions. The chip carries four copies, one for each beam
 group. Each copy takes trapezoids from the fracturing block at its west edge
 and sends drive codes to the modulator link from its north edge. The port

@@ -33,10 +33,10 @@ Spots per cycle             4R = 16
 Swath                       1,024 pixels per lane, 4,096 in all
 Subpixel grid               8 x 8 per pixel
 Gray levels                 64, mapped to 8-bit drive codes
-Standard cells              65,660 per lane, 24,833 at the top,
-                            287,473 in all (first synthesis)
+Standard cells              65,660 per lane, 24,691 at the top,
+                            287,331 in all (frozen RTL)
 SRAMs                       40: 9 per lane, 4 at the top
-Die                         671.4 x 278.1 um (first synthesis)
+Die                         671.5 x 278.4 um (frozen RTL)
 ==========================  ======================================
 
 Data flow
@@ -885,9 +885,10 @@ Floorplan
 
 Utilization at either level is the synthesized standard-cell area plus the
 macro area, the lanes included at the top, over the core area. Both levels
-start at 62%. The plan's first estimate rested on 0.14 um^2 a cell, and the
-outlines below are derived from the first synthesis. The core keeps 1.08 um
-to the die edge on every side.
+start at 62%. The plan's first estimate rested on 0.14 um^2 a cell. The
+outlines below come from the synthesis of the frozen RTL, and the flow keeps
+them fixed from then on. The core keeps 1.08 um to the die edge on every
+side.
 
 =========================  ===============  ============================
 Macro                      Size (um)        Area (um^2)
@@ -901,16 +902,16 @@ Lane
 ~~~~
 
 The plan estimated 65,000 cells at 9,100 um^2, a lane of 140 x 174 um. The
-first synthesis gives these figures:
+synthesis of the frozen RTL gives these figures:
 
 =================================  ==========================================
-Figure                             Lane, first synthesis
+Figure                             Lane, frozen RTL
 =================================  ==========================================
 cells                              65,669: 65,660 standard cells and 9 SRAMs
-standard-cell area                 9,803.3 um^2
+standard-cell area                 9,809.8 um^2
 SRAM area                          5,979.1 um^2
-core at 62%                        143.2 x 177.9 um, 25,471.4 um^2
-die                                145.3 x 180.1 um
+core at 62%                        143.154 x 177.930 um, 25,471.4 um^2
+die                                145.314 x 180.090 um, 26,169.6 um^2
 =================================  ==========================================
 
 The core keeps the plan's aspect ratio of 174 to 140. The eight buffer SRAMs
@@ -928,25 +929,27 @@ Top
 ~~~
 
 The plan estimated a die of 650 x 268 um, 2.4:1, from 30,000 cells at the
-top. The first synthesis gives these figures:
+top. The synthesis of the frozen RTL, against the routed lane's slow view,
+gives these figures, and the flow keeps this outline:
 
 =================================  ==========================================
-Figure                             Top, first synthesis
+Figure                             Top, frozen RTL
 =================================  ==========================================
-cells                              24,841: 24,833 standard cells, 4 SRAMs and
+cells                              24,699: 24,691 standard cells, 4 SRAMs and
                                    4 lanes
-standard cells in the block        287,473 (4 x 65,660 + 24,833)
-standard-cell area                 4,198.6 um^2
+standard cells in the block        287,331 (4 x 65,660 + 24,691)
+standard-cell area                 4,221.9 um^2
 macro area                         110,296.3 um^2 (4 lanes of 26,169.6 um^2
                                    and 4 queue SRAMs)
-core at 62%                        669.3 x 275.9 um, 184,680 um^2
-die                                671.4 x 278.1 um, 2.4:1
+core at 62%                        669.330 x 276.210 um, 184,875.6 um^2
+                                   (61.9% once rounded to sites and rows)
+die                                671.490 x 278.370 um, 2.4:1
 =================================  ==========================================
 
 The four lanes stand in a row along the north edge of the core, at
-x = 30.1, 185.5, 340.8 and 496.2 um and y = 96.9 to 277.0 um. The channels
+x = 30.1, 185.5, 340.8 and 496.2 um and y = 97.2 to 277.3 um. The channels
 between them are 10.01 to 10.06 um wide, because the lanes' origins snap to
-the placement grid, within the limit of 12 um. The south strip, 95.9 um high,
+the placement grid, within the limit of 12 um. The south strip, 96.1 um high,
 holds the input stage and the ring node at its west end and, beneath each
 lane, its clip unit, its queue SRAM upright with its pins facing the clip and
 the lane's pins, and its drive map. The queue SRAMs stand on the core's south
