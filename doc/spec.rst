@@ -994,6 +994,21 @@ on the lanes' M6 pins. The top is fed at the chip's bumps, one VDD and one VSS
 bump in every 50 um of each direction, each given as source points under its
 16 um pad on the M9 straps.
 
+=======  ===================================  =============================
+Layer    Top straps, each net                 Reason
+=======  ===================================  =============================
+M7       0.544 um every 2.7 um                a via near every point of the
+                                              lanes' 0.288 um M6 pins
+M8, M9   1.4 um every 5 um, VDD and VSS       two or three straps under each
+         2.5 um apart                         pad, 1.1 um apart (the wide
+                                              metal rule asks 1.0 um)
+=======  ===================================  =============================
+
+Sign-off feeds each lane's current into its M6 pins, so the distance along a
+pin to the nearest M7 via counts. With M7 every 10.8 um and M8 and M9 straps
+of 2 um every 10 um, the top's drop was 4.4% with the lanes drawing 106 mW
+each.
+
 The 3% static drop is shared out, 0.5% inside a lane and 2.5% at the top,
 because a lane's drop adds to the top's drop at the lane's pins. At about
 2.5 W/mm^2 the top's drop with 50 um bumps is near 2.0%, and a lane needs

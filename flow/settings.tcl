@@ -71,16 +71,20 @@ set top_south_pin_layer M5
 set top_north_pin_layer M7
 set signal_layers_all {M1 M2 M3 M4 M5 M6 M7}
 
-# top grid above the lanes; VDD and VSS alternate 5 um apart on M8 and M9, so a
-# strap of each net runs under the centre of each of its bumps
+# top grid above the lanes
+# Sign-off feeds each lane's current into its M6 pin straps, which are only
+# 0.288 um wide, so M7 crosses them every 2.7 um for each net: at a 10.8 um
+# pitch the walk along the pin to the nearest via cost 15 mV. VDD and VSS
+# alternate 2.5 um apart on M8 and M9, so a strap of each net runs under the
+# centre of each of its bumps and every pad covers two or three.
 set m7_width 0.544
-set m7_spacing 4.856
-set m7_pitch 10.8
+set m7_spacing 0.806
+set m7_pitch 2.7
 set m7_offset 2.0
 set m7_clearance 0.3
-set upper_width 2.0
-set upper_spacing 3.0
-set upper_pitch 10.0
+set upper_width 1.4
+set upper_spacing 1.1
+set upper_pitch 5.0
 set bump_pitch 50.0
 
 # placement
