@@ -20,8 +20,28 @@ CI, top                     4b2c737     detail route   +19.5 ps   0         +15.
 CI, lane                    12191cb     detail route   +43.8 ps   0         +6.5 ps    0         0      25,471 um2
 CI, top                     12191cb     detail route   +55.0 ps   0         +17.0 ps   289       0      184,891 um2
 sign-off, lane              12191cb     sign-off PASS  +48.8 ps   0         +5.8 ps    0         0      25,471 um2
+flow, lane (reserve)        4efd523     detail route   +88.8 ps   0         +17.3 ps   0         0      25,471 um2
+kit update trial, lane      4efd523     ECO route      +65.5 ps   0         +17.2 ps   0         0      25,471 um2
+kit update trial, top       4efd523     ECO route      +56.1 ps   0         +17.5 ps   0         0      184,876 um2
+sign-off, lane              4efd523     sign-off PASS  +91.8 ps   0         +17.8 ps   0         0      25,471 um2
+flow, top (reserve 30 ps)   db910f7     detail route   +34.5 ps   0         +13.7 ps   257       0      184,876 um2
+sign-off, top               db910f7     sign-off FAIL  +34.4 ps   0         +14.3 ps   0         0      184,876 um2
+CI, both levels             4b3955b     detail route   as above   0         as above   257       0      as above
+CI, both levels             ff1ad15     detail route   as above   0         as above   257       0      as above
+sign-off, lane              ebf5808     sign-off PASS  +91.8 ps   0         +17.8 ps   0         0      25,471 um2
+sign-off, top               ebf5808     sign-off FAIL  +34.4 ps   0         +14.3 ps   0         0      184,876 um2
+flow, top (new grid)        7d33360     detail route   +45.8 ps   0         +15.5 ps   277       0      184,876 um2
+sign-off, top               7d33360     sign-off OPEN  +73.4 ps   0         +8.6 ps    0         0      184,876 um2
+CI, both levels             7d33360     detail route   as above   0         as above   277       0      as above
 ==========================  ==========  =============  =========  ========  =========  ========  =====  ============
 
+From commit 4efd523 on, repair keeps the setup reserve for the late kit
+update. The CI run of 4b3955b routed both levels but failed its model test
+on the CI's Python packages; that of ff1ad15 passed. Commit 7d33360 brings
+the top's stronger grid; its CI run failed flat timing on a hold miss of
+1.1 ps that signoff/pending now lists. Sign-off rows give the worst hold over
+every corner and mode. Commits from 4efd523 on build the same lane, and those from db910f7 to
+ebf5808 the same top, apart from the GDS's dates before ebf5808.
 The first placements ran on the tree committed as f9568e7 with the RTL of
 that time; the routing and kit update trials used the stage scripts before
 they were committed, as their records say. The CI rows come from a clean
@@ -38,5 +58,8 @@ Records
 * ``ci-4b2c737.rst``: both levels routed clean in CI.
 * ``lane-signoff.rst``: the lane's whole sign-off runs, ending in SIGNOFF PASS.
 * ``ci-12191cb.rst``: both levels routed in CI after the sign-off fixes.
-* ``top-signoff.rst``: the top's first whole sign-off run, as far as it had gone.
+* ``top-signoff.rst``: the top's whole sign-off runs.
 * ``mutants.rst``: the mutant check and its survivors.
+* ``rtl-freeze.rst``: the RTL freeze, the frozen RTL's synthesis and outline.
+* ``ci-ff1ad15.rst``: the first CI run with coverage, flat timing in both modes
+  and the setup reserve, and the one before it, which failed its model test.

@@ -3,7 +3,8 @@ Whole sign-off of the lane
 
 ``signoff run signoff/rast_lane.toml`` ran whole four times on routed lanes,
 each time on a layout rebuilt after the fixes that the run before called
-for. The third run, on the layout of commit 5c40877, passed every check but
+for, and twice more on the lane that keeps the setup reserve (see the last
+section). The third run, on the layout of commit 5c40877, passed every check but
 two. The fourth, on the layout rebuilt at commit 12191cb and run with
 ``--record``, gave **SIGNOFF PASS** for ``rast_lane``.
 
@@ -86,3 +87,37 @@ The fourth run's figures, the same as the third's, stand in
 ``runs/signoff.csv``. Power and IR drop rest on the SRAMs' Liberty power and
 the limits' macro figures, so they are estimates, and the SRAMs' timing rests
 on their typical views with the 10% derate.
+
+Runs on the lane with the setup reserve
+---------------------------------------
+
+From commit 4efd523 the flow's repair aims 5 ps above the lane's setup
+reserve of 65 ps at SS (``eco-trial.rst``). The rebuilt lane ran whole with
+``--record`` and gave SIGNOFF PASS. A later rebuild left the layout as it was
+but wrote the GDS again with new dates, which the top's ``levels`` check
+refused, so the lane ran whole once more on the GDS of commit ebf5808, which
+has no dates in it. The two runs gave the same figures.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   figures: ... power_mw=106.05 period_ns=0.714 setup_slack_ns=0.091809 hold_slack_ns=0.017841 ...
+   SIGNOFF PASS rast_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+=======================  ==========  ===========  ==================
+Figure                   Limit       Third run    Reserve, ebf5808
+=======================  ==========  ===========  ==================
+setup slack, SS          >= 0        +48.8 ps     +91.8 ps
+hold slack, FF           >= 0        +5.8 ps      +17.8 ps
+static IR drop           0.5%        0.452%       0.452%
+clock-pin slew, TT       60 ps       33.8 ps      32.4 ps
+power, workload          none        105.6 mW     106.0 mW
+coverage, lines          90%         passes       99.8%
+coverage, branches       90%         passes       99.3%
+mutants, all / control   85% / 70%   passes       26 of 30 / 19 of 20
+=======================  ==========  ===========  ==================
+
+The reserve took the SLVT share from 1.9% to 7.7% and the lane's cells
+after routing from 81,686 to 83,079. The run took 19 minutes with 8 cores.

@@ -1,17 +1,34 @@
 name,figure,value
+lorcha_rast,bench_cycles,18044
+lorcha_rast,bench_decider_wait_cycles,3396
+lorcha_rast,bench_spots_per_cycle,16
+lorcha_rast,cell_area_um2,6482.97
+lorcha_rast,core_area_um2,184876
+lorcha_rast,die_area_um2,186923
+lorcha_rast,excepted_endpoints,6502
+lorcha_rast,exceptions,12
+lorcha_rast,hold_slack_ns,0.008638
+lorcha_rast,max_delays_ns,0.714
+lorcha_rast,multicycles,3
+lorcha_rast,period_ns,0.714
+lorcha_rast,power_mw,477.568
+lorcha_rast,setup_slack_ns,0.073411
+lorcha_rast,synth_cells,24691
+lorcha_rast,timed_endpoints,37684
+lorcha_rast,wire_length_um,752034
 rast_lane,bench_cycles,18044
 rast_lane,bench_decider_wait_cycles,3396
 rast_lane,bench_spots_per_cycle,16
-rast_lane,cell_area_um2,12217.3
+rast_lane,cell_area_um2,12345
 rast_lane,core_area_um2,25471.4
 rast_lane,die_area_um2,26169.6
 rast_lane,excepted_endpoints,1044
 rast_lane,exceptions,6
-rast_lane,hold_slack_ns,0.005819
+rast_lane,hold_slack_ns,0.017841
 rast_lane,max_delays_ns,0.714
 rast_lane,period_ns,0.714
-rast_lane,power_mw,105.618
-rast_lane,setup_slack_ns,0.048838
+rast_lane,power_mw,106.047
+rast_lane,setup_slack_ns,0.091809
 rast_lane,synth_cells,65660
 rast_lane,timed_endpoints,61412
-rast_lane,wire_length_um,443960
+rast_lane,wire_length_um,441387
