@@ -33,13 +33,15 @@ sign-off, top               ebf5808     sign-off FAIL  +34.4 ps   0         +14.
 flow, top (new grid)        7d33360     detail route   +45.8 ps   0         +15.5 ps   277       0      184,876 um2
 sign-off, top               7d33360     sign-off OPEN  +73.4 ps   0         +8.6 ps    0         0      184,876 um2
 CI, both levels             7d33360     detail route   as above   0         as above   277       0      as above
+CI, both levels             7b46fbe     detail route   as above   0         as above   277       0      as above
 ==========================  ==========  =============  =========  ========  =========  ========  =====  ============
 
 From commit 4efd523 on, repair keeps the setup reserve for the late kit
 update. The CI run of 4b3955b routed both levels but failed its model test
 on the CI's Python packages; that of ff1ad15 passed. Commit 7d33360 brings
 the top's stronger grid; its CI run failed flat timing on a hold miss of
-1.1 ps that signoff/pending now lists. Sign-off rows give the worst hold over
+1.1 ps that signoff/pending lists from 7b46fbe on, whose CI run passed in
+27 minutes. Sign-off rows give the worst hold over
 every corner and mode. Commits from 4efd523 on build the same lane, and those from db910f7 to
 ebf5808 the same top, apart from the GDS's dates before ebf5808.
 The first placements ran on the tree committed as f9568e7 with the RTL of

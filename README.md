@@ -33,7 +33,7 @@ typical views and are estimates.
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 714 ps, setup slack >= 0 | lane +91.8 ps, top +73.4 ps | lane-signoff, top-signoff |
 | Hold at SS and FF, 8 ps uncertainty | >= 0 | lane +17.8 ps, top +8.6 ps | lane-signoff, top-signoff |
 | Both modes, `func` and `shift` | met | met at both levels | lane-signoff, top-signoff |
-| Flat timing across both levels, both modes | >= 0 | setup +1.6 ps at SS; hold -1.1 ps at FF on one trapezoid input (open) | `make flat`, ci |
+| Flat timing across both levels, both modes | >= 0 | setup +1.6 ps at SS; hold -1.1 ps at FF on one trapezoid input (open, listed) | `make flat`, ci of 7b46fbe |
 | Setup reserve for the late kit update | lane 65 ps, top 30 ps at SS (from the trials) | lane +91.8 ps, top +73.4 ps (flow +88.8, +45.8) | eco-trial, sign-off |
 | Spots per cycle | >= 15.8 | 16.0 | bench `workload` |
 | Standard cells | about 290,000 | 287,331 (4 x 65,660 + 24,691) synthesized | rtl-freeze |
@@ -49,7 +49,7 @@ typical views and are estimates.
 | Static IR drop | 0.5% lane, 2.5% top | lane 0.45%, top 2.15% with the lanes drawing 106 mW each (estimates) | lane-signoff, top-signoff |
 | DRC and LVS | no error beyond a stock block's | both levels pass | lane-signoff, top-signoff |
 | Equivalence of the final netlists | proved | both levels proved | ci, sign-off equiv |
-| Late kit update | no banned cell, targets met on the new extraction | trial: lane 1,089 and top 19 cells swapped, 0 left, setup +65.5 and +56.1 ps | eco-trial |
+| Late kit update | no banned cell, targets met on the new extraction | trial on the layouts of 4efd523: lane 1,089 and top 19 cells swapped, 0 left, setup +65.5 and +56.1 ps | eco-trial |
 | Mutants | 85% of 30, 70% of 20 in control | lane 87% and 95%; top 80% (open) and 90% | lane-signoff, top-signoff |
 | Coverage | 90% of lines and branches | lines 99.5%, branches 98.5% | top-signoff |
 
@@ -61,9 +61,9 @@ GDS, the equivalence proof of both final netlists, the routed-figure check
 (slack in both modes and the setup reserve), flat timing in both modes, the
 four-state reset simulation, the scan shift simulation, early sign-off on
 each placed layout and the floorplan check. `.ci/run` installs what it needs
-and calls it. A clean clone of commit ff1ad15 passed in 29 minutes with 8
-threads and built the very layouts that sign-off judged
-(`runs/ci-ff1ad15.rst`). `make signoff` rebuilds both levels to GDS and runs the whole
+and calls it. A clean clone of commit 7b46fbe passed in 27 minutes with 8
+threads, with an empty home folder, and built byte for byte the layouts that
+sign-off judged (`runs/ci-ff1ad15.rst` has an earlier run in full). `make signoff` rebuilds both levels to GDS and runs the whole
 sign-off of the lane, then of the top, and the project's own checks.
 
 | Target | What it does |
