@@ -21,6 +21,7 @@ FLOORPLAN_SCRIPTS := $(COMMON_SCRIPTS) flow/floorplan.tcl flow/lane_floorplan.tc
 PLACE_SCRIPTS := $(COMMON_SCRIPTS) flow/place.tcl
 CTS_SCRIPTS := $(COMMON_SCRIPTS) flow/cts.tcl
 ROUTE_SCRIPTS := $(COMMON_SCRIPTS) flow/route.tcl
+ECO_SCRIPTS := $(COMMON_SCRIPTS) flow/eco_ports.tcl
 FINAL_SCRIPTS := $(COMMON_SCRIPTS) flow/final.tcl
 ABSTRACT_SCRIPTS := $(COMMON_SCRIPTS) flow/abstract.tcl
 
@@ -30,7 +31,7 @@ LANE_SYNTH_VIEW := build/$(LANE)/synth_view.lib
 
 .PHONY: all ci synth floorplan place cts route final abstract flat check check-route bench coverage mutants signoff-early signoff \
 	four-state scan-shift images kit equiv equiv-$(LANE) equiv-$(TOP) eco-trial-$(LANE) eco-trial-$(TOP) model-test clean lane-synth-view counts check-bumps bumps \
-	$(foreach level,$(LEVELS),$(foreach step,synth floorplan place cts route final check check-route signoff-early signoff,$(step)-$(level)))
+	$(foreach level,$(LEVELS),$(foreach step,synth floorplan place cts route final check check-route signoff-early signoff,$(step)-$(level))) eco-$(TOP)
 
 all: final
 
@@ -105,14 +106,16 @@ $(call stage,$(1),cts,$(1)/3_place.odb,$(1)/4_cts,$$(CTS_SCRIPTS))
 route-$(1): cts-$(1)
 $(call stage,$(1),route,$(1)/4_cts.odb,$(1)/5_route,$$(ROUTE_SCRIPTS),,--out build/$(1)/5_route.spef)
 
-final-$(1): route-$(1)
-$(call stage,$(1),final,$(1)/5_route.odb,$(1)/6_final,$$(FINAL_SCRIPTS),$(if $(filter $(TOP),$(1)),--in build/$(LANE)/6_final.gds),--out build/$(1)/6_final.gds --out build/$(1)/6_final.v)
+# The top's final layout comes from its ECO stage on the routed database.
+final-$(1): $(if $(filter $(TOP),$(1)),eco-$(1),route-$(1))
+$(call stage,$(1),final,$(1)/$(if $(filter $(TOP),$(1)),5_eco,5_route).odb,$(1)/6_final,$$(FINAL_SCRIPTS),$(if $(filter $(TOP),$(1)),--in build/$(LANE)/6_final.gds),--out build/$(1)/6_final.gds --out build/$(1)/6_final.v)
 
 check-$(1):
 	env LEVEL=$(1) BUILD_DIR=build/$(1) $$(PYTHON) scripts/check_floorplan.py
 
 check-route-$(1):
 	$$(PYTHON) scripts/check_route.py $(1) build/$(1)/reports/route.txt signoff/pending
+	$(if $(filter $(TOP),$(1)),$$(PYTHON) scripts/check_route.py $(1) build/$(1)/reports/eco.txt signoff/pending --stage eco)
 
 # Early sign-off judges the placed DEF where placement has run, else the
 # synthesized netlist.
@@ -124,6 +127,15 @@ signoff-$(1): final-$(1) $(if $(filter $(LANE),$(1)),abstract)
 	$$(SIGNOFF) run -j $(THREADS) signoff/$(1).toml
 endef
 $(foreach level,$(LEVELS),$(eval $(call physical_steps,$(level))))
+
+# ECO on the routed top: delay buffers give every input path the hold margin
+# that flat timing of both levels needs (flow/eco_ports.tcl), and only the
+# nets that it changed are routed again.
+define eco_step
+eco-$(TOP): route-$(TOP)
+$(call stage,$(TOP),eco_ports,$(TOP)/5_route.odb,$(TOP)/5_eco,$$(ECO_SCRIPTS),--in build/$(TOP)/5_route.spef,--out build/$(TOP)/5_eco.spef)
+endef
+$(eval $(call eco_step))
 
 # One session for each corner, since a view written with several corners
 # loaded takes the slow clock-to-output at every corner.
@@ -223,7 +235,7 @@ signoff: signoff-$(LANE) signoff-$(TOP) flat four-state scan-shift check check-r
 # The flow runs level by level through detailed routing. Once a layout step of
 # a level fails, that level's later layout steps and every step of the top,
 # which needs the routed lane, are skipped and counted as failed.
-FLOW_STEPS = $(foreach level,$(LEVELS),$(addsuffix -$(level),synth floorplan place cts route final) $(if $(filter $(LANE),$(level)),abstract))
+FLOW_STEPS = $(foreach level,$(LEVELS),$(addsuffix -$(level),synth floorplan place cts route $(if $(filter $(TOP),$(level)),eco) final) $(if $(filter $(LANE),$(level)),abstract))
 CI_STEPS = bench coverage mutants model-test $(FLOW_STEPS) equiv-$(TOP) equiv-$(LANE) check-route flat four-state scan-shift signoff-early check
 
 ci:

@@ -13,7 +13,12 @@ proc physical_masters {} {
 }
 
 read_views ss
-read_db $build_dir/5_route.odb
+# The top's routed database has been through its ECO stage.
+if {$level eq "lorcha_rast"} {
+  read_db $build_dir/5_eco.odb
+} else {
+  read_db $build_dir/5_route.odb
+}
 
 # database, DEF and netlist
 write_db $build_dir/6_final.odb

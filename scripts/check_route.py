@@ -32,7 +32,8 @@ def main():
     parser = argparse.ArgumentParser(description="holds a routed level's figures to zero faults and positive slack")
     parser.add_argument("level")
     parser.add_argument("figures", help="the route stage's figures (reports/route.txt)")
-    parser.add_argument("pending", help="signoff/pending; rows LEVEL.route.ITEM excuse a miss")
+    parser.add_argument("pending", help="signoff/pending; rows LEVEL.STAGE.ITEM excuse a miss")
+    parser.add_argument("--stage", default="route", help="the stage whose figures these are (route, or eco at the top)")
     args = parser.parse_args()
 
     if not Path(args.figures).exists():
@@ -66,7 +67,7 @@ def main():
 
     failed = 0
     for item, (value, met) in items.items():
-        key = f"{args.level}.route.{item}"
+        key = f"{args.level}.{args.stage}.{item}"
         listed = any(fnmatch.fnmatchcase(key, pattern) for pattern in pending)
         if met:
             verdict = "pass"
