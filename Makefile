@@ -30,7 +30,7 @@ LANE_VIEWS := build/$(LANE)/$(LANE).lef build/$(LANE)/$(LANE)_ss.lib build/$(LAN
 LANE_SYNTH_VIEW := build/$(LANE)/synth_view.lib
 
 .PHONY: all ci synth floorplan place cts route final abstract flat check check-route bench coverage mutants signoff-early signoff \
-	four-state scan-shift images kit equiv equiv-$(LANE) equiv-$(TOP) eco-trial-$(LANE) eco-trial-$(TOP) model-test clean lane-synth-view counts check-bumps bumps \
+	four-state scan-shift images kit equiv equiv-$(LANE) equiv-$(TOP) eco-trial-$(LANE) eco-trial-$(TOP) top-abstract handoff model-test clean lane-synth-view counts check-bumps bumps \
 	$(foreach level,$(LEVELS),$(foreach step,synth floorplan place cts route final check check-route signoff-early signoff,$(step)-$(level))) eco-$(TOP)
 
 all: final
@@ -144,6 +144,30 @@ build/$(LANE)/abstract.stamp: final-$(LANE)
 		--in build/$(LANE)/6_final.odb --in constraints/$(LANE).sdc --in rtl/rast_pkg.sv $(addprefix --in ,$(ABSTRACT_SCRIPTS)) \
 		-- sh -c 'for corner in ss tt ff; do CORNER=$$corner $(call route,$(LANE),flow/abstract.tcl,_$$corner) || exit 1; done'
 
+# The top's views for chip integration, written the same way against the
+# lanes' views.
+TOP_VIEWS := build/$(TOP)/$(TOP).lef build/$(TOP)/$(TOP)_ss.lib build/$(TOP)/$(TOP)_tt.lib build/$(TOP)/$(TOP)_ff.lib
+top-abstract: final-$(TOP) abstract
+	$(STAMP) build/$(TOP)/abstract.stamp $(addprefix --out ,$(TOP_VIEWS)) \
+		--in build/$(TOP)/6_final.odb --in constraints/$(TOP).sdc --in rtl/rast_pkg.sv $(addprefix --in ,$(ABSTRACT_SCRIPTS)) \
+		$(addprefix --in ,$(LANE_VIEWS)) \
+		-- sh -c 'for corner in ss tt ff; do CORNER=$$corner $(call route,$(TOP),flow/abstract.tcl,_$$corner) || exit 1; done'
+
+# hand-off views of both levels in one folder
+HANDOFF := build/handoff
+handoff: top-abstract
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
+	for level in $(LEVELS); do \
+		cp build/$$level/6_final.gds $(HANDOFF)/gds/$$level.gds && \
+		cp build/$$level/$$level.lef $(HANDOFF)/lef/ && \
+		cp build/$$level/$${level}_ss.lib build/$$level/$${level}_tt.lib build/$$level/$${level}_ff.lib $(HANDOFF)/lib/ && \
+		cp build/$$level/6_final.v $(HANDOFF)/netlist/$$level.v && \
+		cp build/$$level/6_final_ss.spef $(HANDOFF)/spef/$$level.spef && \
+		cp constraints/$$level.sdc $(HANDOFF)/sdc/ || exit 1; \
+	done
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+
 # flat timing of the top with its lanes, on the final layouts of both levels
 flat: final
 	env FLAT_STAGE=6_final THREADS=$(THREADS) $(ROUTER) -no_init -no_splash -threads $(THREADS) -exit \
@@ -236,7 +260,7 @@ signoff: signoff-$(LANE) signoff-$(TOP) flat four-state scan-shift check check-r
 # a level fails, that level's later layout steps and every step of the top,
 # which needs the routed lane, are skipped and counted as failed.
 FLOW_STEPS = $(foreach level,$(LEVELS),$(addsuffix -$(level),synth floorplan place cts route $(if $(filter $(TOP),$(level)),eco) final) $(if $(filter $(LANE),$(level)),abstract))
-CI_STEPS = bench coverage mutants model-test $(FLOW_STEPS) equiv-$(TOP) equiv-$(LANE) check-route flat four-state scan-shift signoff-early check
+CI_STEPS = bench coverage mutants model-test $(FLOW_STEPS) equiv-$(TOP) equiv-$(LANE) check-route flat four-state scan-shift signoff-early check handoff
 
 ci:
 	@mkdir -p build; : > build/ci_steps.txt; failed=; blocked=; \

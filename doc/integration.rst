@@ -19,8 +19,10 @@ Clock          Period       Notes
 =============  ===========  ==========================================================
 
 In the shift mode (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at
-10 ns. The block's clock tree insertion delay is about 300 ps at SS, and its
-port budgets count from the mean clock arrival at the port registers.
+10 ns. At SS the clock tree's insertion delay is 489 to 511 ps at the top's
+``clk`` registers and from 411 ps at the lanes' registers, and 555 to 567 ps
+at the ``ring_clk`` registers (routed layouts of commit bccf7ef). The port
+budgets count from the mean clock arrival.
 
 Resets
 ------
@@ -50,7 +52,12 @@ Port timing
 -----------
 
 Input and output delays count from the mean clock arrival. Every port is
-driven by or drives a BUFx4 equivalent, with a 5 fF load.
+driven by or drives a BUFx4 equivalent, with a 5 fF load. The block's own
+sign-off takes that mean over the top's registers, since the lanes' registers
+lie inside their timing views. Flat timing takes it over the lanes' registers
+too, which arrive earlier, so the reference moves about 17 ps earlier at FF.
+Every input path keeps at least 30 ps of hold in the top alone, so it holds
+with either reference.
 
 ==================================================  ===========  =================
 Ports                                               Direction    Delay
@@ -116,11 +123,14 @@ View                      Content
 ========================  ==============================================================
 GDS                       the block with both levels merged
 LEF                       abstract of ``lorcha_rast``, and of ``rast_lane`` for reuse
-Liberty                   timing models of ``lorcha_rast`` and ``rast_lane`` at SS and FF
+Liberty                   timing models of ``lorcha_rast`` and ``rast_lane`` at SS, TT and FF
 netlist                   Verilog netlists of both levels after routing, with scan
-SPEF                      parasitics of both levels
+SPEF                      parasitics of both final layouts
 SDC                       constraints of the functional and shift modes
 ========================  ==============================================================
 
-The repository's Makefile builds every view from a clean checkout, and the
-README lists its targets.
+``make handoff`` builds every view from a clean checkout into
+``build/handoff``, with a SHA256SUMS file. The SDC files read the chain counts
+from ``rtl/rast_pkg.sv`` and the mean-arrival procedure from the sign-off
+command's ``sdc.tcl``, and take the mode from ``SIGNOFF_MODE`` (``func`` or
+``shift``).
