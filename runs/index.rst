@@ -34,6 +34,9 @@ flow, top (new grid)        7d33360     detail route   +45.8 ps   0         +15.
 sign-off, top               7d33360     sign-off OPEN  +73.4 ps   0         +8.6 ps    0         0      184,876 um2
 CI, both levels             7d33360     detail route   as above   0         as above   277       0      as above
 CI, both levels             7b46fbe     detail route   as above   0         as above   277       0      as above
+CI, both levels             ca2c58b     detail route   as above   0         as above   277       0      as above
+flow, top (port ECO)        bccf7ef     ECO route      +45.8 ps   0         +18.4 ps   277       0      184,876 um2
+sign-off, top               bccf7ef     sign-off OPEN  +73.4 ps   0         +17.8 ps   0         0      184,876 um2
 ==========================  ==========  =============  =========  ========  =========  ========  =====  ============
 
 From commit 4efd523 on, repair keeps the setup reserve for the late kit
@@ -41,7 +44,11 @@ update. The CI run of 4b3955b routed both levels but failed its model test
 on the CI's Python packages; that of ff1ad15 passed. Commit 7d33360 brings
 the top's stronger grid; its CI run failed flat timing on a hold miss of
 1.1 ps that signoff/pending lists from 7b46fbe on, whose CI run passed in
-27 minutes. Sign-off rows give the worst hold over
+27 minutes. The CI run of 0d878b9 stopped at its first step, because NumPy
+2.5.5 needs Python 3.12 and CI's ``python3`` is 3.11; ca2c58b pins NumPy
+2.3.5 and passed in 27 minutes (1,598 s) with CI's own PATH. From bccf7ef on
+the top's routed database passes through the port hold ECO, which ends the
+flat hold miss. Sign-off rows give the worst hold over
 every corner and mode. Commits from 4efd523 on build the same lane, and those from db910f7 to
 ebf5808 the same top, apart from the GDS's dates before ebf5808.
 The first placements ran on the tree committed as f9568e7 with the RTL of
@@ -65,3 +72,5 @@ Records
 * ``rtl-freeze.rst``: the RTL freeze, the frozen RTL's synthesis and outline.
 * ``ci-ff1ad15.rst``: the first CI run with coverage, flat timing in both modes
   and the setup reserve, and the one before it, which failed its model test.
+* ``eco-ports.rst``: the ECO on the routed top that gives every input path
+  30 ps of hold, and the flat hold miss that it ends.

@@ -2,20 +2,20 @@ name,figure,value
 lorcha_rast,bench_cycles,18044
 lorcha_rast,bench_decider_wait_cycles,3396
 lorcha_rast,bench_spots_per_cycle,16
-lorcha_rast,cell_area_um2,6482.97
+lorcha_rast,cell_area_um2,6496.67
 lorcha_rast,core_area_um2,184876
 lorcha_rast,die_area_um2,186923
 lorcha_rast,excepted_endpoints,6502
 lorcha_rast,exceptions,12
-lorcha_rast,hold_slack_ns,0.008638
+lorcha_rast,hold_slack_ns,0.017828
 lorcha_rast,max_delays_ns,0.714
 lorcha_rast,multicycles,3
 lorcha_rast,period_ns,0.714
-lorcha_rast,power_mw,477.568
+lorcha_rast,power_mw,477.601
 lorcha_rast,setup_slack_ns,0.073411
 lorcha_rast,synth_cells,24691
 lorcha_rast,timed_endpoints,37684
-lorcha_rast,wire_length_um,752034
+lorcha_rast,wire_length_um,752246
 rast_lane,bench_cycles,18044
 rast_lane,bench_decider_wait_cycles,3396
 rast_lane,bench_spots_per_cycle,16

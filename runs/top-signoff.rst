@@ -1,7 +1,7 @@
 Whole sign-off of the top
 =========================
 
-``signoff run signoff/lorcha_rast.toml`` ran whole on the routed top four
+``signoff run signoff/lorcha_rast.toml`` ran whole on the routed top five
 times, each after the lane had passed its own whole run on the same lane
 layout.
 
@@ -144,3 +144,36 @@ because it counts the input's delay from the mean clock arrival over the
 lanes' registers too. The top alone holds that path with +15.5 ps
 (``signoff/pending``). The SRAMs have typical views only, so the timing and
 power figures that touch them are estimates.
+
+Fifth run, layout of commit bccf7ef
+-----------------------------------
+
+The top's routed database now passes through the port hold ECO
+(``eco-ports.rst``) before its final stage. The lane and its own run stayed
+as they were. The run took 61 minutes with 7 cores, and was recorded.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2484 s
+   PASS  slack        36 of 36 items passed, 2506 s
+   PASS  ir           2 of 2 items passed, 2795 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  mutants      1 of 2 items passed, 1063 s
+   figures: ... power_mw=477.6 period_ns=0.714 setup_slack_ns=0.073411 hold_slack_ns=0.017828 ...
+   SIGNOFF OPEN lorcha_rast (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+=============================  ===============  ===============
+Item                           Fourth run       Fifth run
+=============================  ===============  ===============
+setup at SS (both modes)       +73.4 ps         +73.4 ps
+hold, worst corner and mode    +8.6 ps          +17.8 ps
+IR drop, VDD                   2.15%            2.15%
+clock-pin slew, TT             34.3 ps          34.3 ps
+DRC violations                 0                0
+power, workload, TT            477.6 mW         477.6 mW
+mutants, all / control         24 of 30 / 18    24 of 30 / 18
+                               of 20            of 20
+=============================  ===============  ===============
+
+The worst hold is now at FF between two registers of ``u_input``
+(``broadcast_left[18]`` to ``left_rows[16]``), +17.8 ps. The mutant check stays open for the reasons in ``mutants.rst``.

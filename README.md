@@ -25,15 +25,15 @@ Open items stand in `signoff/pending` and in the table below.
 
 Sign-off figures are the sign-off command's own, from the whole runs in
 `runs/lane-signoff.rst` and `runs/top-signoff.rst`, on the layouts that
-commit 7d33360 builds. Timing and power that touch the SRAMs rest on their
+commit bccf7ef builds. Timing and power that touch the SRAMs rest on their
 typical views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 714 ps, setup slack >= 0 | lane +91.8 ps, top +73.4 ps | lane-signoff, top-signoff |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | lane +17.8 ps, top +8.6 ps | lane-signoff, top-signoff |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | lane +17.8 ps, top +17.8 ps | lane-signoff, top-signoff |
 | Both modes, `func` and `shift` | met | met at both levels | lane-signoff, top-signoff |
-| Flat timing across both levels, both modes | >= 0 | setup +1.6 ps at SS; hold -1.1 ps at FF on one trapezoid input (open, listed) | `make flat`, ci of 7b46fbe |
+| Flat timing across both levels, both modes | >= 0 | setup +1.6 ps at SS, hold +16.5 ps at FF | `make flat` on the layouts of bccf7ef, eco-ports |
 | Setup reserve for the late kit update | lane 65 ps, top 30 ps at SS (from the trials) | lane +91.8 ps, top +73.4 ps (flow +88.8, +45.8) | eco-trial, sign-off |
 | Spots per cycle | >= 15.8 | 16.0 | bench `workload` |
 | Standard cells | about 290,000 | 287,331 (4 x 65,660 + 24,691) synthesized | rtl-freeze |
@@ -56,8 +56,8 @@ typical views and are estimates.
 ## Building
 
 The test command is `make ci`. It runs the bench, coverage, mutants and the
-model's own test, then the flow of both levels through detailed routing to
-GDS, the equivalence proof of both final netlists, the routed-figure check
+model's own test, then the flow of both levels through detailed routing, the
+top's ECO stage and GDS, the equivalence proof of both final netlists, the routed-figure check
 (slack in both modes and the setup reserve), flat timing in both modes, the
 four-state reset simulation, the scan shift simulation, early sign-off on
 each placed layout and the floorplan check. `.ci/run` installs what it needs
@@ -71,6 +71,8 @@ sign-off of the lane, then of the top, and the project's own checks.
 | `make synth` | synthesis of the lane, then of the top with the lane as a block |
 | `make floorplan`, `make place` | floorplan, power grid, scan swap and stitch, placement of both levels |
 | `make cts`, `make route`, `make final` | clock tree, routing, GDS and final netlist of both levels |
+| `make eco-lorcha_rast` | the top's ECO on its routed database, which gives every input path 30 ps of hold |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make flat` | flat timing of the top with its four lanes, both modes |
 | `make four-state`, `make scan-shift` | the four-state reset simulation and the shift through every chain |
 | `make kit`, `make eco-trial-rast_lane`, `make eco-trial-lorcha_rast` | the updated kit, and the late kit update tried on each routed level |
@@ -101,7 +103,7 @@ OpenROAD, KLayout and the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 | `model/` | the bit-exact reference model and its test |
 | `tests/` | the case generator and the cases it writes |
 | `constraints/` | SDC of each level, modes `func` and `shift` |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and final stages |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, final and abstract stages |
 | `scripts/` | the floorplan check, flat timing, cell counts, bump sources, stamps |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
