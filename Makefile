@@ -30,7 +30,7 @@ LANE_VIEWS := build/$(LANE)/$(LANE).lef build/$(LANE)/$(LANE)_ss.lib build/$(LAN
 LANE_SYNTH_VIEW := build/$(LANE)/synth_view.lib
 
 .PHONY: all ci synth floorplan place cts route final abstract flat check check-route bench coverage mutants signoff-early signoff \
-	four-state scan-shift images kit equiv equiv-$(LANE) equiv-$(TOP) eco-trial-$(LANE) eco-trial-$(TOP) top-abstract handoff model-test clean lane-synth-view counts check-bumps bumps \
+	four-state scan-shift images kit equiv equiv-$(LANE) equiv-$(TOP) kit-eco kit-eco-$(LANE) kit-eco-$(TOP) kit-eco-views signoff-kit-eco top-abstract handoff model-test clean lane-synth-view counts check-bumps bumps \
 	$(foreach level,$(LEVELS),$(foreach step,synth floorplan place cts route final check check-route signoff-early signoff,$(step)-$(level))) eco-$(TOP)
 
 all: final
@@ -204,23 +204,61 @@ model-test:
 	$(PYTHON) -m pytest -q model/
 
 # late kit update
-# The updated kit is derived into build/ from the installed one. The trial
-# swaps every banned cell of the routed lane and reroutes on the new RC.
+# The updated kit is derived into build/kit from the installed one. The ECO
+# works on copies of the closed levels in build/eco: it swaps every banned
+# cell, repairs on the new RC and routes again only the nets that changed.
+# The top's ECO reads the updated lane's views, so the lane goes first.
 KIT_HOME := $(CURDIR)/build/kit
+KIT_FILES := $(KIT_HOME)/banned_cells.txt $(KIT_HOME)/replacements.tsv \
+	$(KIT_HOME)/platforms/asap7/setRC.tcl $(KIT_HOME)/platforms/asap7/rcx_patterns.rules
+SWAP_SCRIPTS := $(COMMON_SCRIPTS) flow/eco_swap.tcl
+KIT_LANE_VIEWS := build/eco/$(LANE)/$(LANE).lef build/eco/$(LANE)/$(LANE)_ss.lib build/eco/$(LANE)/$(LANE)_tt.lib \
+	build/eco/$(LANE)/$(LANE)_ff.lib
 
 kit:
 	$(PYTHON) scripts/derive_kit.py --platform $(PLATFORM_DIR) --out $(KIT_HOME)
 
-# The top's trial keeps the lane's views from the installed kit, so it
-# measures the top's own loss.
-define eco_trial
-eco-trial-$(1): kit final-$(1)
+# $(call in_kit,LEVEL,SCRIPT[,LOG_SUFFIX]) runs a stage on a level's copy with the updated kit
+in_kit = env LEVEL=$(1) BUILD_DIR=build/eco/$(1) LANE_BUILD_DIR=build/eco/$(LANE) THREADS=$(THREADS) FLOW_HOME=$(KIT_HOME) \
+	ECO_START=build/$(1)/6_final.odb ECO_BASE_PLATFORM=$(PLATFORM_DIR) FINAL_SOURCE=build/eco/$(1)/6_eco.odb \
+	$(ROUTER) -no_init -no_splash -threads $(THREADS) -exit -log build/eco/$(1)/$(basename $(notdir $(2)))$(3).log $(2)
+
+define kit_eco
+kit-eco-$(1): kit final-$(1) $(if $(filter $(TOP),$(1)),kit-eco-views)
 	mkdir -p build/eco/$(1)
-	cp build/$(1)/6_final.odb build/eco/$(1)/
-	env LEVEL=$(1) BUILD_DIR=build/eco/$(1) LANE_BUILD_DIR=build/$(LANE) THREADS=$$(THREADS) FLOW_HOME=$$(KIT_HOME) ECO_BASE_PLATFORM=$$(PLATFORM_DIR) \
-		$$(ROUTER) -no_init -no_splash -threads $$(THREADS) -exit -log build/eco/$(1)/eco_swap.log flow/eco_swap.tcl
+	$$(STAMP) build/eco/$(1)/swap.stamp --out build/eco/$(1)/6_eco.odb --out build/eco/$(1)/6_eco.def --out build/eco/$(1)/6_eco.v \
+		--in build/$(1)/6_final.odb --in constraints/$(1).sdc --in rtl/rast_pkg.sv $$(addprefix --in ,$$(SWAP_SCRIPTS) $$(KIT_FILES)) \
+		$(if $(filter $(TOP),$(1)),$$(addprefix --in ,$$(KIT_LANE_VIEWS))) \
+		-- $$(call in_kit,$(1),flow/eco_swap.tcl)
+	$$(STAMP) build/eco/$(1)/final.stamp --out build/eco/$(1)/6_final.odb --out build/eco/$(1)/6_final.def \
+		--out build/eco/$(1)/6_final.v --out build/eco/$(1)/6_final.gds \
+		--in build/eco/$(1)/6_eco.odb $$(addprefix --in ,$$(FINAL_SCRIPTS)) $(if $(filter $(TOP),$(1)),--in build/eco/$(LANE)/6_final.gds) \
+		-- $$(call in_kit,$(1),flow/final.tcl)
 endef
-$(foreach level,$(LEVELS),$(eval $(call eco_trial,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call kit_eco,$(level))))
+
+# the updated lane's LEF and timing views, one session a corner
+kit-eco-views: kit-eco-$(LANE)
+	$(STAMP) build/eco/$(LANE)/abstract.stamp $(addprefix --out ,$(KIT_LANE_VIEWS)) \
+		--in build/eco/$(LANE)/6_final.odb --in constraints/$(LANE).sdc --in rtl/rast_pkg.sv \
+		$(addprefix --in ,$(ABSTRACT_SCRIPTS) $(KIT_FILES)) \
+		-- sh -c 'for corner in ss tt ff; do CORNER=$$corner $(call in_kit,$(LANE),flow/abstract.tcl,_$$corner) || exit 1; done'
+
+# both levels updated, with no banned cell left, zero slack at least on the
+# flow's own extraction, and each netlist proved equal to the RTL
+kit-eco: kit-eco-$(LANE) kit-eco-views kit-eco-$(TOP)
+	$(PYTHON) scripts/check_banned.py $(KIT_HOME)/banned_cells.txt build/eco/$(LANE)/6_final.def build/eco/$(TOP)/6_final.def
+	$(PYTHON) scripts/check_route.py $(LANE) build/eco/$(LANE)/reports/eco_repair.txt signoff/pending --stage kit --no-reserve
+	$(PYTHON) scripts/check_route.py $(TOP) build/eco/$(TOP)/reports/eco_repair.txt signoff/pending --stage kit --no-reserve
+	for level in $(LEVELS); do \
+		env SYNTHESIS=$(SYNTHESIS) EQUIVALENCE=$(EQUIVALENCE) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+			tools/equiv.sh $$level --netlist build/eco/$$level/6_final.v --out build/equiv/$${level}_kit || exit 1; \
+	done
+
+# the whole sign-off of both updated levels, lane first
+signoff-kit-eco: kit-eco
+	$(SIGNOFF) run -j $(THREADS) eco/$(LANE).toml
+	$(SIGNOFF) run -j $(THREADS) eco/$(TOP).toml
 
 # pictures of the final layouts, small enough for the run records
 images:
@@ -251,8 +289,9 @@ scan-shift:
 
 signoff-early: $(foreach level,$(LEVELS),signoff-early-$(level))
 
-# the whole sign-off of both levels, lane first, and the project's own checks
-signoff: signoff-$(LANE) signoff-$(TOP) flat four-state scan-shift check check-route
+# the whole sign-off of both levels, lane first, the project's own checks, and
+# the whole sign-off of both levels after the kit update
+signoff: signoff-$(LANE) signoff-$(TOP) flat four-state scan-shift check check-route signoff-kit-eco
 
 # continuous integration
 # Every step runs and is timed, and a failure in any of them fails the whole.
@@ -260,7 +299,7 @@ signoff: signoff-$(LANE) signoff-$(TOP) flat four-state scan-shift check check-r
 # a level fails, that level's later layout steps and every step of the top,
 # which needs the routed lane, are skipped and counted as failed.
 FLOW_STEPS = $(foreach level,$(LEVELS),$(addsuffix -$(level),synth floorplan place cts route $(if $(filter $(TOP),$(level)),eco) final) $(if $(filter $(LANE),$(level)),abstract))
-CI_STEPS = bench coverage mutants model-test $(FLOW_STEPS) equiv-$(TOP) equiv-$(LANE) check-route flat four-state scan-shift signoff-early check handoff
+CI_STEPS = bench coverage mutants model-test $(FLOW_STEPS) equiv-$(TOP) equiv-$(LANE) check-route flat four-state scan-shift signoff-early check handoff kit-eco
 
 ci:
 	@mkdir -p build; : > build/ci_steps.txt; failed=; blocked=; \

@@ -15,8 +15,10 @@ if {[info exists ::env(ECO_START)]} {
 read_corner_views $timing_corners
 read_db $start_db
 set ::clock_tree_built 1
+set_mode func
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+time_shift_mode
 set_layers_and_rc
 set block [ord::get_db_block]
 
@@ -337,7 +339,7 @@ set pins_before [net_pins]
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
-set eco_hold [tcl::mathfunc::min {*}[lmap corner $timing_corners {worst_slack -min -scene $corner}]]
+set eco_hold [tcl::mathfunc::min {*}[lmap scene $timed_scenes {worst_slack -min -scene $scene}]]
 puts [format "hold before its repair: %.1f ps" $eco_hold]
 if {$eco_hold < 0} {
   repair_timing -hold -hold_margin 0
@@ -347,6 +349,12 @@ set touched [reroute $pins_before]
 fill_and_connect
 set antenna_violations [check_antennas -report_file $reports_dir/eco_antenna.txt]
 measure repair $platform/rcx_patterns.rules
+set opens [check_wiring]
+set out [open $reports_dir/eco_repair.txt a]
+puts $out "router_violations [router_violations]"
+puts $out "wiring_faults $opens"
+puts $out "antenna_violations $antenna_violations"
+close $out
 
 set remaining [banned_instances]
 set out [open $reports_dir/eco_banned.txt a]

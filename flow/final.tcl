@@ -13,8 +13,11 @@ proc physical_masters {} {
 }
 
 read_views ss
-# The top's routed database has been through its ECO stage.
-if {$level eq "lorcha_rast"} {
+# The top's routed database has been through its ECO stage. The kit
+# update's ECO names its own database.
+if {[info exists ::env(FINAL_SOURCE)]} {
+  read_db $::env(FINAL_SOURCE)
+} elseif {$level eq "lorcha_rast"} {
   read_db $build_dir/5_eco.odb
 } else {
   read_db $build_dir/5_route.odb

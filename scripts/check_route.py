@@ -34,6 +34,8 @@ def main():
     parser.add_argument("figures", help="the route stage's figures (reports/route.txt)")
     parser.add_argument("pending", help="signoff/pending; rows LEVEL.STAGE.ITEM excuse a miss")
     parser.add_argument("--stage", default="route", help="the stage whose figures these are (route, or eco at the top)")
+    parser.add_argument("--no-reserve", action="store_true",
+                        help="hold the figures to zero slack alone, as after the kit update, which spends the reserve")
     args = parser.parse_args()
 
     if not Path(args.figures).exists():
@@ -58,7 +60,7 @@ def main():
             items[f"{check}_{corner}"] = (value, value is not None and float(value) >= 0)
 
     # the setup reserve for the late kit update, at SS
-    reserve = figures.get("setup_reserve_ps")
+    reserve = "0" if args.no_reserve else figures.get("setup_reserve_ps")
     slow = figures.get("setup_wns_ss_ps")
     if reserve is None or slow is None:
         items["setup_reserve"] = (None, False)

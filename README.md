@@ -75,7 +75,8 @@ sign-off of the lane, then of the top, and the project's own checks.
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of both levels in `build/handoff` |
 | `make flat` | flat timing of the top with its four lanes, both modes |
 | `make four-state`, `make scan-shift` | the four-state reset simulation and the shift through every chain |
-| `make kit`, `make eco-trial-rast_lane`, `make eco-trial-lorcha_rast` | the updated kit, and the late kit update tried on each routed level |
+| `make kit`, `make kit-eco` | the updated kit, and the late kit update as an ECO on both closed levels in `build/eco`, with the banned-cell check, the routed-figure check and the equivalence proof |
+| `make signoff-kit-eco` | the whole sign-off of both levels after the kit update (`eco/`) |
 | `make images` | small pictures of both final layouts |
 | `make equiv` | the equivalence proof of each level's final netlist with its RTL |
 | `make abstract` | the lane's LEF and its SS, TT and FF timing views |
@@ -107,5 +108,6 @@ OpenROAD, KLayout and the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 | `scripts/` | the floorplan check, flat timing, cell counts, bump sources, stamps |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
+| `eco/` | sign-off configuration of both levels after the late kit update |
 | `runs/` | the run table and the records of runs that decided something |
 | `tools/` | everything that names the tools |
