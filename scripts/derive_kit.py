@@ -431,10 +431,15 @@ def main():
     parser.add_argument("--corner", default="TT", help="Liberty corner whose pins and functions are read")
     args = parser.parse_args()
 
+    # The kit's derived files may go to the build folder, which git ignores,
+    # and nowhere else in the repository.
     repository = Path(__file__).resolve().parent.parent
+    build = repository / "build"
     out = args.out.resolve()
-    if out == repository or repository in out.parents:
-        sys.exit(f"derive_kit: {args.out} lies inside the repository; give a build folder")
+    inside = out == repository or repository in out.parents
+    in_build = out == build or build in out.parents
+    if inside and not in_build:
+        sys.exit(f"derive_kit: {args.out} lies inside the repository outside build/; give a build folder")
     platform = args.platform.resolve()
 
     # router RC
