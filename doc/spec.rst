@@ -1088,9 +1088,10 @@ it to the higher wire capacitance, worst on the broadcast along the strip.
 Closure therefore keeps
 a **setup reserve at SS of 65 ps in the lane and 30 ps at the top**, so that
 the update needs no repair of setup. Repair in the flow aims 5 ps above each.
-The top's trial used the lanes' views from the installed kit, so the lanes'
-own loss on their port paths is not in its figure. Those paths start or end
-at a register beside the pin and have a half-period budget on each side.
+The update itself is an ECO on the closed databases: the lane first, whose
+views are then written again on the updated kit, and then the top, which
+reads those views. Each level has its own sign-off configuration for it,
+with the same limits and a frozen table whose start is the closed layout.
 
 Verification
 ------------

@@ -37,6 +37,10 @@ CI, both levels             7b46fbe     detail route   as above   0         as a
 CI, both levels             ca2c58b     detail route   as above   0         as above   277       0      as above
 flow, top (port ECO)        bccf7ef     ECO route      +45.8 ps   0         +18.4 ps   277       0      184,876 um2
 sign-off, top               bccf7ef     sign-off OPEN  +73.4 ps   0         +17.8 ps   0         0      184,876 um2
+kit update ECO, lane        d6691cd     ECO route      +65.5 ps   0         +17.2 ps   n/a       0      25,471 um2
+kit update ECO, top         d6691cd     ECO route      +40.6 ps   0         +18.9 ps   n/a       0      184,876 um2
+sign-off, lane, kit update  d6691cd     sign-off PASS  +69.5 ps   0         +16.7 ps   0         0      25,471 um2
+sign-off, top, kit update   d6691cd     sign-off OPEN  +66.8 ps   0         +18.5 ps   0         0      184,876 um2
 ==========================  ==========  =============  =========  ========  =========  ========  =====  ============
 
 From commit 4efd523 on, repair keeps the setup reserve for the late kit
@@ -74,3 +78,5 @@ Records
   and the setup reserve, and the one before it, which failed its model test.
 * ``eco-ports.rst``: the ECO on the routed top that gives every input path
   30 ps of hold, and the flat hold miss that it ends.
+* ``kit-eco.rst``: the late kit update as an ECO on both closed levels, and
+  the whole sign-off of both updated levels.

@@ -17,9 +17,10 @@ The design is **not signed off**. The lane partition `rast_lane` gives
 its whole run and ends SIGNOFF OPEN on the one left: its mutant check
 catches 24 of 30 mutants where 26 are needed (`runs/top-signoff.rst`). By the arguments in `runs/mutants.rst`, none of the six
 survivors changes an output under any legal input. The RTL is frozen at commit 12191cb
-(`runs/rtl-freeze.rst`). The late kit update has been tried on both routed
-levels and sets the setup reserve that each level keeps (`runs/eco-trial.rst`).
-Open items stand in `signoff/pending` and in the table below.
+(`runs/rtl-freeze.rst`). The late kit update is taken as an ECO on both
+closed levels (`runs/kit-eco.rst`): on the updated kit the lane gives
+**SIGNOFF PASS**, and the top passes 29 checks and stays open on the same
+mutant check. Open items stand in `signoff/pending` and in the table below.
 
 ## Targets and results
 
@@ -49,7 +50,7 @@ typical views and are estimates.
 | Static IR drop | 0.5% lane, 2.5% top | lane 0.45%, top 2.15% with the lanes drawing 106 mW each (estimates) | lane-signoff, top-signoff |
 | DRC and LVS | no error beyond a stock block's | both levels pass | lane-signoff, top-signoff |
 | Equivalence of the final netlists | proved | both levels proved | ci, sign-off equiv |
-| Late kit update | no banned cell, targets met on the new extraction | trial on the layouts of 4efd523: lane 1,089 and top 19 cells swapped, 0 left, setup +65.5 and +56.1 ps | eco-trial |
+| Late kit update | no banned cell, targets met on the new extraction, outline, pins and macros unchanged | ECO of the closed layouts: lane 1,089 and top 19 cells swapped, 0 left; sign-off on the updated kit: lane PASS (setup +69.5 ps, hold +16.7 ps), top open on mutants only (setup +66.8 ps, hold +18.5 ps, IR 2.16%); frozen ports, pins, outline and clock tree | kit-eco |
 | Mutants | 85% of 30, 70% of 20 in control | lane 87% and 95%; top 80% (open) and 90% | lane-signoff, top-signoff |
 | Coverage | 90% of lines and branches | lines 99.5%, branches 98.5% | top-signoff |
 
