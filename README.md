@@ -50,7 +50,7 @@ typical views and are estimates.
 | Static IR drop | 0.5% lane, 2.5% top | lane 0.45%, top 2.15% with the lanes drawing 106 mW each (estimates) | lane-signoff, top-signoff |
 | DRC and LVS | no error beyond a stock block's | both levels pass | lane-signoff, top-signoff |
 | Equivalence of the final netlists | proved | both levels proved | ci, sign-off equiv |
-| Late kit update | no banned cell, targets met on the new extraction, outline, pins and macros unchanged | ECO of the closed layouts: lane 1,089 and top 19 cells swapped, 0 left; sign-off on the updated kit: lane PASS (setup +69.5 ps, hold +16.7 ps), top open on mutants only (setup +66.8 ps, hold +18.5 ps, IR 2.16%); frozen ports, pins, outline and clock tree | kit-eco |
+| Late kit update | no banned cell, targets met on the new extraction, outline, pins and macros unchanged | ECO of the closed layouts: lane 1,089 and top 19 cells swapped, 0 left; sign-off on the updated kit: lane PASS (setup +69.5 ps, hold +16.7 ps), top open on mutants only (setup +66.8 ps, hold +18.5 ps, IR 2.16%); frozen ports, pins, outline and clock tree, macros held by the ECO script | kit-eco |
 | Mutants | 85% of 30, 70% of 20 in control | lane 87% and 95%; top 80% (open) and 90% | lane-signoff, top-signoff |
 | Coverage | 90% of lines and branches | lines 99.5%, branches 98.5% | top-signoff |
 
