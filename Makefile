@@ -30,7 +30,7 @@ LANE_VIEWS := build/$(LANE)/$(LANE).lef build/$(LANE)/$(LANE)_ss.lib build/$(LAN
 LANE_SYNTH_VIEW := build/$(LANE)/synth_view.lib
 
 .PHONY: all ci synth floorplan place cts route final abstract flat check check-route bench coverage mutants signoff-early signoff \
-	four-state scan-shift images kit equiv equiv-$(LANE) equiv-$(TOP) kit-eco kit-eco-$(LANE) kit-eco-$(TOP) kit-eco-views signoff-kit-eco top-abstract handoff model-test clean lane-synth-view counts check-bumps bumps \
+	four-state scan-shift images kit equiv equiv-$(LANE) equiv-$(TOP) kit-eco kit-eco-$(LANE) kit-eco-$(TOP) kit-eco-views kit-eco-top-views signoff-kit-eco top-abstract handoff handoff-kit model-test clean lane-synth-view counts check-bumps bumps \
 	$(foreach level,$(LEVELS),$(foreach step,synth floorplan place cts route final check check-route signoff-early signoff,$(step)-$(level))) eco-$(TOP)
 
 all: final
@@ -154,19 +154,24 @@ top-abstract: final-$(TOP) abstract
 		-- sh -c 'for corner in ss tt ff; do CORNER=$$corner $(call route,$(TOP),flow/abstract.tcl,_$$corner) || exit 1; done'
 
 # hand-off views of both levels in one folder
+# $(call collect_views,SOURCE,DESTINATION) gathers them from SOURCE/LEVEL.
+define collect_views
+	rm -rf $(2)
+	mkdir -p $(2)/gds $(2)/lef $(2)/lib $(2)/netlist $(2)/spef $(2)/sdc
+	for level in $(LEVELS); do \
+		cp $(1)/$$level/6_final.gds $(2)/gds/$$level.gds && \
+		cp $(1)/$$level/$$level.lef $(2)/lef/ && \
+		cp $(1)/$$level/$${level}_ss.lib $(1)/$$level/$${level}_tt.lib $(1)/$$level/$${level}_ff.lib $(2)/lib/ && \
+		cp $(1)/$$level/6_final.v $(2)/netlist/$$level.v && \
+		cp $(1)/$$level/6_final_ss.spef $(2)/spef/$$level.spef && \
+		cp constraints/$$level.sdc $(2)/sdc/ || exit 1; \
+	done
+	cd $(2) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+endef
+
 HANDOFF := build/handoff
 handoff: top-abstract
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/gds $(HANDOFF)/lef $(HANDOFF)/lib $(HANDOFF)/netlist $(HANDOFF)/spef $(HANDOFF)/sdc
-	for level in $(LEVELS); do \
-		cp build/$$level/6_final.gds $(HANDOFF)/gds/$$level.gds && \
-		cp build/$$level/$$level.lef $(HANDOFF)/lef/ && \
-		cp build/$$level/$${level}_ss.lib build/$$level/$${level}_tt.lib build/$$level/$${level}_ff.lib $(HANDOFF)/lib/ && \
-		cp build/$$level/6_final.v $(HANDOFF)/netlist/$$level.v && \
-		cp build/$$level/6_final_ss.spef $(HANDOFF)/spef/$$level.spef && \
-		cp constraints/$$level.sdc $(HANDOFF)/sdc/ || exit 1; \
-	done
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	$(call collect_views,build,$(HANDOFF))
 
 # flat timing of the top with its lanes, on the final layouts of both levels
 flat: final
@@ -243,6 +248,18 @@ kit-eco-views: kit-eco-$(LANE)
 		--in build/eco/$(LANE)/6_final.odb --in constraints/$(LANE).sdc --in rtl/rast_pkg.sv \
 		$(addprefix --in ,$(ABSTRACT_SCRIPTS) $(KIT_FILES)) \
 		-- sh -c 'for corner in ss tt ff; do CORNER=$$corner $(call in_kit,$(LANE),flow/abstract.tcl,_$$corner) || exit 1; done'
+
+# the updated top's views, and the hand-off views of both updated levels
+KIT_TOP_VIEWS := build/eco/$(TOP)/$(TOP).lef build/eco/$(TOP)/$(TOP)_ss.lib build/eco/$(TOP)/$(TOP)_tt.lib \
+	build/eco/$(TOP)/$(TOP)_ff.lib
+kit-eco-top-views: kit-eco-$(TOP)
+	$(STAMP) build/eco/$(TOP)/abstract.stamp $(addprefix --out ,$(KIT_TOP_VIEWS)) \
+		--in build/eco/$(TOP)/6_final.odb --in constraints/$(TOP).sdc --in rtl/rast_pkg.sv \
+		$(addprefix --in ,$(ABSTRACT_SCRIPTS) $(KIT_FILES) $(KIT_LANE_VIEWS)) \
+		-- sh -c 'for corner in ss tt ff; do CORNER=$$corner $(call in_kit,$(TOP),flow/abstract.tcl,_$$corner) || exit 1; done'
+
+handoff-kit: kit-eco kit-eco-top-views
+	$(call collect_views,build/eco,build/handoff_kit)
 
 # both levels updated, with no banned cell left, zero slack at least on the
 # flow's own extraction, and each netlist proved equal to the RTL

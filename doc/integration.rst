@@ -130,7 +130,10 @@ SDC                       constraints of the functional and shift modes
 ========================  ==============================================================
 
 ``make handoff`` builds every view from a clean checkout into
-``build/handoff``, with a SHA256SUMS file. The SDC files read the chain counts
+``build/handoff``, with a SHA256SUMS file. ``make handoff-kit`` builds the
+same views of both levels after the late kit update into
+``build/handoff_kit``, with the timing views and parasitics on the updated
+kit's extraction. The SDC files read the chain counts
 from ``rtl/rast_pkg.sv`` and the mean-arrival procedure from the sign-off
 command's ``sdc.tcl``, and take the mode from ``SIGNOFF_MODE`` (``func`` or
 ``shift``).

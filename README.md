@@ -78,6 +78,7 @@ sign-off of the lane, then of the top, and the project's own checks.
 | `make four-state`, `make scan-shift` | the four-state reset simulation and the shift through every chain |
 | `make kit`, `make kit-eco` | the updated kit, and the late kit update as an ECO on both closed levels in `build/eco`, with the banned-cell check, the routed-figure check and the equivalence proof |
 | `make signoff-kit-eco` | the whole sign-off of both levels after the kit update (`eco/`) |
+| `make handoff-kit` | the hand-off views of both levels after the kit update in `build/handoff_kit` |
 | `make images` | small pictures of both final layouts |
 | `make equiv` | the equivalence proof of each level's final netlist with its RTL |
 | `make abstract` | the lane's LEF and its SS, TT and FF timing views |
