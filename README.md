@@ -44,7 +44,7 @@ typical views and are estimates.
 | Channels between lanes | <= 12 um | 10.01 to 10.06 um | floorplan check, ci |
 | Monitor keep-out, 20 x 20 um | no cell, macro or signal wire | held | floorplan check, ci |
 | Routing layers | lane M1 to M6, top to M7, M8 and M9 supply | held | floorplan check, sign-off routing |
-| SLVT share | <= 25% per level | lane 7.7%, top 5.4% | route stage, ci |
+| SLVT share | <= 25% per level | lane 7.7%, top 5.3% | route and ECO stages, ci |
 | Clock-pin slew at TT | <= 60 ps | lane 32.4 ps, top 34.3 ps | lane-signoff, top-signoff |
 | Scan chains | <= 1,000 flops, one domain | 84 chains, longest 915, all shift | scan shift, ci |
 | Static IR drop | 0.5% lane, 2.5% top | lane 0.45%, top 2.15% with the lanes drawing 106 mW each (estimates) | lane-signoff, top-signoff |
@@ -58,14 +58,18 @@ typical views and are estimates.
 
 The test command is `make ci`. It runs the bench, coverage, mutants and the
 model's own test, then the flow of both levels through detailed routing, the
-top's ECO stage and GDS, the equivalence proof of both final netlists, the routed-figure check
-(slack in both modes and the setup reserve), flat timing in both modes, the
-four-state reset simulation, the scan shift simulation, early sign-off on
-each placed layout and the floorplan check. `.ci/run` installs what it needs
-and calls it. A clean clone of commit 7b46fbe passed in 27 minutes with 8
-threads, with an empty home folder, and built byte for byte the layouts that
-sign-off judged (`runs/ci-ff1ad15.rst` has an earlier run in full). `make signoff` rebuilds both levels to GDS and runs the whole
-sign-off of the lane, then of the top, and the project's own checks.
+top's ECO stage and GDS, the equivalence proof of both final netlists, the
+routed-figure check (slack in both modes and the setup reserve), flat timing
+in both modes, the four-state reset simulation, the scan shift simulation,
+early sign-off on each placed layout, the floorplan check, the hand-off
+views, and the kit update's ECO of both levels with its banned-cell check,
+routed-figure check and equivalence proofs. `.ci/run` installs what it needs
+and calls it. A clean clone of commit 04d6a85 passed in 30 minutes with 8
+threads, CI's own PATH and an empty home folder, and built byte for byte the
+closed and updated layouts that sign-off judged (`runs/ci-04d6a85.rst`).
+`make signoff` rebuilds both levels to GDS and runs the whole sign-off of
+the lane, then of the top, the project's own checks, and the whole sign-off
+of both updated levels.
 
 | Target | What it does |
 |---|---|
