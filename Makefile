@@ -30,7 +30,7 @@ LANE_VIEWS := build/$(LANE)/$(LANE).lef build/$(LANE)/$(LANE)_ss.lib build/$(LAN
 LANE_SYNTH_VIEW := build/$(LANE)/synth_view.lib
 
 .PHONY: all ci synth floorplan place cts route final abstract flat check check-route bench coverage mutants signoff-early signoff \
-	four-state scan-shift images kit equiv equiv-$(LANE) equiv-$(TOP) kit-eco kit-eco-$(LANE) kit-eco-$(TOP) kit-eco-views kit-eco-top-views signoff-kit-eco top-abstract handoff handoff-kit model-test clean lane-synth-view counts check-bumps bumps \
+	four-state scan-shift images kit equiv equiv-$(LANE) equiv-$(TOP) kit-eco kit-eco-$(LANE) kit-eco-$(TOP) kit-eco-views kit-eco-top-views flat-kit signoff-kit-eco top-abstract handoff handoff-kit model-test clean lane-synth-view counts check-bumps bumps \
 	$(foreach level,$(LEVELS),$(foreach step,synth floorplan place cts route final check check-route signoff-early signoff,$(step)-$(level))) eco-$(TOP)
 
 all: final
@@ -262,7 +262,7 @@ handoff-kit: kit-eco kit-eco-top-views
 	$(call collect_views,build/eco,build/handoff_kit)
 
 # both levels updated, with no banned cell left, zero slack at least on the
-# flow's own extraction, and each netlist proved equal to the RTL
+# flow's own extraction, each netlist proved equal to the RTL, and flat timing
 kit-eco: kit-eco-$(LANE) kit-eco-views kit-eco-$(TOP)
 	$(PYTHON) scripts/check_banned.py $(KIT_HOME)/banned_cells.txt build/eco/$(LANE)/6_final.def build/eco/$(TOP)/6_final.def
 	$(PYTHON) scripts/check_route.py $(LANE) build/eco/$(LANE)/reports/eco_repair.txt signoff/pending --stage kit --no-reserve
@@ -271,6 +271,13 @@ kit-eco: kit-eco-$(LANE) kit-eco-views kit-eco-$(TOP)
 		env SYNTHESIS=$(SYNTHESIS) EQUIVALENCE=$(EQUIVALENCE) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 			tools/equiv.sh $$level --netlist build/eco/$$level/6_final.v --out build/equiv/$${level}_kit || exit 1; \
 	done
+	$(MAKE) --no-print-directory flat-kit
+
+# flat timing of the updated top with its updated lanes, on the updated kit
+flat-kit:
+	env FLOW_HOME=$(KIT_HOME) FLAT_STAGE=6_final FLAT_PREFIX=flat_kit TOP_BUILD_DIR=build/eco/$(TOP) \
+		LANE_BUILD_DIR=build/eco/$(LANE) THREADS=$(THREADS) $(ROUTER) -no_init -no_splash -threads $(THREADS) -exit \
+		-log build/eco/$(TOP)/flat_timing.log scripts/flat_timing.tcl
 
 # the whole sign-off of both updated levels, lane first
 signoff-kit-eco: kit-eco

@@ -134,6 +134,43 @@ reason alone. The loss at SS, 6.6 ps, is within the top's reserve of 30 ps.
 
 .. image:: img/lorcha_rast_kit.png
 
+Flat timing of the updated levels
+---------------------------------
+
+``make flat-kit`` (part of ``make kit-eco``) times the updated top with its
+updated lanes on the updated kit's extraction. Hold passes in both modes,
+and so does setup in the shift mode. Setup in the functional mode misses by
+12.7 ps at SS on one drive-code output, which ``signoff/pending`` lists as
+``flat_kit.setup_ss_func``.
+
+.. code-block:: text
+
+   Startpoint: g_column[0].u_drive_map.dc_code[29]$_DFFE_PP_
+                 549.9  549.9   clock network delay (propagated)
+    6.9   79.0  100.6  650.5 v g_column[0].u_drive_map.dc_code[29]$_DFFE_PP_/QN (SDFHx1_ASAP7_75t_L)
+   10.3  122.2   69.5  720.0 ^ _3150_/Y (INVx1_ASAP7_75t_SL)
+   32.5   40.6   44.0  764.0 ^ output258/Y (BUFx12f_ASAP7_75t_L)
+                        805.0   data arrival time
+                 444.5 1158.5   clock network delay (propagated)
+                       1147.1 ^ u_lane2/u_render.queue[0][70]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                -355.0  792.1   output external delay
+                        -12.9   slack (VIOLATED)
+
+The output budget counts from the mean clock arrival. Flat timing takes that
+mean over the lanes' registers too, and picks a lane register as the
+reference, which lies about 55 ps earlier at SS than the top's own mean, so
+every output loses that much against the top alone. The closed layouts
+already had only 1.6 ps of flat setup on the same output, and the higher
+wire capacitance took the rest, most of it on the INVx1 that drives the wire
+to the north edge's port buffer. The top alone meets setup with +66.8 ps in
+its sign-off on the updated kit.
+
+A repair in the ECO with the core-clock outputs timed 75 ps tighter was
+tried. It resized 59 cells, left 19 outputs short and did not touch this
+inverter, and flat timing then read -12.9 ps, so it was not kept. Sizing
+the port drivers for the flat reference in the closed design is the fix
+that remains.
+
 Not run
 -------
 

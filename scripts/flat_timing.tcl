@@ -14,6 +14,8 @@ set lane_build_dir [file normalize [setting LANE_BUILD_DIR build/rast_lane]]
 set top_build_dir [file normalize [setting TOP_BUILD_DIR build/lorcha_rast]]
 set flat_dir [file normalize [setting FLAT_DIR $top_build_dir/flat_$stage]]
 set threads [setting THREADS 4]
+# rows of signoff/pending for these layouts start with this
+set prefix [setting FLAT_PREFIX flat]
 set part [setting FLAT_PART all]
 set levels [list rast_lane $lane_build_dir lorcha_rast $top_build_dir]
 set corners {ss ff}
@@ -251,7 +253,7 @@ switch $part {
         }
         puts $out [format "%-44s %s" $label [dict get $figures $key]]
         if {$item ne ""} {
-          lappend judged flat.${item}_$mode [dict get $figures $key]
+          lappend judged $prefix.${item}_$mode [dict get $figures $key]
         }
       }
     }
@@ -261,7 +263,7 @@ switch $part {
     set pending {}
     set in [open $repository/signoff/pending]
     foreach line [split [read $in] \n] {
-      if {[regexp {^(flat\.\S+)} $line -> item]} {
+      if {[regexp "^([string map {. \\.} $prefix]\\.\\S+)" $line -> item]} {
         lappend pending $item
       }
     }
