@@ -18,6 +18,12 @@ set ::clock_tree_built 1
 set_mode func
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+# the functional output budgets, which the shift mode's constraints overwrite
+if {$level eq "lorcha_rast"} {
+  set func_reference $::core_reference
+  set func_code_budget $::code_budget
+  set func_trap_budget $::trap_budget
+}
 time_shift_mode
 set_layers_and_rc
 set block [ord::get_db_block]
@@ -338,7 +344,26 @@ set places_before [cell_places]
 set pins_before [net_pins]
 remove_fillers
 global_route -start_incremental
+# Flat timing counts the top's output budgets from the lane register nearest
+# the mean arrival over all registers, 444.5 ps after the clock pin at SS in
+# the layouts of commit d6691cd. The top alone counts them from one of its
+# own pins and gains the common clock path with it. The repair therefore
+# times the core-clock outputs from the clock edge 435 ps late, as flat
+# timing does, and their budgets are set back after it.
+set flat_reference 435
+if {$level eq "lorcha_rast"} {
+  set_output_delay -clock clk -max [expr {$func_code_budget - $flat_reference}] [get_ports dc_*]
+  set_output_delay -clock clk -max [expr {$func_trap_budget - $flat_reference}] [get_ports trap_ready]
+  set path_end [lindex [find_timing_paths -to [get_ports {dc_* trap_ready}] -path_delay max -scene ss] 0]
+  puts [format "outputs timed as flat: setup at ss %.1f ps" [expr {[$path_end slack] * 1e12}]]
+}
 repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+if {$level eq "lorcha_rast"} {
+  set path_end [lindex [find_timing_paths -to [get_ports {dc_* trap_ready}] -path_delay max -scene ss] 0]
+  puts [format "outputs timed as flat, repaired: setup at ss %.1f ps" [expr {[$path_end slack] * 1e12}]]
+  set_output_delay {*}$func_reference -max $func_code_budget [get_ports dc_*]
+  set_output_delay {*}$func_reference -max $func_trap_budget [get_ports trap_ready]
+}
 set eco_hold [tcl::mathfunc::min {*}[lmap scene $timed_scenes {worst_slack -min -scene $scene}]]
 puts [format "hold before its repair: %.1f ps" $eco_hold]
 if {$eco_hold < 0} {
