@@ -42,6 +42,9 @@ kit update ECO, top         d6691cd     ECO route      +40.6 ps   0         +18.
 sign-off, lane, kit update  d6691cd     sign-off PASS  +69.5 ps   0         +16.7 ps   0         0      25,471 um2
 sign-off, top, kit update   d6691cd     sign-off OPEN  +66.8 ps   0         +18.5 ps   0         0      184,876 um2
 CI, both levels and ECOs    04d6a85     detail route   as above   0         as above   277       0      as above
+kit update ECO, top         632a2bb     ECO route      +54.8 ps   0         +18.9 ps   n/a       0      184,876 um2
+sign-off, top, kit update   632a2bb     sign-off OPEN  +66.8 ps   0         +18.5 ps   0         0      184,876 um2
+CI, both levels and ECOs    632a2bb     detail route   as above   0         as above   277       0      as above
 ==========================  ==========  =============  =========  ========  =========  ========  =====  ============
 
 From commit 4efd523 on, repair keeps the setup reserve for the late kit
@@ -83,3 +86,4 @@ Records
   the whole sign-off of both updated levels.
 * ``ci-04d6a85.rst``: the first CI run with both ECOs and the hand-off views,
   and the runs before it that failed.
+* ``ci-632a2bb.rst``: the CI run with flat timing of the updated levels.

@@ -40,11 +40,13 @@ Top                           Setup SS    Hold FF      Cells   Banned
 closed, installed kit         +45.8 ps    +18.4 ps     42,822  19
 new RC, before the swap       +40.9 ps    +18.9 ps     42,822  19
 after the swap                +40.9 ps    +18.9 ps     42,841  0
-after repair                  +40.6 ps    +18.9 ps     42,841  0
+after repair                  +54.8 ps    +18.9 ps     42,841  0
 ============================  ==========  ===========  ======  =======
 
-Neither level missed setup or hold after the swap, so repair changed no
-cell, and the router reported no violation. The lane swapped 1,089 cells
+Neither level missed setup or hold after the swap. The top's repair times
+its drive-code outputs as flat timing does (see below) and resized 18 cells
+for them; the lane's repair changed no cell. The router reported no
+violation. The lane swapped 1,089 cells
 (1,053 of them OAI22x1) and rerouted 3,945 nets, the top 19 cells and 92
 nets. The whole ECO of both levels, with the lane's views, the banned-cell
 check, the routed-figure check and the equivalence proofs of both ECO
@@ -98,7 +100,8 @@ within the lane's reserve of 65 ps.
 Sign-off of the top
 -------------------
 
-``signoff run eco/lorcha_rast.toml`` reads the updated lane's LEF, GDS and
+The first run judged the ECO of commit d6691cd, before the repair of the
+outputs described below. ``signoff run eco/lorcha_rast.toml`` reads the updated lane's LEF, GDS and
 timing views and takes the lanes' power from the updated lane's own run,
 which the levels check found on the same GDS. It ran whole in 64 minutes
 with 7 cores and was recorded.
@@ -138,10 +141,9 @@ Flat timing of the updated levels
 ---------------------------------
 
 ``make flat-kit`` (part of ``make kit-eco``) times the updated top with its
-updated lanes on the updated kit's extraction. Hold passes in both modes,
-and so does setup in the shift mode. Setup in the functional mode misses by
-12.7 ps at SS on one drive-code output, which ``signoff/pending`` lists as
-``flat_kit.setup_ss_func``.
+updated lanes on the updated kit's extraction. On the ECO of commit d6691cd
+hold passed in both modes, and so did setup in the shift mode. Setup in the
+functional mode missed by 12.7 ps at SS on one drive-code output.
 
 .. code-block:: text
 
@@ -156,25 +158,71 @@ and so does setup in the shift mode. Setup in the functional mode misses by
                 -355.0  792.1   output external delay
                         -12.9   slack (VIOLATED)
 
-The output budget counts from the mean clock arrival. Flat timing takes that
-mean over the lanes' registers too, and picks a lane register as the
-reference, which lies about 55 ps earlier at SS than the top's own mean, so
-every output loses that much against the top alone. The closed layouts
-already had only 1.6 ps of flat setup on the same output, and the higher
-wire capacitance took the rest, most of it on the INVx1 that drives the wire
-to the north edge's port buffer. The top alone meets setup with +66.8 ps in
-its sign-off on the updated kit.
+The output budget counts from the register clock pin nearest the mean
+arrival. Flat timing takes that mean over the lanes' registers too and picks
+a lane register, 444.5 ps after the clock pin at SS. The top alone picks one
+of its own pins (an SRAM clock pin in column 0), which shares most of its
+clock path with this register, so the top alone also gains 65.6 ps of common
+path and read +82.0 ps on the same output. The closed layouts had only
+1.6 ps of flat setup there, and the higher wire capacitance took the rest,
+most of it on the INVx1 that drives the wire to the port buffer.
 
-A repair in the ECO with the core-clock outputs timed 75 ps tighter was
-tried. It resized 59 cells, left 19 outputs short and did not touch this
-inverter, and flat timing then read -12.9 ps, so it was not kept. Sizing
-the port drivers for the flat reference in the closed design is the fix
-that remains.
+A first repair, with the outputs' budgets 75 ps tighter against the top's
+own reference, resized 59 cells but not this inverter, and flat timing still
+read -12.9 ps. The repair now times the drive-code outputs and ``trap_ready``
+from the clock edge 435 ps late with no reference pin, close to what flat
+timing does, and sets their budgets back afterwards (commit 632a2bb). It
+found 13 outputs short by up to 31.0 ps and resized 18 cells. Flat timing of
+the updated levels then passed.
+
+.. code-block:: text
+
+   flat_kit.setup_ss_func                              7.9  pass
+   flat_kit.hold_ff_func                              16.8  pass
+   flat_kit.hold_ss_func                              38.3  pass
+   flat_kit.setup_ss_shift                           454.0  pass
+   flat_kit.hold_ff_shift                             16.8  pass
+   flat_kit.hold_ss_shift                             34.7  pass
+
+The lane's ECO did not change, and its sign-off above stands.
+
+Second sign-off of the top
+--------------------------
+
+``signoff run eco/lorcha_rast.toml`` ran whole again on the ECO of commit
+632a2bb, in 60 minutes with 7 cores, and was recorded.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 269 s
+   PASS  slack        36 of 36 items passed, 1726 s
+   PASS  drc          3 of 3 items passed, 2603 s
+   PASS  ir           2 of 2 items passed, 3215 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  mutants      1 of 2 items passed, 1323 s
+   figures: ... power_mw=479.06 period_ns=0.714 setup_slack_ns=0.066817 hold_slack_ns=0.018458 ...
+   SIGNOFF OPEN lorcha_rast_kit (not signed off): 29 passed; open: mutants; not applicable: antenna, rebuilt, faults, record
+
+=============================  ==============  ==============
+Item                           First run       Second run
+=============================  ==============  ==============
+setup at SS (both modes)       +66.8 ps        +66.8 ps
+hold, worst corner and mode    +18.5 ps        +18.5 ps
+IR drop, VDD                   2.16%           2.16%
+clock-pin slew, TT             35.9 ps         35.9 ps
+DRC violations                 0               0
+cells added / resized          19 / 19         19 / 37
+cells moved / nets rerouted    2 / 231         4 / 206
+flat setup at SS, func         -12.7 ps        +7.9 ps
+=============================  ==============  ==============
+
+The worst setup path of the top alone is not an output, so its figure did
+not move. The mutant check is the only open item, as before.
 
 Not run
 -------
 
-The ECO did not need its repair step at either level, so the repair's
-behaviour on a miss is tested only by the earlier trials (``eco-trial.rst``).
+Only the top's outputs needed the repair step. Its hold repair has run only
+in the earlier trials (``eco-trial.rst``).
 The SRAMs have typical timing views only, so the timing and power figures
 that touch them are estimates.

@@ -19,7 +19,7 @@ lorcha_rast,wire_length_um,752246
 lorcha_rast_kit,bench_cycles,18044
 lorcha_rast_kit,bench_decider_wait_cycles,3396
 lorcha_rast_kit,bench_spots_per_cycle,16
-lorcha_rast_kit,cell_area_um2,6497.62
+lorcha_rast_kit,cell_area_um2,6497.68
 lorcha_rast_kit,core_area_um2,184876
 lorcha_rast_kit,die_area_um2,186923
 lorcha_rast_kit,excepted_endpoints,6502
@@ -32,7 +32,7 @@ lorcha_rast_kit,power_mw,479.057
 lorcha_rast_kit,setup_slack_ns,0.066817
 lorcha_rast_kit,synth_cells,24691
 lorcha_rast_kit,timed_endpoints,37684
-lorcha_rast_kit,wire_length_um,752288
+lorcha_rast_kit,wire_length_um,752274
 rast_lane,bench_cycles,18044
 rast_lane,bench_decider_wait_cycles,3396
 rast_lane,bench_spots_per_cycle,16

@@ -50,7 +50,7 @@ typical views and are estimates.
 | Static IR drop | 0.5% lane, 2.5% top | lane 0.45%, top 2.15% with the lanes drawing 106 mW each (estimates) | lane-signoff, top-signoff |
 | DRC and LVS | no error beyond a stock block's | both levels pass | lane-signoff, top-signoff |
 | Equivalence of the final netlists | proved | both levels proved | ci, sign-off equiv |
-| Late kit update | no banned cell, targets met on the new extraction, outline, pins and macros unchanged | ECO of the closed layouts: lane 1,089 and top 19 cells swapped, 0 left; sign-off on the updated kit: lane PASS (setup +69.5 ps, hold +16.7 ps), top open on mutants only (setup +66.8 ps, hold +18.5 ps, IR 2.16%); frozen ports, pins, outline and clock tree, macros held by the ECO script | kit-eco |
+| Late kit update | no banned cell, targets met on the new extraction, outline, pins and macros unchanged | ECO of the closed layouts: lane 1,089 and top 19 cells swapped, 0 left; sign-off on the updated kit: lane PASS (setup +69.5 ps, hold +16.7 ps), top open on mutants only (setup +66.8 ps, hold +18.5 ps, IR 2.16%); flat timing of the updated levels setup +7.9 ps, hold +16.8 ps; frozen ports, pins, outline and clock tree, macros held by the ECO script | kit-eco, ci-632a2bb |
 | Mutants | 85% of 30, 70% of 20 in control | lane 87% and 95%; top 80% (open) and 90% | lane-signoff, top-signoff |
 | Coverage | 90% of lines and branches | lines 99.5%, branches 98.5% | top-signoff |
 
@@ -64,9 +64,10 @@ in both modes, the four-state reset simulation, the scan shift simulation,
 early sign-off on each placed layout, the floorplan check, the hand-off
 views, and the kit update's ECO of both levels with its banned-cell check,
 routed-figure check and equivalence proofs. `.ci/run` installs what it needs
-and calls it. A clean clone of commit 04d6a85 passed in 30 minutes with 8
+and calls it. A clean clone of commit 632a2bb passed in 30 minutes with 8
 threads, CI's own PATH and an empty home folder, and built byte for byte the
-closed and updated layouts that sign-off judged (`runs/ci-04d6a85.rst`).
+closed and updated layouts that sign-off judged (`runs/ci-632a2bb.rst`,
+`runs/ci-04d6a85.rst`).
 `make signoff` rebuilds both levels to GDS and runs the whole sign-off of
 the lane, then of the top, the project's own checks, and the whole sign-off
 of both updated levels.
