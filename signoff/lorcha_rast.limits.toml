@@ -71,3 +71,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_spots_per_cycle"
 min = 15.8
+
+[[goal]]
+figure = "die_area_um2"
+max = 186923
