@@ -168,6 +168,37 @@ pending bank. A node whose pending bank is still busy with the previous
 commit holds the commit word until it is free, so the return of a commit can
 take longer than a band time. When the commit returns, every node has copied.
 
+Outputs while their valid is 0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every output has a value in every cycle. The table gives it for the cycles in
+which the output's own valid is 0, or in which the output carries no transfer.
+A value given as free may change in any cycle and must not be used. The first
+six core cycles of a core reset, in which the reset is still on its way to the
+output registers, are excluded.
+
+======================  =================  ====================================================
+Output                  Level              Value while its valid is 0
+======================  =================  ====================================================
+``dc_code`` (lane *l*)  ``lorcha_rast``    the last valid code of lane *l*, or 0 from a core
+                                           reset until lane *l*'s first valid code
+``dc_band_start[l]``    ``lorcha_rast``    0
+``ring_out_data``       ``lorcha_rast``    the last word returned with ``ring_out_valid`` = 1,
+                                           free after a ring reset until the next word returns
+``scan_out``            both               free with ``scan_en`` = 0. The RTL drives 0, and after
+                                           the chains are stitched each bit follows the last
+                                           flip-flop of its chain
+``lvl_level``           ``rast_lane``      free, because it has no reset and the quantizer
+                                           computes it in every cycle
+``lvl_band_start``      ``rast_lane``      0
+``ring_out_data``       ``rast_lane``      the last word forwarded with ``ring_out_valid`` = 1,
+                                           free after a ring reset until the next word
+======================  =================  ====================================================
+
+``trap_ready``, ``ring_in_ready``, ``dc_valid``, ``ring_out_valid`` and the
+lane's ``lvl_valid`` and ``lvl_switch`` are flags with a value in every cycle,
+given in the handshakes above and in the resets below.
+
 Register map
 ------------
 

@@ -495,6 +495,34 @@ def lane_code_stream(lane_bands):
     return stream
 
 
+# values in cycles without a valid flag
+
+def lane_code_outputs(valid, lane_bands):
+    # a lane's dc_code slice in each cycle from a core reset, with valid giving dc_valid per cycle
+    stream = lane_code_stream(lane_bands)
+    values = []
+    last = 0
+    taken = 0
+    for flag in valid:
+        if flag:
+            last = stream[taken][1]
+            taken += 1
+        values.append(last)
+    return values
+
+
+def ring_out_data_outputs(returned):
+    # ring_out_data in each ring cycle from a ring reset, with returned giving the word that returns in
+    # each cycle or None; None in the result marks a free value
+    values = []
+    last = None
+    for word in returned:
+        if word is not None:
+            last = word
+        values.append(last)
+    return values
+
+
 def lane_level_slice(band_levels, column):
     value = 0
     for row in range(len(band_levels)):

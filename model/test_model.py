@@ -237,6 +237,18 @@ def test_lane_enable_and_per_band_switch():
     assert np.any(result[1][2].levels[0] != 0)
 
 
+def test_outputs_without_valid():
+    levels = np.zeros((R, model.SWATH_PIXELS), dtype=np.int64)
+    band_codes = np.zeros((R, model.SWATH_PIXELS), dtype=np.int64)
+    band_codes[:, 0] = 7
+    band_codes[:, 1] = 9
+    band = model.LaneBand(band_codes, True, True, levels, 0)
+    valid = [False, False, True, False, True, False]
+    expected = [0, 0, 0x07070707, 0x07070707, 0x09090909, 0x09090909]
+    assert model.lane_code_outputs(valid, [band]) == expected
+    assert model.ring_out_data_outputs([None, 5, None, None, 6]) == [None, 5, 5, 5, 6]
+
+
 def test_render_cost():
     full = model.decode_trapezoid_word(rectangle(0, 8 * R, -2, 4095))
     assert model.render_cost(full, 1) == R * 130

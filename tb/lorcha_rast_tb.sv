@@ -332,6 +332,8 @@ module lorcha_rast_tb;
   logic [63:0] ring_in_check;
   logic [15:0] read_slot [READ_SLOTS];
   bit ring_discard;
+  bit ring_out_held;
+  logic [RING_BITS-1:0] ring_out_last;
   int ring_taken;
   int ring_returned;
 
@@ -340,6 +342,8 @@ module lorcha_rast_tb;
     ring_in_data = '0;
     ring_in_check = '0;
     ring_discard = 1'b0;
+    ring_out_held = 1'b0;
+    ring_out_last = '0;
     ring_taken = 0;
     ring_returned = 0;
     commits_outstanding = 0;
@@ -406,6 +410,17 @@ module lorcha_rast_tb;
     int tag;
     if (since_commit_return < 100) begin
       since_commit_return = since_commit_return + 1;
+    end
+    // Between returned words ring_out_data holds the last one, and after a ring reset it means nothing
+    // until a word returns.
+    if (ring_rst_n !== 1'b1) begin
+      ring_out_held = 1'b0;
+    end else if (ring_out_valid === 1'b1) begin
+      ring_out_held = 1'b1;
+      ring_out_last = ring_out_data;
+    end else if (ring_out_held && ring_out_valid === 1'b0 && ring_out_data !== ring_out_last) begin
+      fail($sformatf("ring_out_data changed from %08h to %08h while ring_out_valid was 0", ring_out_last,
+                     ring_out_data));
     end
     // From a random start the ring output means nothing until the ring reset has acted.
     if (ring_out_valid === 1'b1 && !ring_discard && ring_reset_acted) begin
@@ -568,19 +583,42 @@ module lorcha_rast_tb;
   endtask
 
   logic [CODE_BITS-1:0] last_code;
+  bit code_reset_acted;
+  bit code_valid_seen [LANES];
 
+  initial begin
+    code_reset_acted = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      code_valid_seen[l] = 1'b0;
+    end
+  end
+
+  // Codes read 0 from the reset until the lane's first valid code and hold while dc_valid is 0. Only
+  // the first six cycles of a core reset are left out.
   always @(posedge clk) begin
+    if (rst_n === 1'b0 && core_low_clk > ASSERT_LATENCY) begin
+      code_reset_acted = 1'b1;
+      for (int l = 0; l < LANES; l++) begin
+        code_valid_seen[l] = 1'b0;
+      end
+    end
     for (int l = 0; l < LANES; l++) begin
       if (mon_active && dc_valid[l] !== 1'b1 && mon_column[l] > 0 && mon_column[l] < COLUMNS) begin
         fail($sformatf("lane %0d band %0d: dc_valid fell after column %0d", l, mon_band[l], mon_column[l] - 1));
       end
-      if (rst_n === 1'b1 && core_high_clk > 8 && dc_valid[l] === 1'b0) begin
+      if (code_reset_acted && (rst_n === 1'b1 || core_low_clk > ASSERT_LATENCY) && dc_valid[l] !== 1'b1) begin
         if (dc_band_start[l] !== 1'b0) begin
           fail($sformatf("lane %0d: dc_band_start without dc_valid", l));
         end
-        if (dc_code[8*R*l +: 8*R] !== last_code[8*R*l +: 8*R]) begin
+        if (!code_valid_seen[l] && dc_code[8*R*l +: 8*R] !== '0) begin
+          fail($sformatf("lane %0d: codes %h before the first valid code after reset", l, dc_code[8*R*l +: 8*R]));
+        end
+        if (code_valid_seen[l] && dc_code[8*R*l +: 8*R] !== last_code[8*R*l +: 8*R]) begin
           fail($sformatf("lane %0d: codes changed while dc_valid was 0", l));
         end
+      end
+      if (code_reset_acted && rst_n === 1'b1 && dc_valid[l] === 1'b1) begin
+        code_valid_seen[l] = 1'b1;
       end
       if (dc_valid[l] === 1'b1 && mon_active) begin
         if (mon_valid[l] == 0) begin
