@@ -124,6 +124,9 @@ foreach pin [clock_input_pins] {
 estimate_parasitics -placement
 report_clock_figures $reports_dir/cts_tree.txt
 
+set hops [restitch_by_clock_tree $reports_dir/scan_chains.txt]
+puts "scan shifts by shared clock path: $hops"
+
 # Port budgets count from the mean clock arrival, which the tree has only now
 # set, so the constraints are read again before timing is repaired.
 read_sdc $sdc_file

@@ -342,3 +342,193 @@ proc stitch_scan_chains {report} {
   close $out
   return $first
 }
+
+# clock tree cells from a flop up to its clock port, nearest first
+proc clock_ancestors {inst} {
+  set nodes {}
+  set net [[$inst findITerm CLK] getNet]
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    lappend nodes $cell
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      set net [[$cell findITerm CLK] getNet]
+    } else {
+      set input [single_input_source $cell]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  return $nodes
+}
+
+proc sort_position {inst} {
+  lassign [$inst getLocation] x y
+  return [format "%09d.%09d" $y $x]
+}
+
+# where a flop's SI comes from: the flop or port at the end of the buffers
+# and inverter pairs that repair may have put on the way
+proc scan_source {inst} {
+  set net [[$inst findITerm SI] getNet]
+  for {set step 0} {$step < 32 && $net ne "NULL"} {incr step} {
+    set ports [$net getBTerms]
+    if {[llength $ports] > 0} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [$driver getInst]
+    if {[is_flop $cell]} {
+      return [$cell getName]
+    }
+    set input [single_input_source $cell]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  error "scan input of [$inst getName] traces to no flop or port"
+}
+
+# After the tree is built, each chain keeps its flops but takes them in the
+# order of the tree: the flops of one leaf buffer in a row, and leaves under
+# one branch next to each other. A shift from one flop to the next then
+# shares most of its clock path, and the derate on the part not shared no
+# longer eats the hold slack of the short QN to SI path.
+proc restitch_by_clock_tree {report} {
+  set block [ord::get_db_block]
+  set domain_of [dict create]
+  foreach inst [$block getInsts] {
+    if {[is_flop $inst]} {
+      dict set domain_of [$inst getName] [clock_domain $inst]
+    }
+  }
+  set successor [dict create]
+  foreach name [dict keys $domain_of] {
+    set source [scan_source [$block findInst $name]]
+    if {[dict exists $successor $source]} {
+      error "$source feeds two scan inputs"
+    }
+    dict set successor $source $name
+  }
+
+  set out [open $report w]
+  puts $out [format "%-6s %-9s %6s  %s" chain domain flops "first / last"]
+  set totals [dict create same_leaf 0 same_branch 0 apart 0]
+  global level
+  if {$level eq "rast_lane"} {
+    set chains [package_constant LANE_SCAN_CHAINS]
+  } else {
+    set chains [package_constant TOP_SCAN_CHAINS]
+  }
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set members {}
+    set next "scan_in\[$chain\]"
+    while {[dict exists $successor $next]} {
+      set next [dict get $successor $next]
+      lappend members [$block findInst $next]
+      if {[llength $members] > [dict size $domain_of]} {
+        error "scan chain $chain does not end"
+      }
+    }
+    if {[llength $members] == 0} {
+      error "scan chain $chain has no flops"
+    }
+    set head [[[lindex $members 0] findITerm SI] getNet]
+    if {[llength $members] == 0} {
+      error "scan chain $chain has no flops"
+    }
+    set keyed {}
+    foreach flop $members {
+      set path [lreverse [clock_ancestors $flop]]
+      set key [join [lmap node $path {string cat [sort_position $node] ":" [$node getName]}] "/"]
+      lappend keyed [list $flop "$key/[sort_position $flop]" [lindex $path end]]
+    }
+    set keyed [lsort -ascii -index 1 $keyed]
+    set order [lmap entry $keyed {lindex $entry 0}]
+
+    for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
+      if {![chain_end_suspect [lindex $order $i] $domain_of]} {
+        break
+      }
+    }
+    if {$i < 0} {
+      error "scan chain $chain has no flop to end on"
+    }
+    set last [lindex $order $i]
+    set order [concat [lreplace $order $i $i] [list $last]]
+
+    set old_nets {}
+    foreach flop $order {
+      lappend old_nets [[$flop findITerm SI] getNet]
+      [$flop findITerm SI] disconnect
+    }
+    [[lindex $order 0] findITerm SI] connect $head
+    for {set i 1} {$i < [llength $order]} {incr i} {
+      [[lindex $order $i] findITerm SI] connect [net_of [[lindex $order [expr {$i - 1}]] findITerm QN]]
+    }
+    set buffer [$block findInst "scan_out_buffer_$chain"]
+    if {$buffer eq "NULL"} {
+      error "no scan_out_buffer_$chain"
+    }
+    lappend old_nets [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect [net_of [$last findITerm QN]]
+    set box [$last getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+
+    # buffers and inverters that only fed the old order
+    foreach net [lsort -unique $old_nets] {
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[llength [net_sinks $net]] > 0 || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set driver [net_driver $net]
+      if {$driver ne "NULL" && ![is_flop [$driver getInst]]} {
+        drop_unloaded_driver [$driver getInst]
+      }
+    }
+
+    # hops by the clock path that the two flops share
+    set previous ""
+    foreach flop $order {
+      set path [clock_ancestors $flop]
+      if {$previous ne ""} {
+        if {[lindex $path 0] eq [lindex $previous 0]} {
+          dict incr totals same_leaf
+        } elseif {[lindex $path 1] eq [lindex $previous 1]} {
+          dict incr totals same_branch
+        } else {
+          dict incr totals apart
+        }
+      }
+      set previous $path
+    }
+    puts $out [format "%-6d %-9s %6d  %s / %s" $chain [dict get $domain_of [$last getName]] [llength $order] \
+      [[lindex $order 0] getName] [$last getName]]
+  }
+  close $out
+  set stitched [expr {[dict get $totals same_leaf] + [dict get $totals same_branch] + [dict get $totals apart] + $chains}]
+  if {$stitched != [dict size $domain_of]} {
+    error "scan chains hold $stitched flops, the design has [dict size $domain_of]"
+  }
+
+  # scan nets left with a driver alone
+  foreach net [$block getNets] {
+    if {[string match *_scan [$net getName]] && [llength [$net getITerms]] < 2 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  return $totals
+}

@@ -151,9 +151,14 @@ set clock_max_skew 25
 set clock_slew_repair 55
 set timing_corners {ss tt ff}
 set timed_scenes $timing_corners
-# Hold is repaired to 20 ps: routing took up to 10 ps of it in the lane, and
-# flat timing reads hold inside a lane a few ps worse than the lane alone.
-set hold_margin 20
+# Hold margin by level, the same in both modes, since both time the scan
+# inputs. From the tree's estimate to the routed extraction, inputs within
+# 35 ps of the limit lost at most 12.0 ps at the top and 12.8 ps in the lane.
+# Flat timing and sign-off read up to 1.9 ps less than the flow on top of
+# that (hold-padding record).
+set hold_margin_of(rast_lane) 15
+set hold_margin_of(lorcha_rast) 14
+set hold_margin $hold_margin_of($level)
 # Setup kept in hand at SS for the late kit update, by level, from the trial of
 # each (timing plan). Repair aims 5 ps above it.
 set setup_reserve(rast_lane) 65
