@@ -29,7 +29,7 @@ ABSTRACT_SCRIPTS := $(COMMON_SCRIPTS) flow/abstract.tcl
 LANE_VIEWS := build/$(LANE)/$(LANE).lef build/$(LANE)/$(LANE)_ss.lib build/$(LANE)/$(LANE)_tt.lib build/$(LANE)/$(LANE)_ff.lib
 LANE_SYNTH_VIEW := build/$(LANE)/synth_view.lib
 
-.PHONY: all ci synth floorplan place cts route final abstract flat check check-route bench coverage mutants signoff-early signoff \
+.PHONY: all ci ci-steps synth floorplan place cts route final abstract flat check check-route bench coverage mutants signoff-early signoff \
 	four-state scan-shift images kit equiv equiv-$(LANE) equiv-$(TOP) kit-eco kit-eco-$(LANE) kit-eco-$(TOP) kit-eco-views kit-eco-top-views flat-kit signoff-kit-eco top-abstract handoff handoff-kit model-test clean lane-synth-view counts check-bumps bumps \
 	$(foreach level,$(LEVELS),$(foreach step,synth floorplan place cts route final check check-route signoff-early signoff,$(step)-$(level))) eco-$(TOP)
 
@@ -124,7 +124,7 @@ signoff-early-$(1):
 	$$(SIGNOFF) run -j $(THREADS) signoff/$(1).toml --early $$$$target
 
 signoff-$(1): final-$(1) $(if $(filter $(LANE),$(1)),abstract)
-	$$(SIGNOFF) run -j $(THREADS) signoff/$(1).toml
+	$$(SIGNOFF) run -j $(THREADS) signoff/$(1).toml $(SIGNOFF_RECORD)
 endef
 $(foreach level,$(LEVELS),$(eval $(call physical_steps,$(level))))
 
@@ -193,17 +193,17 @@ bumps:
 # Partial runs keep their own folders, since a run empties its folder and the
 # top's whole run reads the lane's from build/signoff/rast_lane.
 bench:
-	$(SIGNOFF) run -j $(THREADS) signoff/$(TOP).toml --only lock,design,bench --out build/signoff/$(TOP).bench
-	$(SIGNOFF) run -j $(THREADS) signoff/$(LANE).toml --only lock,design,bench --out build/signoff/$(LANE).bench
+	$(SIGNOFF) run -j $(CHECK_JOBS) signoff/$(TOP).toml --only lock,design,bench --out build/signoff/$(TOP).bench
+	$(SIGNOFF) run -j $(CHECK_JOBS) signoff/$(LANE).toml --only lock,design,bench --out build/signoff/$(LANE).bench
 
 mutants:
-	$(SIGNOFF) run -j $(THREADS) signoff/$(TOP).toml --only mutants --out build/signoff/$(TOP).mutants
-	$(SIGNOFF) run -j $(THREADS) signoff/$(LANE).toml --only mutants --out build/signoff/$(LANE).mutants
+	$(SIGNOFF) run -j $(CHECK_JOBS) signoff/$(TOP).toml --only mutants --out build/signoff/$(TOP).mutants
+	$(SIGNOFF) run -j $(CHECK_JOBS) signoff/$(LANE).toml --only mutants --out build/signoff/$(LANE).mutants
 
 # The RTL is frozen, so coverage runs on every change.
 coverage:
-	$(SIGNOFF) run -j $(THREADS) signoff/$(TOP).toml --only coverage --out build/signoff/$(TOP).coverage
-	$(SIGNOFF) run -j $(THREADS) signoff/$(LANE).toml --only coverage --out build/signoff/$(LANE).coverage
+	$(SIGNOFF) run -j $(CHECK_JOBS) signoff/$(TOP).toml --only coverage --out build/signoff/$(TOP).coverage
+	$(SIGNOFF) run -j $(CHECK_JOBS) signoff/$(LANE).toml --only coverage --out build/signoff/$(LANE).coverage
 
 model-test:
 	$(PYTHON) -m pytest -q model/
@@ -281,8 +281,8 @@ flat-kit:
 
 # the whole sign-off of both updated levels, lane first
 signoff-kit-eco: kit-eco
-	$(SIGNOFF) run -j $(THREADS) eco/$(LANE).toml
-	$(SIGNOFF) run -j $(THREADS) eco/$(TOP).toml
+	$(SIGNOFF) run -j $(THREADS) eco/$(LANE).toml $(SIGNOFF_RECORD)
+	$(SIGNOFF) run -j $(THREADS) eco/$(TOP).toml $(SIGNOFF_RECORD)
 
 # pictures of the final layouts, small enough for the run records
 images:
@@ -314,7 +314,8 @@ scan-shift:
 signoff-early: $(foreach level,$(LEVELS),signoff-early-$(level))
 
 # the whole sign-off of both levels, lane first, the project's own checks, and
-# the whole sign-off of both levels after the kit update
+# the whole sign-off of both levels after the kit update; SIGNOFF_RECORD=--record
+# adds each verdict to runs/signoff.csv
 signoff: signoff-$(LANE) signoff-$(TOP) flat four-state scan-shift check check-route signoff-kit-eco
 
 # continuous integration
@@ -323,11 +324,27 @@ signoff: signoff-$(LANE) signoff-$(TOP) flat four-state scan-shift check check-r
 # a level fails, that level's later layout steps and every step of the top,
 # which needs the routed lane, are skipped and counted as failed.
 FLOW_STEPS = $(foreach level,$(LEVELS),$(addsuffix -$(level),synth floorplan place cts route $(if $(filter $(TOP),$(level)),eco) final) $(if $(filter $(LANE),$(level)),abstract))
-CI_STEPS = bench coverage mutants model-test $(FLOW_STEPS) equiv-$(TOP) equiv-$(LANE) check-route flat four-state scan-shift signoff-early check handoff kit-eco
+CI_CHECK_STEPS = bench coverage mutants model-test
+CI_FLOW_STEPS = $(FLOW_STEPS) equiv-$(TOP) equiv-$(LANE) check-route flat four-state scan-shift signoff-early check handoff kit-eco
+
+# The source checks, mutants the longest, run beside the flow on cores of
+# their own. Each list runs step by step, and writes its own record.
+CHECK_JOBS ?= $(THREADS)
+CI_CHECK_JOBS = 6
 
 ci:
-	@mkdir -p build; : > build/ci_steps.txt; failed=; blocked=; \
-	for step in $(CI_STEPS); do \
+	@mkdir -p build; rm -f build/ci_checks.txt build/ci_flow.txt; \
+	$(MAKE) --no-print-directory ci-steps CI_RUN="$(CI_CHECK_STEPS)" CI_RECORD=build/ci_checks.txt CHECK_JOBS=$(CI_CHECK_JOBS) \
+		> build/ci_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory ci-steps CI_RUN="$(CI_FLOW_STEPS)" CI_RECORD=build/ci_flow.txt; flow=$$?; \
+	wait $$checks; checks=$$?; \
+	echo; echo "source checks, beside the flow:"; cat build/ci_checks.log; \
+	echo; echo "ci steps (step, result, seconds):"; cat build/ci_checks.txt build/ci_flow.txt | tee build/ci_steps.txt; \
+	test $$checks -eq 0 -a $$flow -eq 0 || { echo "ci: failed"; exit 1; }
+
+ci-steps:
+	@: > $(CI_RECORD); failed=; blocked=; \
+	for step in $(CI_RUN); do \
 		start=$$(date +%s); \
 		level=$$(echo $$step | sed -n 's/^[a-z]*-\($(LANE)\|$(TOP)\)$$/\1/p'); \
 		test "$$step" = abstract && level=$(LANE); \
@@ -340,9 +357,8 @@ ci:
 			test -n "$$level" && blocked="$$blocked $$level"; \
 			test "$$level" = $(LANE) && blocked="$$blocked $(TOP)"; \
 		fi; \
-		echo "$$step $$result $$(( $$(date +%s) - start )) s" >> build/ci_steps.txt; \
+		echo "$$step $$result $$(( $$(date +%s) - start )) s" >> $(CI_RECORD); \
 	done; \
-	echo; echo "ci steps (step, result, seconds):"; cat build/ci_steps.txt; \
 	test -z "$$failed" || { echo "ci: failed:$$failed"; exit 1; }
 
 clean:
