@@ -1051,9 +1051,30 @@ SRAM inputs (estimate)             50 ps setup, 55 ps with its derate
 The stages that bind are the in-row error loop, 16 copies, the multiplier
 stages, the SRAM read and the broadcast along the strip, which crosses about
 300 um in each of its two stages. The top's clock tree balances its
-registers at the lane ports to the lanes' insertion delay, about 300 ps at SS
-as the lanes' timing model gives it, so each side of a lane port keeps half
-the period.
+registers at the lane ports to the lanes' own insertion delay, so each side
+of a lane port keeps half the period.
+
+The plan put the insertion delay at about 300 ps at SS. The routed layouts of
+commit 0ccb502 measure more, as sign-off gives the mean arrival at the
+registers from each clock port.
+
+===============================  ========  ========  ========
+Clock, level                     SS        TT        FF
+===============================  ========  ========  ========
+``clk``, ``rast_lane`` alone     277 ps    205 ps    165 ps
+``ring_clk``, ``rast_lane``      219 ps    162 ps    130 ps
+``clk``, ``lorcha_rast``         469 ps    355 ps    290 ps
+``ring_clk``, ``lorcha_rast``    558 ps    432 ps    359 ps
+===============================  ========  ========  ========
+
+At the top a lane's registers take the top's tree to the lane's clock pin and
+then the lane's own 277 ps. The 5% derate acts on every part of the two clock
+paths of a lane port that the paths do not share. Where they part near the
+root, as between a strip register and a lane register, that costs up to
+0.05 x (469 + 469) = 47 ps of setup at SS, against 30 ps at the plan's
+300 ps. Hold at FF loses up to
+0.05 x (290 + 290) = 29 ps the same way. The lane port budgets still met with
+these figures, with the top's setup at +66.0 ps and hold at +13.0 ps.
 
 The pending calibration table in ``rast_calib`` reaches the active tables of
 the four drive maps along the south strip, about 500 um. That path is timed
