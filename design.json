@@ -72,7 +72,8 @@
       "+test=reset_ring",
       "+test=reset_both",
       "+test=dense",
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/spec.rst",

@@ -1065,6 +1065,83 @@ def build_dense():
     return case
 
 
+def stripe_band(rng, extra=20):
+    band = [rectangle(0, SUBROWS, 128 * k + rng.randrange(8), 128 * k + 64 + rng.randrange(32)) for k in range(32)]
+    return band + random_band(rng, 600, extra, max_width=12)
+
+
+def split_config(split):
+    return model.Config(split=split, table=calibration_table())
+
+
+def build_reset_sweep():
+    case = Case("reset_sweep", 12)
+    rng = case.rng
+
+    # Stripes of full coverage with the default profile give the largest dose. Split 0 keeps every
+    # error in its row, where the carry grows to 127 and then shows in the gap after the stripe, and
+    # split 7 sends it down, where the row below then adds 255 and 127. The splits change between
+    # bands in traffic and between frames while the lanes are idle.
+    case.write_config(split_config(0))
+    case.commit()
+    bands = [stripe_band(rng) for _ in range(6)]
+    case.send(frame(bands))
+    case.write_config(split_config(7))
+    case.wait_out(1, 300)
+    case.commit(1, 4, wait=False)
+    case.ring_wait()
+    case.done()
+    case.write_config(split_config(0))
+    case.commit()
+    case.send(frame([stripe_band(rng) for _ in range(2)]))
+    case.done()
+    case.write_config(split_config(7))
+    case.commit()
+    case.send(frame([stripe_band(rng) for _ in range(2)]))
+    case.done()
+    case.read_status()
+
+    # A core reset of exactly its minimum length in each ring cycle of a commit's trip. The pending
+    # banks already hold a table and profiles other than the defaults, and the commit brings others.
+    case.write_config([random_config(rng) for _ in range(model.LANES)])
+    for offset in range(30):
+        case.push_commit()
+        case.op(OP_WAIT_RING_TAKEN)
+        case.wait_ring(offset)
+        case.wait_ps(rng.randrange(RING_PS))
+        case.core_reset_on()
+        case.wait_ring_periods(CORE_RESET_MIN)
+        case.core_reset_off()
+        case.wait_clk(16)
+        case.new_segment()
+        case.ring_wait()
+        case.op(OP_WAIT_TRAP_READY)
+        case.send(frame([stripe_band(rng, 4)]))
+        case.done()
+        if offset % 10 == 9:
+            case.read_status()
+
+    # A core reset in each core cycle around an error store write, then two bands, so that the second
+    # reads every word that the first wrote.
+    for step in range(10):
+        case.send(frame([stripe_band(rng, 4) for _ in range(3)]))
+        case.wait_out(1, 8 * (16 + 5 * step) + 7)
+        case.wait_ps(CLK_PS * step + rng.randrange(CLK_PS))
+        case.core_reset_on()
+        case.wait_clk(16)
+        case.new_segment()
+        case.restart_traffic()
+        case.wait_ring_periods(CORE_RESET_MIN)
+        case.core_reset_off()
+        case.op(OP_WAIT_TRAP_READY)
+        case.send(frame([stripe_band(rng, 4) for _ in range(2)]))
+        case.done()
+    case.read_status()
+    case.read_staged()
+    case.finish()
+    return case
+
+
 # The closing word of band n + 1 is held until band n - 1 reaches an output column. A long first
 # wait lines the four lanes up. The column then moves on by one for each band, so the wait before
 # the next band grows by one cycle a band, after a few bands with no wait at all.
@@ -1119,6 +1196,7 @@ BUILDERS = {
     "reset_both": build_reset_both,
     "dense": build_dense,
     "workload": lambda: build_workload(12),
+    "reset_sweep": build_reset_sweep,
 }
 
 
