@@ -2,62 +2,227 @@
 LORCHA-RAST integration
 =======================
 
-``lorcha_rast`` is a hard block of 671.490 x 278.370 um that holds four hardened
-``rast_lane`` partitions. The chip carries four copies, one for each beam
-group. Each copy takes trapezoids from the fracturing block at its west edge
-and sends drive codes to the modulator link from its north edge. The port
-tables and register map are in the LORCHA-RAST interfaces document.
+``lorcha_rast`` is a hard block of the laser mask writer's data-path ASIC.
+The chip carries four copies, one for each beam group, and each copy holds
+four hardened ``rast_lane`` partitions (``u_lane0`` to ``u_lane3``). A copy
+takes trapezoids from the fracturing block at its west edge and sends drive
+codes to the modulator link from its north edge. The ports, handshakes and
+register map are given in the LORCHA-RAST interfaces document, and the
+behaviour behind them in the LORCHA-RAST specification.
+
+The lane passes its whole sign-off. The top passes all checks of its whole
+sign-off but the mutant check, so the block is not signed off, and the same
+holds after the late kit update. Those whole runs judged the lane of commit
+ebf5808 and the top of commit bccf7ef, and after the kit update the ECOs of
+commits d6691cd (lane) and 632a2bb (top). The layouts of commit 0ccb502,
+whose scan chains are stitched again after the clock tree, have been judged
+by the sign-off checks of slack, electrical figures, clocks and goals only
+(the run record *Hold padding*). Figures below name the layouts they were
+measured on.
+
+Outline
+-------
+
+Coordinates are in microns from the lower left corner of the die.
+
+=================  ====================  ====================  ==============================
+Level              Die                   Core                  Placed in
+=================  ====================  ====================  ==============================
+``lorcha_rast``    671.490 x 278.370     669.330 x 276.210     the chip, four copies
+``rast_lane``      145.314 x 180.090     143.154 x 177.930     ``lorcha_rast``, four instances
+=================  ====================  ====================  ==============================
+
+The core keeps 1.08 um to the die edge on all four sides. The lanes stand in a
+row along the north edge at x = 30.1, 185.5, 340.8 and 496.2 um and
+y = 97.2 to 277.3 um, with channels of 10.01 to 10.06 um between them. The
+strip below them holds the top's logic and its four queue SRAMs. Both
+outlines were fixed at the synthesis of the frozen RTL (commit 12191cb), and
+the kit update's ECO kept them, as sign-off's frozen check confirmed.
+
+Pins
+----
+
+The floorplan places the pins by script, and the kit update's ECO kept their
+shapes and order. The positions below are read from the final layout of
+commit 0ccb502.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 8 8 42
+
+   * - Pins
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``trap_valid``, ``trap_data[0]`` to ``trap_data[127]``, ``trap_ready``
+     - west
+     - M4
+     - y = 5.1 to 93.2, in that order from the south, beside the input stage
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_in_ready``,
+       ``ring_out_valid``, ``ring_out_data``
+     - west
+     - M4
+     - y = 101.2 to 145.2, in that order from the south
+   * - ``dc_valid[l]``, ``dc_band_start[l]``, ``dc_code[32l+31:32l]``
+     - north
+     - M7
+     - above lane *l*, in that order from the west (see the beam order below)
+   * - ``ring_clk``, ``ring_rst_n``, ``rst_n``
+     - south
+     - M5
+     - x = 3.1, 7.3 and 11.4
+   * - ``scan_in[10]``, ``scan_out[10]``, ``scan_in[11]``, ``scan_out[11]``
+     - south
+     - M5
+     - x = 15.6 to 28.1, beside the ring node
+   * - ``scan_in[c]``, ``scan_out[c]`` for *c* = 0 to 9
+     - south
+     - M5
+     - one pair below each tenth of the core, x = 34.5 to 642.1
+   * - ``scan_en``, ``clk``, ``test_mode``
+     - south
+     - M5
+     - x = 334.8, 335.7 and 336.7, at the middle of the edge
+   * - lane *l*'s scan ports, ``scan_in`` and ``scan_out`` [12 + 18l] to
+       [29 + 18l]
+     - south
+     - M5
+     - below lane *l*'s scan pins, x = 156.5 to 174.0, 311.9 to 329.3,
+       467.2 to 484.7 and 622.6 to 640.0
+
+No south pin lies between x = 236 and 302 um, which clears the keep-out.
+The lane's signal pins are all on its south edge on M5, and its supply pins
+are on M6.
+
+Beam *b* = 4l + i is row *i* of lane *l*, and its drive code is
+``dc_code[8b+7:8b]``. Along the north edge the code bits rise from west to
+east, so beam 0 is at the west end and beam 15 at the east end. Each lane's
+``dc_valid`` and ``dc_band_start`` pins stand at the west end of its group.
+
+======  ==========  ====================  =====================
+Lane    Beams       Code bits             Pins, x (um)
+======  ==========  ====================  =====================
+0       0 to 3      ``dc_code[31:0]``     34.7 to 169.9
+1       4 to 7      ``dc_code[63:32]``    190.0 to 326.4
+2       8 to 11     ``dc_code[95:64]``    345.2 to 481.7
+3       12 to 15    ``dc_code[127:96]``   500.6 to 637.0
+======  ==========  ====================  =====================
+
+Layers and keep-out
+-------------------
+
+The lanes route on M1 to M6, and their grid has M1 and M2 rails and M5 and
+M6 straps. The top routes signals up to M7. Only M7 crosses a lane, and the
+drive codes of each lane run north over it on M7 between the top's M7
+straps. M8 and M9 carry supply only. The top's LEF obstructs M1 to M9, so
+the chip routes no signal over the block.
+
+A keep-out of 20 x 20 um on the south edge, below the centre of lane 1, at
+x = 248.1 to 268.1 um and y = 0 to 20 um, is left free for the chip's
+process and thermal monitor. It holds no row, cell, macro or signal wire,
+and M1 to M7 are blocked there. Only the M8 and M9 supply straps cross it
+(final layout of commit 0ccb502). The floorplan check in CI holds the
+keep-out, the pin sides and the routing layers.
+
+Power
+-----
+
+The block takes VDD and VSS from the chip's bumps on its M9 straps. There is
+one VDD and one VSS bump in every 50 um square, each with a 16 um pad, 65 of
+each net in all:
+
+========  =====================================================
+Net       Bump centres (um), *i* = 0 to 12, *j* = 0 to 4
+========  =====================================================
+VDD       (25 + 50i, 25 + 50j)
+VSS       (50 + 50i, 50 + 50j)
+========  =====================================================
+
+The top's grid has M7 straps of 0.544 um every 2.7 um for each net, which
+land on the lanes' M6 pins, and M8 and M9 straps of 1.4 um every 5 um for
+each net, two or three of them under each pad. The top's LEF gives VDD and
+VSS as pins on the whole grid. Sign-off feeds each bump as source points
+under its pad on the M9 straps and takes them as ideal, so any drop in the
+package and the bumps comes on top of the figures below.
+
+The static IR-drop limit of 3% of the supply is shared out between the
+levels, because a lane's drop adds to the top's drop at the lane's pins.
+
+=================  ==========  ================================  ================================
+Level              Share       Installed kit                     Updated kit
+=================  ==========  ================================  ================================
+``rast_lane``      0.5%        0.452% (lane of ebf5808)          0.45% (ECO of d6691cd)
+``lorcha_rast``    2.5%        2.15%, VDD (top of bccf7ef)       2.16%, VDD (ECO of 632a2bb)
+=================  ==========  ================================  ================================
+
+With the sustained workload's activity at TT the same whole runs give a
+lane 106.0 mW and the block 477.6 mW, and 106.3 mW and 479.1 mW after the
+kit update. The SRAMs' power comes from their Liberty power and the limits'
+macro figures (4 mW for a 256x64, 3 mW for a 128x64 and 6 mW for a 256x128
+SRAM, 164 mW in all), so power and IR drop are estimates. The layouts of
+commit 0ccb502 have not had their power or IR drop measured.
 
 Clocks
 ------
 
-=============  ===========  ==========================================================
-Clock          Period       Notes
-=============  ===========  ==========================================================
-``clk``        0.714 ns     core clock, south edge
-``ring_clk``   10 ns        configuration ring, south edge, asynchronous to ``clk``
-=============  ===========  ==========================================================
+The insertion delay is sign-off's mean clock arrival at the registers from
+the clock pin, measured by its clocks check on the layouts of commit 0ccb502.
+At the top the mean is taken over the top's registers. A lane's registers
+inside the top see the top's tree to the lane's clock pin and then the
+lane's tree.
 
-In the shift mode (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at
-10 ns. At SS the clock tree's insertion delay is 489 to 511 ps at the top's
-``clk`` registers and from 411 ps at the lanes' registers, and 555 to 567 ps
-at the ``ring_clk`` registers (routed layouts of commit bccf7ef). The port
-budgets count from the mean clock arrival.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 12 12 24 24
 
-Resets
-------
+   * - Clock
+     - Pin
+     - Functional
+     - Shift
+     - Insertion, ``lorcha_rast`` (SS / TT / FF)
+     - Insertion, ``rast_lane`` alone (SS / TT / FF)
+   * - ``clk``
+     - south, x = 335.7 um
+     - 714 ps
+     - 10 ns
+     - 469 / 355 / 290 ps
+     - 277 / 205 / 165 ps
+   * - ``ring_clk``
+     - south, x = 3.1 um
+     - 10 ns
+     - 10 ns
+     - 558 / 432 / 359 ps
+     - 219 / 162 / 130 ps
 
-``rst_n`` (core) and ``ring_rst_n`` (ring) are active low, asserted
-asynchronously and synchronized inside the block. Each may be asserted alone
-or with the other, in any order, with both clocks running. ``trap_ready`` and
-``dc_valid`` fall within six core cycles of ``rst_n`` falling.
+``ring_clk`` is asynchronous to ``clk``. Both are timed with 20 ps setup and
+8 ps hold uncertainty and 5% OCV. The clock-pin slew at TT, against a limit of
+60 ps, was 34.3 ps at the top (top of bccf7ef) and 35.9 ps after the kit
+update (ECO of 632a2bb).
 
-==============  ============================  ====================================================
-Reset           Minimum length                After release
-==============  ============================  ====================================================
-``rst_n``       32 ``ring_clk`` periods,      ``trap_ready`` within 270 ``clk`` cycles,
-                320 ns                        ``ring_in_ready`` within 8 ``ring_clk`` cycles
-``ring_rst_n``  16 ``ring_clk`` periods,      ``ring_in_ready`` within 8 ``ring_clk`` cycles
-                160 ns
-==============  ============================  ====================================================
+Port budgets count from the mean clock arrival at the registers. The
+sign-off command's SDC procedure takes the register clock pin nearest that
+mean as the reference. The top's sign-off, which times the top alone, takes the mean over
+the top's registers, since the lanes' registers lie inside their timing views. Flat
+timing of the top with its four lanes (``make flat``) takes it over the
+lanes' registers too, which arrive earlier, and on the layouts of commit
+7d33360 the reference moved 16.6 ps earlier at FF. Each input path is given
+at least 30 ps of hold in the top alone by the top's port hold ECO, so it
+holds with either reference. After the kit update the ECO repairs the drive
+codes and ``trap_ready`` timed from a clock edge 435 ps late, as flat timing
+counts them (commit 632a2bb). On the layouts of commit 0ccb502 flat timing
+gave +22.0 ps of setup at SS and +11.4 ps of hold at FF, and +12.1 ps and
++11.6 ps after the kit update (the run record *Hold padding*).
 
-At power-up hold both resets for their minimum length after both clocks are
-stable. A core reset keeps the staged configuration, so the host needs only a
-commit afterwards. A ring reset returns the staged configuration to its
-defaults, so the host writes it again and commits it. That commit also
-brings every lane's table back in step with its profile when the ring reset
-cut a commit.
+The chip either balances the registers that launch the trapezoids and
+capture the drive codes to the block's insertion delay, or times the
+interface with the block's timing views, whose arcs count from the clock
+pin and carry the tree's latency.
 
 Port timing
 -----------
 
-Input and output delays count from the mean clock arrival. Every port is
-driven by or drives a BUFx4 equivalent, with a 5 fF load. The block's own
-sign-off takes that mean over the top's registers, since the lanes' registers
-lie inside their timing views. Flat timing takes it over the lanes' registers
-too, which arrive earlier, so the reference moves about 17 ps earlier at FF.
-Every input path keeps at least 30 ps of hold in the top alone, so it holds
-with either reference.
+Inputs are timed as driven by a ``BUFx4_ASAP7_75t_L`` and outputs with a
+5 fF load.
 
 ==================================================  ===========  =================
 Ports                                               Direction    Delay
@@ -68,72 +233,375 @@ Ports                                               Direction    Delay
 ``ring_in_valid``, ``ring_in_data``                 in           4 ns
 ``ring_in_ready``, ``ring_out_valid``               out          4 ns
 ``ring_out_data``                                   out          4 ns
+``scan_in``, ``scan_out``, functional mode          in, out      100 ps
 all ports in the shift mode                         in, out      4 ns
 ==================================================  ===========  =================
 
-Drive codes leave registers with 339 ps to the pin after the 20 ps setup
-uncertainty. The modulator link must accept every valid code, because there
-is no ready. ``rst_n``, ``ring_rst_n``, ``scan_en`` and ``test_mode`` are
-asynchronous or static.
+The drive codes leave registers with 339 ps to the pin after the 20 ps setup
+uncertainty. The modulator link must accept each valid code, because there
+is no ready. In the functional mode ``scan_en`` and ``test_mode`` are tied
+to 0, and the scan ports carry no data. ``rst_n`` and ``ring_rst_n`` are
+asynchronous there, bounded at 714 ps from the pin to the first synchronizer
+stage with no clock latency and not checked for hold. In the shift mode the
+resets are timed with 4 ns like the other ports, ``rst_n`` on ``clk`` and
+``ring_rst_n`` on ``ring_clk``.
 
-Pins and placement
-------------------
+Resets
+------
 
-================================================  ======  ======================================
-Pins                                              Edge    Layer and order
-================================================  ======  ======================================
-``trap_*``                                        west    M4, beside the south strip (y below 97 um)
-``ring_*``                                        west    M4, above the trapezoid pins
-``dc_*``                                          north   M7, beam order, beam 0 at the west
-``clk``, ``ring_clk``, resets, ``scan_*``         south   M5, clear of the keep-out
-``test_mode``                                     south   M5, clear of the keep-out
-================================================  ======  ======================================
+``rst_n`` (core) and ``ring_rst_n`` (ring) are active low, asserted
+asynchronously at the pin and synchronized inside the block. Each may be
+asserted alone or with the other, in any order. Both clocks must run while
+either reset is asserted. At power-up both resets are held for their minimum
+length after both clocks are stable. The lengths are derived in the
+LORCHA-RAST specification, section Resets, and hold for each reset alone and
+for both together, from any state.
 
-A keep-out of 20 x 20 um on the south edge, at x = 248.1 to 268.1 um and
-y = 0 to 20 um, is left free for the chip's process and thermal monitor. The
-block has no cell, macro or signal wire there. The block routes signals on M1
-to M7 and uses M8 and M9 for power, and the chip routes no signal over it.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 42 30
 
-Power
------
+   * - Reset
+     - Minimum length
+     - Clears
+     - Ports
+   * - ``rst_n``
+     - 32 ``ring_clk`` periods, 320 ns
+     - the input pipeline, the queues and every word, band and code in
+       flight. The pending and active configurations return to their
+       defaults and the status counters to zero, and the staging registers
+       keep their values. The next band is band 0, the first of a frame.
+     - ``trap_ready`` and ``dc_valid`` are 0 within six core cycles of
+       ``rst_n`` falling. After release ``trap_ready`` rises within 270
+       ``clk`` cycles, once all lanes have cleared their buffers, and
+       ``ring_in_ready`` within 8 ``ring_clk`` cycles.
+   * - ``ring_rst_n``
+     - 16 ``ring_clk`` periods, 160 ns
+     - the staging registers to their defaults, the status holding
+       registers, and every word on the ring. Pending and active
+       configurations, trapezoid traffic and codes are not affected.
+     - ``ring_in_ready`` and ``ring_out_valid`` are 0 while it is asserted.
+       After release ``ring_in_ready`` rises within 8 ``ring_clk`` cycles.
 
-The block takes VDD and VSS from the chip's bumps, one VDD and one VSS bump in
-every 50 um of each direction, on its M9 straps. The static IR-drop budget
-inside the block is 3% of the supply, 2.5% in the top level and 0.5% inside a
-lane. The SRAMs draw 164 mW in all (four lanes of 35 mW, four queues of 6 mW),
-and the block's total power comes from the sustained workload's activity in
-sign-off. Figures that rest on the SRAMs' typical timing views are estimates.
+Words already on the ring when a core reset begins continue and return, but
+a commit on the ring during a core reset is applied in no node. After a core
+reset the host needs only a commit, since the staged values are kept. After
+a ring reset the host writes the configuration again and commits it. That
+commit also brings the lanes' tables back in step with their profiles when
+the ring reset cut a commit.
 
-Test
+Scan
 ----
 
-Every flip-flop is on a scan chain. There are 84 chains (``scan_in[83:0]``,
-``scan_out[83:0]``), each within one clock domain and at most 1,000 flip-flops
-long. Chains 0 to 9 and chains 10 and 11 are the top's ``clk`` and ``ring_clk``
-chains, and lane *l* uses chains 12 + 18l to 29 + 18l, the last two of them on
-``ring_clk``. ``test_mode`` bypasses the reset synchronizers, and ``scan_en``
-or ``test_mode`` opens every clock gate. In the functional mode both are tied
-to 0.
+All flip-flops are on the scan chains, and there are 84 chains
+(``scan_in[83:0]``, ``scan_out[83:0]``). Each chain stays in one clock
+domain, holds at most 1,000 flip-flops and does not end on a synchronizer's
+first stage. The lengths below are read from the chain reports of the
+layouts of commit 0ccb502.
+
+=============================  ============  ============  ========================
+Chains                         Level         Domain        Flip-flops per chain
+=============================  ============  ============  ========================
+0 to 8                         top           ``clk``       805
+9                              top           ``clk``       800
+10, 11                         top           ``ring_clk``  344, 343
+12 + 18l to 26 + 18l           lane *l*      ``clk``       915
+27 + 18l                       lane *l*      ``clk``       909
+28 + 18l, 29 + 18l             lane *l*      ``ring_clk``  166, 166
+=============================  ============  ============  ========================
+
+The longest chain holds 915 flip-flops. The top holds 8,045 ``clk`` and 687
+``ring_clk`` flip-flops, and each lane 14,634 and 332.
+
+In the shift mode ``scan_en`` and ``test_mode`` are both 1 and both clocks
+run at 10 ns (100 MHz). The ``clk`` chains shift on ``clk`` and the
+``ring_clk`` chains on ``ring_clk``. All ports then have 4 ns of input and
+output delay at the top, and a lane's ports have 5 ns. ``scan_en`` or
+``test_mode`` opens all clock gates, and ``test_mode`` bypasses the reset
+synchronizers, so the reset pins act directly. The constraints define no
+capture mode. In the functional mode each ``scan_out`` follows the last
+flip-flop of its chain, and its value has no meaning.
+
+The chains are stitched by location after placement, and once the clock
+tree is built each chain is stitched again in the order of the tree, with
+the flip-flops of one leaf buffer in a row and the leaves of one branch next
+to each other. Lengths, ports and chain ends are unchanged by the second
+stitch. The order of each chain is in the final netlist, and
+``build/LEVEL/reports/scan_chains.txt`` gives the first and last flip-flop
+of each chain. On the layouts of commit 0ccb502 the scan shift simulation
+passed through all 84 chains, and timing was met in both modes.
+
+Programming the configuration ring
+----------------------------------
+
+The ring carries 32-bit words on ``ring_clk`` from ``ring_in`` through the
+top's node and lanes 0 to 3 to ``ring_out``. A word enters at a rising edge
+of ``ring_clk`` with ``ring_in_valid`` and ``ring_in_ready`` both 1, and a
+word offered while ``ring_in_ready`` is 0 is ignored.
+
+========  ========  ==========================================================================
+Field     Bits      Meaning
+========  ========  ==========================================================================
+op        [31:30]   0 read, 1 write, 2 commit, 3 no operation
+hop       [29:27]   node, 1 for the top and 2 + *l* for lane *l* (0, 6 and 7 reach none)
+addr      [26:16]   register address within the node
+data      [15:0]    write data, or the read result on return
+========  ========  ==========================================================================
+
+================  ==============  ================================================
+Node              Address         Register
+================  ==============  ================================================
+top (hop 1)       0x000-0x03F     calibration table, drive code of level *q*
+top               0x040           lane enables, bit *l* for lane *l*
+top               0x100-0x102     words accepted, words dropped, commits taken
+lane (hop 2 + l)  0x000-0x018     profile coefficient K[dy][dx] at 5 dy + dx
+lane              0x020           normalization shift *norm*
+lane              0x021           error split shift *s*
+lane              0x100-0x102     activations, bands decided, decider wait
+                                  cycles
+================  ==============  ================================================
+
+Widths, access and defaults are in the register map of the LORCHA-RAST
+interfaces document. Each word returns at ``ring_out`` in the order of
+entry, a read, write or no-operation word 10 ring cycles after it entered.
+Executed words return with hop 0, and a read returns the register's value in
+its data field. ``ring_out`` has no ready, so the host must take each
+returning word.
+
+Writes land in staging registers and change nothing until a commit. A commit
+(op 2, hop and address ignored) passes all five nodes, and each copies its
+staged values into its pending bank. ``ring_in_ready`` is 0 from the cycle in
+which the commit enters until the cycle after it leaves at ``ring_out``. Its
+trip takes 26 ring cycles when every pending bank is free, and a bank still
+busy with the previous commit holds it longer, possibly more than a band
+time. Each lane then switches its profile, normalization, split and table at
+one band start, between the band in progress when the commit entered and the
+first band that starts after it returned. The lane enables switch at one
+band of the input stream for all four lanes.
+
+The sequence below sets the drive code of level 63, sets lane 0's centre
+coefficient and normalization, commits them and reads lane 0's activation
+count.
+
+============  ======  ===  =======  ========  ============  ===============================
+Word in       op      hop  addr     data      Word out      Effect
+============  ======  ===  =======  ========  ============  ===============================
+0x483F00FF    write   1    0x03F    0x00FF    0x403F00FF    top, level 63 to code 255
+0x500C0010    write   2    0x00C    0x0010    0x400C0010    lane 0, K[2][2] = 16
+0x50200002    write   2    0x020    0x0002    0x40200002    lane 0, *norm* = 2
+0x80000000    commit  0    0x000    0x0000    0x80000000    staged values to pending
+0x11000000    read    2    0x100    0x0000    0x0100nnnn    lane 0, activations (*nnnn*)
+============  ======  ===  =======  ========  ============  ===============================
+
+The other lanes take the same writes with hops 3 to 5. The read enters only
+after the commit has returned, because ``ring_in_ready`` stays 0 until then.
+The activation counter advances when the lane's new configuration becomes
+active, and a status read returns a copy a few ring cycles old.
+
+Timing model
+------------
+
+The lane's views (``make abstract``) are its LEF and a Liberty model at each
+of SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), written by
+the router's abstract step from the lane's final database. Each corner is
+written in a separate session, because a view written with several corners
+loaded takes the slow clock-to-output at every corner. The views are written
+from the lane's SDC without its ``set_driving_cell``, which would otherwise
+count the port driver into every arc. Clocks are propagated and the
+parasitics are extracted, so the arcs count from the clock pins and carry
+the lane's tree latency. The top is synthesized against the lane's SS view,
+and its layout stages and sign-off read all three.
+
+The top's views (``make top-abstract``) are written the same way from the
+top's final database, against the lanes' views. They are the block's timing
+model for the chip.
+
+The models have these limits:
+
+* They describe the ports, their arcs to and from the port registers and the
+  clock pins. Paths inside a level are covered by that level's sign-off
+  only.
+* They are written in the functional mode. Paths that only the shift mode
+  times, such as the resets through the synchronizers' test bypass, are not
+  in them.
+* Inputs are modelled without a driver, so the chip times the driver and
+  wire into each port.
+* The SRAMs have typical timing views only, which are read at all three
+  corners, with a 10% derate on their delays in the SDC. The ports are
+  registered beside their pins, so no arc passes through an SRAM. The
+  clock-tree latency in the arcs counts the SRAMs' clock pins at their
+  typical load at each corner, a small estimate. Sign-off figures on paths
+  that touch an SRAM, and the power and IR drop, rest on the typical views
+  and are estimates.
+* The top's model times the lanes by their views, with the top's port
+  reference as described under Clocks. Flat timing across both levels is
+  a check of the project (``make flat``) and is not part of the model.
+
+Late kit update
+---------------
+
+After closure a rule release bans all xp33 cells and all AOI and OAI cells
+of four or more inputs in all Vts, A2O1A1I and O2A1O1I included. It also
+raises wire capacitance by 10% on M1 to M7. The DRC and LVS decks stay as
+they are.
+
+``make kit`` derives the updated kit from the installed one into
+``build/kit`` with ``scripts/derive_kit.py``. The router's RC gets 10% more
+capacitance on M1 to M7, and so do its signal and clock wire estimates. The
+extraction rules get 10% more coupling and fringe capacitance on M1 to M7,
+with spacing and resistance unchanged. The technology LEF has no capacitance
+statement and is used unchanged. The script also lists the 180 banned cells,
+45 in each Vt, with an exact replacement for each in the same Vt, checked by
+truth table. That is the same function at another drive, the complementary
+AO or OA cell followed by an inverter, or for A2O1A1I and O2A1O1I an AO21 or
+OA21 followed by a NAND2 or NOR2.
+
+``make kit-eco`` takes the update as an ECO on copies of the closed
+databases in ``build/eco``, the lane first. ``flow/eco_swap.tcl`` reads the
+updated kit's RC and extraction rules, swaps each banned instance for its
+replacement, and legalizes the changed cells with all other cells locked.
+It routes again only the nets whose pins changed or moved, and repairs setup
+and hold on the new RC by sizing and buffering where anything misses. It
+stops if the outline, a pin or a macro has moved or a banned cell is left.
+The final stage then writes each level's DEF, netlist and GDS, and the
+lane's LEF and Liberty views are written again on the updated kit, one corner
+a session. The top's ECO reads those views and merges the updated lane's
+GDS. ``make kit-eco`` ends with the banned-cell check, the routed-figure
+check, the equivalence proof of both netlists and flat timing of the updated
+levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 30 30
+
+   * - Level
+     - Layouts
+     - Cells swapped
+     - Other changes
+   * - ``rast_lane``
+     - closed layouts of commit bccf7ef, ECO of commit d6691cd
+     - 1,089, of them 1,053 OAI22x1
+     - 3,945 nets routed again, no cell changed by the repair
+   * - ``lorcha_rast``
+     - closed layouts of commit bccf7ef, ECO of commit 632a2bb
+     - 19
+     - 92 nets routed again by the swap, 18 cells resized on the drive-code
+       outputs
+   * - ``rast_lane``
+     - closed layouts of commit 0ccb502
+     - 1,088, of them 1,060 OAI22x1
+     - 3,939 nets routed again, none after the repair
+   * - ``lorcha_rast``
+     - closed layouts of commit 0ccb502
+     - 8 (6 OAI22x1, 1 AOI22x1, 1 AOI211x1)
+     - 42 nets routed again, none after the repair
+
+The first two rows are those of the run record *Late kit update by ECO*,
+whose whole sign-off runs gave SIGNOFF PASS for the updated lane (setup
++69.5 ps at SS, hold +16.7 ps) and left the updated top open on the mutant
+check alone (setup +66.8 ps at SS, hold +18.5 ps). Sign-off's frozen check
+held the ports, the pin shapes and their order, the outline and the clock
+tree of both levels to the closed layouts. The last two rows come from the
+ECO's reports on the layouts of commit 0ccb502, on which no whole
+sign-off has run. No banned cell is left at either level.
+
+Either database is rebuilt from a clean checkout with these commands:
+
+==================================  ==============================  ========================
+Database                            Command                         Folder
+==================================  ==============================  ========================
+closed lane                         ``make final-rast_lane``        ``build/rast_lane``
+closed top, with its port hold ECO  ``make final-lorcha_rast``      ``build/lorcha_rast``
+closed hand-off views               ``make handoff``                ``build/handoff``
+updated kit                         ``make kit``                    ``build/kit``
+updated lane and top                ``make kit-eco``                ``build/eco``
+updated hand-off views              ``make handoff-kit``            ``build/handoff_kit``
+==================================  ==============================  ========================
+
+``make signoff`` runs the whole sign-off of both closed levels, the
+project's checks and the whole sign-off of both updated levels.
 
 Hand-off views
 --------------
 
-========================  ==============================================================
-View                      Content
-========================  ==============================================================
-GDS                       the block with both levels merged
-LEF                       abstract of ``lorcha_rast``, and of ``rast_lane`` for reuse
-Liberty                   timing models of ``lorcha_rast`` and ``rast_lane`` at SS, TT and FF
-netlist                   Verilog netlists of both levels after routing, with scan
-SPEF                      parasitics of both final layouts
-SDC                       constraints of the functional and shift modes
-========================  ==============================================================
+``make handoff`` collects the views of both closed levels, built on the
+installed kit, into ``build/handoff``. ``make handoff-kit`` collects the same
+views of both levels after the ECO, built on the updated kit's RC and
+extraction, into ``build/handoff_kit``. Each folder has the same file names
+and a SHA256SUMS file. The table holds for both kits.
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff``, with a SHA256SUMS file. ``make handoff-kit`` builds the
-same views of both levels after the late kit update into
-``build/handoff_kit``, with the timing views and parasitics on the updated
-kit's extraction. The SDC files read the chain counts
-from ``rtl/rast_pkg.sv`` and the mean-arrival procedure from the sign-off
-command's ``sdc.tcl``, and take the mode from ``SIGNOFF_MODE`` (``func`` or
-``shift``).
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 20 20 18
+
+   * - View and file
+     - Written for
+     - Written by
+     - Content
+     - Estimates
+   * - GDS, ``gds/lorcha_rast.gds``
+     - no corner or mode
+     - the final stage
+     - the block with the lanes' layouts merged in
+     - none. The 40 SRAMs are empty cells, since the kit has no layout
+       for them
+   * - GDS, ``gds/rast_lane.gds``
+     - no corner or mode
+     - the final stage
+     - the lane alone
+     - none. The SRAMs are empty cells
+   * - LEF, ``lef/lorcha_rast.lef``
+     - written in the SS session
+     - the router's abstract step
+     - outline, pins, M1 to M9 obstructed, supply pins on the grid
+     - none
+   * - LEF, ``lef/rast_lane.lef``
+     - written in the SS session
+     - the router's abstract step
+     - outline, pins on M5, M1 to M6 obstructed, supply pins on M6
+     - none
+   * - Liberty, ``lib/lorcha_rast_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - SS, TT and FF, one session each, functional mode
+     - the router's abstract step, against the lanes' views
+     - timing model of the block at its ports
+     - clock latency counts the SRAMs' clock pins at typical load
+   * - Liberty, ``lib/rast_lane_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - SS, TT and FF, one session each, functional mode
+     - the router's abstract step
+     - timing model of the lane at its ports
+     - clock latency counts the SRAMs' clock pins at typical load
+   * - netlist, ``netlist/lorcha_rast.v``
+     - both modes, scan chains stitched
+     - the final stage
+     - the routed top with ``rast_lane`` as a cell, without tap, fill and
+       decap cells
+     - none
+   * - netlist, ``netlist/rast_lane.v``
+     - both modes, scan chains stitched
+     - the final stage
+     - the routed lane, without tap, fill and decap cells
+     - none
+   * - SPEF, ``spef/lorcha_rast.spef``, ``spef/rast_lane.spef``
+     - the SS session's extraction, see below
+     - the router's abstract step
+     - parasitics of the level's own nets
+     - none
+   * - SDC, ``sdc/lorcha_rast.sdc``, ``sdc/rast_lane.sdc``
+     - all corners. The functional mode by default, the shift mode with
+       ``SIGNOFF_MODE`` set to ``shift``
+     - the collect step copies them from ``constraints/``
+     - clocks, modes, port budgets and exceptions of both modes
+     - the SRAMs' 10% derate stands for their missing corner views
+
+The abstract step extracts the level in each of its three sessions and
+writes ``build/LEVEL/6_final_ss.spef``, ``_tt.spef`` and ``_ff.spef`` (in
+``build/eco/LEVEL`` after the update). The kit has one set of extraction
+rules for all corners, so the three files differ only in rounding, and the
+hand-off folder carries the SS one. The SDC is one file for both modes. It
+reads the chain counts from ``rtl/rast_pkg.sv`` relative to the working
+folder and sources the sign-off command's SDC procedures for the mean-arrival
+reference, so a tool that reads it needs both.
+
+Figures computed from these views inherit the SRAMs' typical-only timing and
+power. Sign-off slack on paths into and out of the SRAMs, flat timing, power
+and IR drop are therefore estimates, at both levels and in both kits.
