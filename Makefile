@@ -154,7 +154,7 @@ top-abstract: final-$(TOP) abstract
 		-- sh -c 'for corner in ss tt ff; do CORNER=$$corner $(call route,$(TOP),flow/abstract.tcl,_$$corner) || exit 1; done'
 
 # hand-off views of both levels in one folder
-# $(call collect_views,SOURCE,DESTINATION) gathers them from SOURCE/LEVEL.
+# $(call collect_views,SOURCE,DESTINATION[,KIT]) gathers them from SOURCE/LEVEL.
 define collect_views
 	rm -rf $(2)
 	mkdir -p $(2)/gds $(2)/lef $(2)/lib $(2)/netlist $(2)/spef $(2)/sdc
@@ -163,8 +163,16 @@ define collect_views
 		cp $(1)/$$level/$$level.lef $(2)/lef/ && \
 		cp $(1)/$$level/$${level}_ss.lib $(1)/$$level/$${level}_tt.lib $(1)/$$level/$${level}_ff.lib $(2)/lib/ && \
 		cp $(1)/$$level/6_final.v $(2)/netlist/$$level.v && \
-		cp $(1)/$$level/6_final_ss.spef $(2)/spef/$$level.spef && \
-		cp constraints/$$level.sdc $(2)/sdc/ || exit 1; \
+		for corner in ss tt ff; do \
+			cp $(1)/$$level/6_final_$$corner.spef $(2)/spef/$${level}_$$corner.spef || exit 1; \
+		done && \
+		cp constraints/$$level.sdc $(2)/sdc/ && \
+		for mode in func shift; do \
+			env LEVEL=$$level BUILD_DIR=$(1)/$$level LANE_BUILD_DIR=$(1)/$(LANE) SDC_MODE=$$mode SDC_OUT=$(2)/sdc/$${level}_$$mode.sdc \
+				THREADS=$(THREADS) FLOW_HOME=$(or $(3),$(FLOW_HOME)) $(ROUTER) -no_init -no_splash -threads $(THREADS) -exit \
+				-log $(2)/sdc/$${level}_$$mode.log flow/mode_sdc.tcl || exit 1; \
+			rm $(2)/sdc/$${level}_$$mode.log; \
+		done || exit 1; \
 	done
 	cd $(2) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 endef
@@ -207,6 +215,12 @@ coverage:
 
 model-test:
 	$(PYTHON) -m pytest -q model/
+
+# Miters of the top's surviving mutants against the RTL under the input rules
+# of the specification. An undecided proof or a missing tool fails.
+.PHONY: formal
+formal:
+	$(PYTHON) formal/run.py -j 4
 
 # late kit update
 # The updated kit is derived into build/kit from the installed one. The ECO
@@ -259,7 +273,7 @@ kit-eco-top-views: kit-eco-$(TOP)
 		-- sh -c 'for corner in ss tt ff; do CORNER=$$corner $(call in_kit,$(TOP),flow/abstract.tcl,_$$corner) || exit 1; done'
 
 handoff-kit: kit-eco kit-eco-top-views
-	$(call collect_views,build/eco,build/handoff_kit)
+	$(call collect_views,build/eco,build/handoff_kit,$(KIT_HOME))
 
 # both levels updated, with no banned cell left, zero slack at least on the
 # flow's own extraction, each netlist proved equal to the RTL, and flat timing

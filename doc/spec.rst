@@ -872,8 +872,11 @@ The top's own chains are scan ports 0 to 11, the ``clk`` chains first, and
 lane *l*'s 18 chains are scan ports 12 + 18l onward, its 16 ``clk`` chains
 before its two ``ring_clk`` chains, 84 scan ports in all. Each lane's chains
 have their own top-level ports. Flip-flops become scan flip-flops after the
-floorplan and are stitched by location after global placement. In RTL
-``scan_out`` is tied to 0 and ``scan_in`` is unread.
+floorplan and are stitched by location after global placement. Once the
+clock tree is built, each chain keeps its flip-flops and is stitched again in
+the tree's order, leaf buffer by leaf buffer, so that a shift shares most of
+its clock path and needs little hold padding. In RTL ``scan_out`` is tied to
+0 and ``scan_in`` is unread.
 
 Clock gates are the kit's integrated clock gate behind ``rast_clock_gate``,
 with the test enable driven by ``scan_en`` or ``test_mode``. They gate the

@@ -31,7 +31,7 @@ output_ns = [0.0, 0.1]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flip-flops replace the plain ones after the floorplan and are stitched by location after global placement"
+reason = "scan flip-flops replace the plain ones after the floorplan and are stitched by location after global placement, and again in clock-tree order after the tree"
 
 [[crossing]]
 scheme = "reset"
