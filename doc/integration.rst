@@ -581,26 +581,32 @@ and a SHA256SUMS file. The table holds for both kits.
      - the final stage
      - the routed lane, without tap, fill and decap cells
      - none
-   * - SPEF, ``spef/lorcha_rast.spef``, ``spef/rast_lane.spef``
-     - the SS session's extraction, see below
+   * - SPEF, ``spef/LEVEL_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - SS, TT and FF, one session each
      - the router's abstract step
      - parasitics of the level's own nets
      - none
+   * - SDC, ``sdc/LEVEL_func.sdc``, ``sdc/LEVEL_shift.sdc``
+     - one mode each, written at SS
+     - the final layout timed with the tree built (``flow/mode_sdc.tcl``)
+     - clocks, uncertainty, derates, case analysis, exceptions, and the port
+       budgets as plain numbers against the reference register named in each
+     - the SRAMs' 10% derate stands for their missing corner views
    * - SDC, ``sdc/lorcha_rast.sdc``, ``sdc/rast_lane.sdc``
-     - all corners. The functional mode by default, the shift mode with
+     - both modes, the functional one by default, the shift mode with
        ``SIGNOFF_MODE`` set to ``shift``
      - the collect step copies them from ``constraints/``
-     - clocks, modes, port budgets and exceptions of both modes
-     - the SRAMs' 10% derate stands for their missing corner views
+     - the source of the two files above
+     - as above
 
 The abstract step extracts the level in each of its three sessions and
 writes ``build/LEVEL/6_final_ss.spef``, ``_tt.spef`` and ``_ff.spef`` (in
-``build/eco/LEVEL`` after the update). The kit has one set of extraction
-rules for all corners, so the three files differ only in rounding, and the
-hand-off folder carries the SS one. The SDC is one file for both modes. It
-reads the chain counts from ``rtl/rast_pkg.sv`` relative to the working
-folder and sources the sign-off command's SDC procedures for the mean-arrival
-reference, so a tool that reads it needs both.
+``build/eco/LEVEL`` after the update), and the hand-off folder carries all
+three. The kit has one set of extraction rules for all corners, so the three
+files differ only in rounding. The source SDC reads the chain counts from
+``rtl/rast_pkg.sv`` relative to the working folder and sources the sign-off
+command's SDC procedures for the mean-arrival reference. The per-mode files
+need neither, and the netlist of the same kit.
 
 Figures computed from these views inherit the SRAMs' typical-only timing and
 power. Sign-off slack on paths into and out of the SRAMs, flat timing, power
