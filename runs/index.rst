@@ -45,6 +45,11 @@ CI, both levels and ECOs    04d6a85     detail route   as above   0         as a
 kit update ECO, top         632a2bb     ECO route      +54.8 ps   0         +18.9 ps   n/a       0      184,876 um2
 sign-off, top, kit update   632a2bb     sign-off OPEN  +66.8 ps   0         +18.5 ps   0         0      184,876 um2
 CI, both levels and ECOs    632a2bb     detail route   as above   0         as above   277       0      as above
+flow, lane (restitch)       0ccb502     detail route   +80.1 ps   0         +7.3 ps    0         0      25,471 um2
+flow, top (restitch)        0ccb502     ECO route      +55.5 ps   0         +13.4 ps   991       0      184,876 um2
+sign-off timing, lane       0ccb502     slack only     +85.0 ps   0         +9.0 ps    n/a       n/a    25,471 um2
+sign-off timing, top        0ccb502     slack only     +66.0 ps   0         +13.0 ps   n/a       n/a    184,876 um2
+CI, both levels and ECOs    0ccb502     detail route   as above   0         as above   991       0      as above
 ==========================  ==========  =============  =========  ========  =========  ========  =====  ============
 
 From commit 4efd523 on, repair keeps the setup reserve for the late kit
@@ -57,7 +62,10 @@ the top's stronger grid; its CI run failed flat timing on a hold miss of
 2.3.5 and passed in 27 minutes (1,598 s) with CI's own PATH. From bccf7ef on
 the top's routed database passes through the port hold ECO, which ends the
 flat hold miss. Sign-off rows give the worst hold over
-every corner and mode. Commits from 4efd523 on build the same lane, and those from db910f7 to
+every corner and mode. From 0ccb502 on the chains are restitched in
+clock-tree order after the tree and hold is repaired to 14 ps at the top and
+15 ps in the lane. Its two "sign-off timing" rows come from runs of the
+``slack``, ``electrical`` and ``clocks`` checks alone. Commits from 4efd523 to de27e1b build the same lane, and those from db910f7 to
 ebf5808 the same top, apart from the GDS's dates before ebf5808.
 The first placements ran on the tree committed as f9568e7 with the RTL of
 that time; the routing and kit update trials used the stage scripts before
@@ -87,3 +95,7 @@ Records
 * ``ci-04d6a85.rst``: the first CI run with both ECOs and the hand-off views,
   and the runs before it that failed.
 * ``ci-632a2bb.rst``: the CI run with flat timing of the updated levels.
+* ``hold-padding.rst``: the cause of the hold padding, the restitch in
+  clock-tree order and the hold margins, with the added cells by kind.
+* ``ci-0ccb502.rst``: the first CI run with the restitched layouts and the
+  source checks beside the flow.
