@@ -63,6 +63,9 @@ MUTANTS = {
     ),
 }
 
+DRAWN = ["buffer_read_reset_inverted", "buffer_read_reset_lost", "quant_row1_over_limit", "quant_row3_low_limit",
+         "quant_row2_over_test", "store_pending_reset", "calib_gate_reset"]
+
 MODULES = sorted(path.stem for path in RTL.glob("*.sv") if path.stem != "rast_pkg")
 
 
