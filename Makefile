@@ -339,7 +339,7 @@ signoff: signoff-$(LANE) signoff-$(TOP) flat four-state scan-shift check check-r
 # which needs the routed lane, are skipped and counted as failed.
 FLOW_STEPS = $(foreach level,$(LEVELS),$(addsuffix -$(level),synth floorplan place cts route $(if $(filter $(TOP),$(level)),eco) final) $(if $(filter $(LANE),$(level)),abstract))
 CI_CHECK_STEPS = bench coverage mutants model-test
-CI_FLOW_STEPS = $(FLOW_STEPS) equiv-$(TOP) equiv-$(LANE) check-route flat four-state scan-shift signoff-early check handoff kit-eco
+CI_FLOW_STEPS = $(FLOW_STEPS) equiv-$(TOP) equiv-$(LANE) check-route flat four-state scan-shift formal signoff-early check handoff kit-eco
 
 # The source checks, mutants the longest, run beside the flow on cores of
 # their own. Each list runs step by step, and writes its own record.

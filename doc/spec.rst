@@ -1199,11 +1199,15 @@ Run             Content
                 cycle after each reset
 ``reset_both``  both resets at their minimum length from a random start and in each cycle of a
                 transfer between the clocks
+``reset_sweep`` error splits changed between bands and frames, a core reset of exactly its
+                minimum length in each of 30 ring cycles of a commit's trip, and in each of
+                ten core cycles around an error store write, each followed by a checked frame
 ==============  ================================================================================
 
 ``spots_per_cycle`` is the sum over the lanes of each lane's codes divided by
 the cycles from that lane's first to its last valid output. The project's own
-scripts cover the scan shift of every chain, a four-state reset simulation in
+scripts cover proofs that five of the top's surviving mutants change no
+output under the input rules (``make formal``), the scan shift of every chain, a four-state reset simulation in
 which no control output is unknown after reset, flat timing across both
 levels, the SLVT share, utilization, channel widths, the keep-out, pin sides,
 macro orientation and routing layers.
