@@ -121,9 +121,14 @@ flat setup, SS, func (ps)           +1.6         +22.0
 flat hold, FF, both modes (ps)      +16.5        +11.4
 flat setup, updated kit (ps)        +7.9         +12.1
 flat hold, updated kit (ps)         +16.8        +11.6
+lane cell area (um2)                12,345       11,480.5
+top cell area (um2)                 6,496.7      5,979.5
+lane power at TT (mW)               106.0        105.6
+top power at TT, lanes in (mW)      477.6        475.5
 ==================================  ===========  ===========
 
-The sign-off figures after the fix come from runs of ``slack``,
-``electrical``, ``clocks`` and ``goals`` alone; the whole runs are in the
-release record. Scan shift passes through all 84 chains of the restitched
+The sign-off figures after the fix first came from runs of ``slack``,
+``electrical``, ``clocks`` and ``goals`` alone. The whole runs of the
+release (commit 9a3f942, the same layouts) gave the same slack, and the
+cell area and power in the table (release record). Scan shift passes through all 84 chains of the restitched
 netlists, and the four-state check passes on the routed netlist.
