@@ -50,6 +50,11 @@ flow, top (restitch)        0ccb502     ECO route      +55.5 ps   0         +13.
 sign-off timing, lane       0ccb502     slack only     +85.0 ps   0         +9.0 ps    n/a       n/a    25,471 um2
 sign-off timing, top        0ccb502     slack only     +66.0 ps   0         +13.0 ps   n/a       n/a    184,876 um2
 CI, both levels and ECOs    0ccb502     detail route   as above   0         as above   991       0      as above
+sign-off, lane              9a3f942     sign-off PASS  +85.0 ps   0         +9.0 ps    0         0      25,471 um2
+sign-off, top               9a3f942     sign-off OPEN  +66.0 ps   0         +13.0 ps   0         0      184,876 um2
+sign-off, lane, kit update  9a3f942     sign-off PASS  +55.0 ps   0         +10.6 ps   0         0      25,471 um2
+sign-off, top, kit update   9a3f942     sign-off OPEN  +56.2 ps   0         +13.2 ps   0         0      184,876 um2
+CI, both levels and ECOs    641a593     detail route   as above   0         as above   991       0      as above
 ==========================  ==========  =============  =========  ========  =========  ========  =====  ============
 
 From commit 4efd523 on, repair keeps the setup reserve for the late kit
@@ -65,7 +70,9 @@ flat hold miss. Sign-off rows give the worst hold over
 every corner and mode. From 0ccb502 on the chains are restitched in
 clock-tree order after the tree and hold is repaired to 14 ps at the top and
 15 ps in the lane. Its two "sign-off timing" rows come from runs of the
-``slack``, ``electrical`` and ``clocks`` checks alone. Commits from 4efd523 to de27e1b build the same lane, and those from db910f7 to
+``slack``, ``electrical`` and ``clocks`` checks alone. Release 1.0 (9a3f942)
+builds the same layouts as 0ccb502, and its rows are the whole sign-off runs
+of ``make signoff`` on a clean clone. Commits from 4efd523 to de27e1b build the same lane, and those from db910f7 to
 ebf5808 the same top, apart from the GDS's dates before ebf5808.
 The first placements ran on the tree committed as f9568e7 with the RTL of
 that time; the routing and kit update trials used the stage scripts before
@@ -99,3 +106,12 @@ Records
   clock-tree order and the hold margins, with the added cells by kind.
 * ``ci-0ccb502.rst``: the first CI run with the restitched layouts and the
   source checks beside the flow.
+* ``ci-641a593.rst``: the CI run with the mutant proofs among its steps.
+* ``release-1.0.rst``: release 1.0, the whole ``make signoff`` of commit
+  9a3f942 on a clean clone.
+
+``signoff.csv`` holds the figures that the sign-off command recorded in the
+whole runs of release 1.0 (commit 9a3f942), for ``rast_lane``,
+``lorcha_rast``, ``rast_lane_kit`` and ``lorcha_rast_kit``. The command
+writes that file and checks later runs against it, and its format has no
+room for a commit, so the commit is named here.

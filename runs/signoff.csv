@@ -2,66 +2,66 @@ name,figure,value
 lorcha_rast,bench_cycles,18044
 lorcha_rast,bench_decider_wait_cycles,3396
 lorcha_rast,bench_spots_per_cycle,16
-lorcha_rast,cell_area_um2,6496.67
+lorcha_rast,cell_area_um2,5979.49
 lorcha_rast,core_area_um2,184876
 lorcha_rast,die_area_um2,186923
-lorcha_rast,excepted_endpoints,6502
+lorcha_rast,excepted_endpoints,6416
 lorcha_rast,exceptions,12
-lorcha_rast,hold_slack_ns,0.017828
+lorcha_rast,hold_slack_ns,0.013013
 lorcha_rast,max_delays_ns,0.714
 lorcha_rast,multicycles,3
 lorcha_rast,period_ns,0.714
-lorcha_rast,power_mw,477.601
-lorcha_rast,setup_slack_ns,0.073411
-lorcha_rast,synth_cells,24691
+lorcha_rast,power_mw,475.493
+lorcha_rast,setup_slack_ns,0.065957
+lorcha_rast,synth_cells,24626
 lorcha_rast,timed_endpoints,37684
-lorcha_rast,wire_length_um,752246
+lorcha_rast,wire_length_um,759615
 lorcha_rast_kit,bench_cycles,18044
 lorcha_rast_kit,bench_decider_wait_cycles,3396
 lorcha_rast_kit,bench_spots_per_cycle,16
-lorcha_rast_kit,cell_area_um2,6497.68
+lorcha_rast_kit,cell_area_um2,5979.88
 lorcha_rast_kit,core_area_um2,184876
 lorcha_rast_kit,die_area_um2,186923
-lorcha_rast_kit,excepted_endpoints,6502
+lorcha_rast_kit,excepted_endpoints,6416
 lorcha_rast_kit,exceptions,12
-lorcha_rast_kit,hold_slack_ns,0.018458
+lorcha_rast_kit,hold_slack_ns,0.013199
 lorcha_rast_kit,max_delays_ns,0.714
 lorcha_rast_kit,multicycles,3
 lorcha_rast_kit,period_ns,0.714
-lorcha_rast_kit,power_mw,479.057
-lorcha_rast_kit,setup_slack_ns,0.066817
-lorcha_rast_kit,synth_cells,24691
+lorcha_rast_kit,power_mw,476.974
+lorcha_rast_kit,setup_slack_ns,0.056167
+lorcha_rast_kit,synth_cells,24626
 lorcha_rast_kit,timed_endpoints,37684
-lorcha_rast_kit,wire_length_um,752274
+lorcha_rast_kit,wire_length_um,759638
 rast_lane,bench_cycles,18044
 rast_lane,bench_decider_wait_cycles,3396
 rast_lane,bench_spots_per_cycle,16
-rast_lane,cell_area_um2,12345
+rast_lane,cell_area_um2,11480.5
 rast_lane,core_area_um2,25471.4
 rast_lane,die_area_um2,26169.6
 rast_lane,excepted_endpoints,1044
 rast_lane,exceptions,6
-rast_lane,hold_slack_ns,0.017841
+rast_lane,hold_slack_ns,0.009047
 rast_lane,max_delays_ns,0.714
 rast_lane,period_ns,0.714
-rast_lane,power_mw,106.047
-rast_lane,setup_slack_ns,0.091809
+rast_lane,power_mw,105.557
+rast_lane,setup_slack_ns,0.084998
 rast_lane,synth_cells,65660
 rast_lane,timed_endpoints,61412
-rast_lane,wire_length_um,441387
+rast_lane,wire_length_um,455176
 rast_lane_kit,bench_cycles,18044
 rast_lane_kit,bench_decider_wait_cycles,3396
 rast_lane_kit,bench_spots_per_cycle,16
-rast_lane_kit,cell_area_um2,12393
+rast_lane_kit,cell_area_um2,11528.5
 rast_lane_kit,core_area_um2,25471.4
 rast_lane_kit,die_area_um2,26169.6
 rast_lane_kit,excepted_endpoints,1044
 rast_lane_kit,exceptions,6
-rast_lane_kit,hold_slack_ns,0.016739
+rast_lane_kit,hold_slack_ns,0.010649
 rast_lane_kit,max_delays_ns,0.714
 rast_lane_kit,period_ns,0.714
-rast_lane_kit,power_mw,106.343
-rast_lane_kit,setup_slack_ns,0.069516
+rast_lane_kit,power_mw,105.857
+rast_lane_kit,setup_slack_ns,0.054954
 rast_lane_kit,synth_cells,65660
 rast_lane_kit,timed_endpoints,61412
-rast_lane_kit,wire_length_um,442643
+rast_lane_kit,wire_length_um,456238
