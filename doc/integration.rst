@@ -10,15 +10,13 @@ codes to the modulator link from its north edge. The ports, handshakes and
 register map are given in the LORCHA-RAST interfaces document, and the
 behaviour behind them in the LORCHA-RAST specification.
 
-The lane passes its whole sign-off. The top passes all checks of its whole
-sign-off but the mutant check, so the block is not signed off, and the same
-holds after the late kit update. Those whole runs judged the lane of commit
-ebf5808 and the top of commit bccf7ef, and after the kit update the ECOs of
-commits d6691cd (lane) and 632a2bb (top). The layouts of commit 0ccb502,
-whose scan chains are stitched again after the clock tree, have been judged
-by the sign-off checks of slack, electrical figures, clocks and goals only
-(the run record *Hold padding*). Figures below name the layouts they were
-measured on.
+Release 1.0 (commit 9a3f942) went through a whole run of ``make signoff``
+on a clean clone, whose record is the run record *Release 1.0*.
+The lane gives SIGNOFF PASS on the installed kit and SIGNOFF PASS on the
+updated one. The top passes every check of its whole sign-off but the mutant
+check, on both kits, so the block is not signed off. Figures below come from
+that run on the layouts of commit 9a3f942, which are those of commit 0ccb502,
+unless they name another.
 
 Outline
 -------
@@ -148,19 +146,18 @@ package and the bumps comes on top of the figures below.
 The static IR-drop limit of 3% of the supply is shared out between the
 levels, because a lane's drop adds to the top's drop at the lane's pins.
 
-=================  ==========  ================================  ================================
-Level              Share       Installed kit                     Updated kit
-=================  ==========  ================================  ================================
-``rast_lane``      0.5%        0.452% (lane of ebf5808)          0.45% (ECO of d6691cd)
-``lorcha_rast``    2.5%        2.15%, VDD (top of bccf7ef)       2.16%, VDD (ECO of 632a2bb)
-=================  ==========  ================================  ================================
+=================  ==========  ====================  ====================
+Level              Share       Installed kit         Updated kit
+=================  ==========  ====================  ====================
+``rast_lane``      0.5%        0.45%                 0.45%
+``lorcha_rast``    2.5%        2.15%, VDD            2.15%, VDD
+=================  ==========  ====================  ====================
 
-With the sustained workload's activity at TT the same whole runs give a
-lane 106.0 mW and the block 477.6 mW, and 106.3 mW and 479.1 mW after the
+With the sustained workload's activity at TT the release run gives a lane
+105.6 mW and the block 475.5 mW, and 105.9 mW and 477.0 mW after the
 kit update. The SRAMs' power comes from their Liberty power and the limits'
 macro figures (4 mW for a 256x64, 3 mW for a 128x64 and 6 mW for a 256x128
-SRAM, 164 mW in all), so power and IR drop are estimates. The layouts of
-commit 0ccb502 have not had their power or IR drop measured.
+SRAM, 164 mW in all), so power and IR drop are estimates.
 
 Clocks
 ------
@@ -196,8 +193,8 @@ lane's tree.
 
 ``ring_clk`` is asynchronous to ``clk``. Both are timed with 20 ps setup and
 8 ps hold uncertainty and 5% OCV. The clock-pin slew at TT, against a limit of
-60 ps, was 34.3 ps at the top (top of bccf7ef) and 35.9 ps after the kit
-update (ECO of 632a2bb).
+60 ps, is 36.8 ps in the lane and 31.4 ps at the top, and 37.5 ps and
+33.0 ps after the kit update.
 
 Port budgets count from the mean clock arrival at the registers. The
 sign-off command's SDC procedure takes the register clock pin nearest that
@@ -488,22 +485,22 @@ levels.
      - 92 nets routed again by the swap, 18 cells resized on the drive-code
        outputs
    * - ``rast_lane``
-     - closed layouts of commit 0ccb502
+     - release 1.0, commit 9a3f942
      - 1,088, of them 1,060 OAI22x1
      - 3,939 nets routed again, none after the repair
    * - ``lorcha_rast``
-     - closed layouts of commit 0ccb502
+     - release 1.0, commit 9a3f942
      - 8 (6 OAI22x1, 1 AOI22x1, 1 AOI211x1)
      - 42 nets routed again, none after the repair
 
 The first two rows are those of the run record *Late kit update by ECO*,
-whose whole sign-off runs gave SIGNOFF PASS for the updated lane (setup
-+69.5 ps at SS, hold +16.7 ps) and left the updated top open on the mutant
-check alone (setup +66.8 ps at SS, hold +18.5 ps). Sign-off's frozen check
-held the ports, the pin shapes and their order, the outline and the clock
-tree of both levels to the closed layouts. The last two rows come from the
-ECO's reports on the layouts of commit 0ccb502, on which no whole
-sign-off has run. No banned cell is left at either level.
+on the layouts before the chains were restitched. The last two are the ECO
+of release 1.0, whose whole sign-off runs gave SIGNOFF PASS for the updated
+lane (setup +55.0 ps at SS, hold +10.6 ps) and left the updated
+top open on the mutant check alone (setup +56.2 ps at SS, hold
++13.2 ps). Sign-off's frozen check held the ports, the pin shapes and
+their order, the outline and the clock tree of both levels to the closed
+layouts. No banned cell is left at either level.
 
 Either database is rebuilt from a clean checkout with these commands:
 

@@ -1177,32 +1177,32 @@ so far and fails when none is left.
 Runs
 ~~~~
 
-==============  ================================================================================
-Run             Content
-==============  ================================================================================
-``smoke``       ring reads and writes of every kind, hops that reach no node, a few bands in
-                every lane
-``random``      random configurations and bands with malformed words and reserved bits, two
-                frames, one of them with gaps in the input stream
-``workload``    sustained random workload within the render budget, prints
-                ``FIGURE spots_per_cycle`` (at least 15.8) and gives the activity for power
-``dense``       full-coverage bands back to back and one-row trapezoids, prints the decider's
-                wait cycles
-``frames``      a single-frame job and back-to-back frames with coverage at both edges
-``edges``       abutting trapezoids, saturation, swath edges and halo
-``queue``       long single-swath runs at one word a cycle with the lane stalled and running,
-                with an assertion that no word is lost or duplicated
-``commit``      a commit then immediate writes mid-band, commits of profile and table between
-                and within frames, checked band by band
-``reset_core``  ``rst_n`` alone in mid-traffic, then a frame checked
-``reset_ring``  ``ring_rst_n`` alone in mid-traffic and during a commit, an access in the first
-                cycle after each reset
-``reset_both``  both resets at their minimum length from a random start and in each cycle of a
-                transfer between the clocks
-``reset_sweep`` error splits changed between bands and frames, a core reset of exactly its
-                minimum length in each of 30 ring cycles of a commit's trip, and in each of
-                ten core cycles around an error store write, each followed by a checked frame
-==============  ================================================================================
+===============  ================================================================================
+Run              Content
+===============  ================================================================================
+``smoke``        ring reads and writes of every kind, hops that reach no node, a few bands in
+                 every lane
+``random``       random configurations and bands with malformed words and reserved bits, two
+                 frames, one of them with gaps in the input stream
+``workload``     sustained random workload within the render budget, prints
+                 ``FIGURE spots_per_cycle`` (at least 15.8) and gives the activity for power
+``dense``        full-coverage bands back to back and one-row trapezoids, prints the decider's
+                 wait cycles
+``frames``       a single-frame job and back-to-back frames with coverage at both edges
+``edges``        abutting trapezoids, saturation, swath edges and halo
+``queue``        long single-swath runs at one word a cycle with the lane stalled and running,
+                 with an assertion that no word is lost or duplicated
+``commit``       a commit then immediate writes mid-band, commits of profile and table between
+                 and within frames, checked band by band
+``reset_core``   ``rst_n`` alone in mid-traffic, then a frame checked
+``reset_ring``   ``ring_rst_n`` alone in mid-traffic and during a commit, an access in the first
+                 cycle after each reset
+``reset_both``   both resets at their minimum length from a random start and in each cycle of a
+                 transfer between the clocks
+``reset_sweep``  error splits changed between bands and frames, a core reset of exactly its
+                 minimum length in each of 30 ring cycles of a commit's trip, and in each of
+                 ten core cycles around an error store write, each followed by a checked frame
+===============  ================================================================================
 
 ``spots_per_cycle`` is the sum over the lanes of each lane's codes divided by
 the cycles from that lane's first to its last valid output. The project's own

@@ -81,23 +81,23 @@ Cells
 in the synthesized netlist, by kind. Hold buffers are sorted by the pin at
 the end of their chain: a scan input (shift paths), or any other pin.
 
-===========================================  ===========  ===========  ===========  ===========
-Cells                                        top de27e1b  top 0ccb502  lane de27e1b lane 0ccb502
-===========================================  ===========  ===========  ===========  ===========
-synthesized                                  24,699       24,634       65,669       65,669
-hold buffers, scan paths                     6,233        134          9,851        525
-hold buffers, functional paths               3,853        3,615        2,700        1,329
-input port hold buffers (routed ECO)         188          13           0            0
-clock tree                                   561          697          560          560
-port buffers                                 359          354          196          196
-repeaters and slew buffers                   6,787        6,610        4,488        4,501
-scan buffers                                 26           13           17           12
-tap and end cells                            10,358       10,358       2,757        2,757
-tie cells                                    135          135          4            4
-logic rebuilt in repair                      11           26           233          189
-added in all                                 28,511       21,955       20,806       10,073
-placed and routed, fill excluded             53,180       46,548       85,836       75,114
-===========================================  ===========  ===========  ===========  ===========
+===========================================  ============  ============  ============  ============
+Cells                                        top de27e1b   top 0ccb502   lane de27e1b  lane 0ccb502
+===========================================  ============  ============  ============  ============
+synthesized                                  24,699        24,634        65,669        65,669
+hold buffers, scan paths                     6,233         134           9,851         525
+hold buffers, functional paths               3,853         3,615         2,700         1,329
+input port hold buffers (routed ECO)         188           13            0             0
+clock tree                                   561           697           560           560
+port buffers                                 359           354           196           196
+repeaters and slew buffers                   6,787         6,610         4,488         4,501
+scan buffers                                 26            13            17            12
+tap and end cells                            10,358        10,358        2,757         2,757
+tie cells                                    135           135           4             4
+logic rebuilt in repair                      11            26            233           189
+added in all                                 28,511        21,955        20,806        10,073
+placed and routed, fill excluded             53,180        46,548        85,836        75,114
+===========================================  ============  ============  ============  ============
 
 The top's synthesis reads the lane's timing views, so its netlist changed
 slightly with the new lane. Most of the top's remaining functional hold

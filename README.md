@@ -9,68 +9,85 @@ modulator drive code, 16 spots a cycle at 1.4 GHz. It is built in ASAP7 as one
 top level, `lorcha_rast`, holding four copies of the hardened partition
 `rast_lane`, with about 287,000 standard cells and 40 SRAMs.
 
-![Top level after routing, lanes along the north edge](runs/img/lorcha_rast_route.png)
+![Top level after routing, lanes along the north edge](runs/img/lorcha_rast_release.png)
 
-The design is **not signed off**. The lane partition `rast_lane` gives
-**SIGNOFF PASS** in a whole run of the sign-off command
-(`runs/lane-signoff.rst`). The top level `lorcha_rast` passes 28 checks of
-its whole run and ends SIGNOFF OPEN on the one left: its mutant check
-catches 24 of 30 mutants where 26 are needed (`runs/top-signoff.rst`). By the arguments in `runs/mutants.rst`, none of the six
-survivors changes an output under any legal input. The RTL is frozen at commit 12191cb
-(`runs/rtl-freeze.rst`). The late kit update is taken as an ECO on both
-closed levels (`runs/kit-eco.rst`): on the updated kit the lane gives
-**SIGNOFF PASS**, and the top passes 29 checks and stays open on the same
-mutant check. Open items stand in `signoff/pending` and in the table below.
+## Release 1.0
+
+Release 1.0 is commit 9a3f942. `make signoff` ran whole on a clean clone of
+it with an empty `build/` (`runs/release-1.0.rst`), and every figure below
+comes from that run unless its row names another.
+
+| Level | Installed kit | Updated kit (ECO) |
+|---|---|---|
+| `rast_lane` | **SIGNOFF PASS**, signed off | **SIGNOFF PASS**, signed off |
+| `lorcha_rast` | **SIGNOFF OPEN**, 28 checks pass, open on mutants alone, not signed off | **SIGNOFF OPEN**, 29 checks pass, open on mutants alone, not signed off |
+
+The design as a whole is **not signed off**. The top's mutant check catches
+24 of 30 mutants where 26 are needed, on both kits, and that is its one open
+check. No survivor changes an output of the top in any cycle of the
+testbench, five of the six are proved unreachable under the specification's
+input rules (`make formal`), and the pair left reaches only a lane output
+while its valid is low (`runs/mutants.rst`). The sign-off command does not
+count those proofs, so the item stays in `signoff/pending`. The RTL is
+frozen at commit 12191cb (`runs/rtl-freeze.rst`).
 
 ## Targets and results
 
-Sign-off figures are the sign-off command's own, from the whole runs in
-`runs/lane-signoff.rst` and `runs/top-signoff.rst`, on the layouts that
-commit bccf7ef builds. Timing and power that touch the SRAMs rest on their
-typical views and are estimates.
+Timing and power that touch the SRAMs rest on their typical views and are
+estimates.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 714 ps, setup slack >= 0 | lane +91.8 ps, top +73.4 ps | lane-signoff, top-signoff |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | lane +17.8 ps, top +17.8 ps | lane-signoff, top-signoff |
-| Both modes, `func` and `shift` | met | met at both levels | lane-signoff, top-signoff |
-| Flat timing across both levels, both modes | >= 0 | setup +1.6 ps at SS, hold +16.5 ps at FF | `make flat` on the layouts of bccf7ef, eco-ports |
-| Setup reserve for the late kit update | lane 65 ps, top 30 ps at SS (from the trials) | lane +91.8 ps, top +73.4 ps (flow +88.8, +45.8) | eco-trial, sign-off |
-| Spots per cycle | >= 15.8 | 16.0 | bench `workload` |
-| Standard cells | about 290,000 | 287,331 (4 x 65,660 + 24,691) synthesized | rtl-freeze |
-| SRAMs | 40 | 40 (9 a lane, 4 at the top) | rtl-freeze |
-| Utilization at the floorplan | 62% at both levels | lane 62.0%, top 61.9% | rtl-freeze |
-| Aspect ratio | about 2.5:1 | 671.5 x 278.4 um, 2.41:1 | rtl-freeze |
-| Channels between lanes | <= 12 um | 10.01 to 10.06 um | floorplan check, ci |
-| Monitor keep-out, 20 x 20 um | no cell, macro or signal wire | held | floorplan check, ci |
-| Routing layers | lane M1 to M6, top to M7, M8 and M9 supply | held | floorplan check, sign-off routing |
-| SLVT share | <= 25% per level | lane 7.7%, top 5.3% | route and ECO stages, ci |
-| Clock-pin slew at TT | <= 60 ps | lane 32.4 ps, top 34.3 ps | lane-signoff, top-signoff |
-| Scan chains | <= 1,000 flops, one domain | 84 chains, longest 915, all shift | scan shift, ci |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.45%, top 2.15% with the lanes drawing 106 mW each (estimates) | lane-signoff, top-signoff |
-| DRC and LVS | no error beyond a stock block's | both levels pass | lane-signoff, top-signoff |
-| Equivalence of the final netlists | proved | both levels proved | ci, sign-off equiv |
-| Late kit update | no banned cell, targets met on the new extraction, outline, pins and macros unchanged | ECO of the closed layouts: lane 1,089 and top 19 cells swapped, 0 left; sign-off on the updated kit: lane PASS (setup +69.5 ps, hold +16.7 ps), top open on mutants only (setup +66.8 ps, hold +18.5 ps, IR 2.16%); flat timing of the updated levels setup +7.9 ps, hold +16.8 ps; frozen ports, pins, outline and clock tree, macros held by the ECO script | kit-eco, ci-632a2bb |
-| Mutants | 85% of 30, 70% of 20 in control | lane 87% and 95%; top 80% (open) and 90% | lane-signoff, top-signoff |
-| Coverage | 90% of lines and branches | lines 99.5%, branches 98.5% | top-signoff |
+| Target | Specification | Measured (release 1.0, commit 9a3f942) |
+|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 714 ps, setup slack >= 0 | lane +85.0 ps, top +66.0 ps |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | lane +9.0 ps, top +13.0 ps |
+| Both modes, `func` and `shift` | met | met at both levels |
+| Flat timing across both levels, both modes | >= 0 | setup +22.0 ps at SS, hold +11.4 ps at FF |
+| Setup reserve for the late kit update | lane 65 ps, top 30 ps at SS | lane +85.0 ps, top +66.0 ps |
+| Spots per cycle | >= 15.8 | 16.0 (bench `workload`) |
+| Standard cells | about 290,000 | 287,266 synthesized (4 x 65,660 + 24,626); 325,618 placed and routed (4 x 72,357 + 36,190), 347,004 with tap and end cells |
+| SRAMs | 40 | 40 (9 a lane, 4 at the top) |
+| Utilization at the floorplan | 62% at both levels | lane 62.0%, top 61.9% (synthesis of commit 12191cb, `runs/rtl-freeze.rst`) |
+| Die area (frozen outline) | lane <= 26,170 um2, top <= 186,923 um2 | 26,169.6 and 186,922.7 um2 |
+| Aspect ratio | about 2.5:1 | 671.5 x 278.4 um, 2.41:1 |
+| Channels between lanes | <= 12 um | 10.01 to 10.06 um |
+| Monitor keep-out, 20 x 20 um | no cell, macro or signal wire | held |
+| Routing layers | lane M1 to M6, top to M7, M8 and M9 supply | held |
+| SLVT share | <= 25% per level | lane 6.5%, top 6.3% (the release's route stage) |
+| Clock-pin slew at TT | <= 60 ps | lane 36.8 ps, top 31.4 ps |
+| Scan chains | <= 1,000 flops, one domain | 84 chains, longest 915, shift passes in all |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.45%, top 2.15% (estimates) |
+| DRC and LVS | no error beyond a stock block's | both levels pass |
+| Equivalence of the final netlists | proved | both levels proved |
+| Late kit update | no banned cell, targets met on the new extraction, outline, pins and macros unchanged | lane 1,088 and top 8 cells swapped, 0 left; updated lane setup +55.0 ps, hold +10.6 ps; updated top setup +56.2 ps, hold +13.2 ps; flat setup +12.1 ps and hold +11.6 ps; frozen check passes |
+| Mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 19 of 20; top 24 of 30 (open) and 18 of 20 |
+| Coverage | 90% of lines and branches | lane 99.8% and 99.3%, top 99.5% and 98.5% |
+
+The placed and routed counts are sign-off's, without tap, end and fill
+cells. Of the cells added after synthesis, hold buffers are 1,854 in a lane
+and 3,762 at the top, the clock trees 560 and 697, and
+repeaters 4,501 and 6,610, and tap and end cells add 2,757 in a lane and
+10,358 at the top (`runs/hold-padding.rst`, layouts of commit 0ccb502, the
+same as the release's).
 
 ## Building
 
-The test command is `make ci`. It runs the bench, coverage, mutants and the
-model's own test, then the flow of both levels through detailed routing, the
-top's ECO stage and GDS, the equivalence proof of both final netlists, the
-routed-figure check (slack in both modes and the setup reserve), flat timing
-in both modes, the four-state reset simulation, the scan shift simulation,
-early sign-off on each placed layout, the floorplan check, the hand-off
-views, and the kit update's ECO of both levels with its banned-cell check,
-routed-figure check and equivalence proofs. `.ci/run` installs what it needs
-and calls it. A clean clone of commit 632a2bb passed in 30 minutes with 8
-threads, CI's own PATH and an empty home folder, and built byte for byte the
-closed and updated layouts that sign-off judged (`runs/ci-632a2bb.rst`,
-`runs/ci-04d6a85.rst`).
+The test command is `make ci`. It runs two lists of steps side by side. The
+source checks (bench, coverage, mutants and the model's own test) run on six
+cores. Beside them, on eight threads, run the flow of both levels through
+detailed routing, the top's ECO stage and GDS, the equivalence proof of both
+final netlists, the routed-figure check (slack in both modes and the setup
+reserve), flat timing in both modes, the four-state reset simulation, the
+scan shift simulation, the mutant proofs, early sign-off on each placed
+layout, the floorplan check, the hand-off views, and the kit update's ECO of
+both levels with its banned-cell check, routed-figure check, equivalence
+proofs and flat timing. `.ci/run` installs what it needs and calls it. A
+clean clone of commit 641a593 passed in 23.3 minutes with CI's own PATH and
+an empty home folder, and built byte for byte the layouts of the release
+(`runs/ci-641a593.rst`, `runs/ci-0ccb502.rst`).
 `make signoff` rebuilds both levels to GDS and runs the whole sign-off of
 the lane, then of the top, the project's own checks, and the whole sign-off
-of both updated levels.
+of both updated levels; with `SIGNOFF_RECORD=--record` it writes each
+verdict's figures to `runs/signoff.csv`.
 
 | Target | What it does |
 |---|---|
@@ -78,7 +95,7 @@ of both updated levels.
 | `make floorplan`, `make place` | floorplan, power grid, scan swap and stitch, placement of both levels |
 | `make cts`, `make route`, `make final` | clock tree, routing, GDS and final netlist of both levels |
 | `make eco-lorcha_rast` | the top's ECO on its routed database, which gives every input path 30 ps of hold |
-| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty and SPEF (SS, TT, FF), netlist and SDC of each mode of both levels in `build/handoff` |
 | `make flat` | flat timing of the top with its four lanes, both modes |
 | `make four-state`, `make scan-shift` | the four-state reset simulation and the shift through every chain |
 | `make kit`, `make kit-eco` | the updated kit, and the late kit update as an ECO on both closed levels in `build/eco`, with the banned-cell check, the routed-figure check and the equivalence proof |
@@ -90,6 +107,7 @@ of both updated levels.
 | `make check` | the floorplan and scan targets of both placed levels |
 | `make bench`, `make coverage`, `make mutants` | the testbench, coverage and the mutant check through `signoff` |
 | `make model-test` | the reference model's own test |
+| `make formal` | the proofs that five of the top's surviving mutants change no output |
 | `make signoff-early` | `signoff run --early` on each placed level |
 | `make signoff` | the whole sign-off of both levels |
 
@@ -112,7 +130,8 @@ OpenROAD, KLayout and the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 | `tests/` | the case generator and the cases it writes |
 | `constraints/` | SDC of each level, modes `func` and `shift` |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, final and abstract stages |
-| `scripts/` | the floorplan check, flat timing, cell counts, bump sources, stamps |
+| `scripts/` | the floorplan check, flat timing, cell counts and added cells, hold losses, bump sources, stamps |
+| `formal/` | the mutant proofs and the simulation of each survivor beside the RTL |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `eco/` | sign-off configuration of both levels after the late kit update |
