@@ -93,7 +93,7 @@ verdict's figures to `runs/signoff.csv`.
 |---|---|
 | `make synth` | synthesis of the lane, then of the top with the lane as a block |
 | `make floorplan`, `make place` | floorplan, power grid, scan swap and stitch, placement of both levels |
-| `make cts`, `make route`, `make final` | clock tree, routing, GDS and final netlist of both levels |
+| `make cts`, `make route`, `make final` | clock tree and the second stitch of the chains in its order, routing, GDS and final netlist of both levels |
 | `make eco-lorcha_rast` | the top's ECO on its routed database, which gives every input path 30 ps of hold |
 | `make handoff` | GDS, LEF, Liberty and SPEF (SS, TT, FF), netlist and SDC of each mode of both levels in `build/handoff` |
 | `make flat` | flat timing of the top with its four lanes, both modes |
