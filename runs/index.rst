@@ -55,6 +55,7 @@ sign-off, top               9a3f942     sign-off OPEN  +66.0 ps   0         +13.
 sign-off, lane, kit update  9a3f942     sign-off PASS  +55.0 ps   0         +10.6 ps   0         0      25,471 um2
 sign-off, top, kit update   9a3f942     sign-off OPEN  +56.2 ps   0         +13.2 ps   0         0      184,876 um2
 CI, both levels and ECOs    641a593     detail route   as above   0         as above   991       0      as above
+CI, both levels and ECOs    9a3f942     detail route   as above   0         as above   991       0      as above
 ==========================  ==========  =============  =========  ========  =========  ========  =====  ============
 
 From commit 4efd523 on, repair keeps the setup reserve for the late kit

@@ -41,6 +41,14 @@ hand-off views of both kits                    built                       1
 
 Minutes come from the times of each step's last output file.
 
+CI
+--
+
+``.ci/run`` on a clean clone of the release commit, with CI's own PATH and an
+empty home folder, passed in 21 minutes (1,259 s for ``make ci``, the mutant
+check 1,056 s of it beside the flow) and built the same final DEF of both
+closed levels and of the updated top as the release run.
+
 Verdicts
 --------
 
