@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
     error "no register shares the clock net of [$inst getName]"
   }
   $pin disconnect
-  lappend detached [list $pin $registers]
+  lappend detached [list $pin $registers $net]
 }
 puts "SRAM clock pins off the tree: [llength $detached]"
 
@@ -60,6 +60,113 @@ set ::clock_tree_built 1
 # hierarchical instance with brackets are written to SPEF in a form that the
 # timer cannot read back.
 set clock_buffer_index 0
+
+# the tree's own nets that carry a clock edge in its own sense: driven by a
+# buffer or an even number of inverters from the root net, with no gate between
+proc upright_tree_nets {root} {
+  set found {}
+  set queue [list [list $root 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net inversions
+    if {$inversions % 2 == 0} {
+      lappend found $net
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [list [$output getNet] [expr {$inversions + [string match *INV* $master]}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [sta::db_to_sta_pin $iterm] arrival_max_rise]
+}
+
+if {$sram_clock_by_arrival($level)} {
+  # Each SRAM takes its clock from the tree net whose arrival at SS, plus its
+  # own buffer's delay, comes closest to sram_clock_lead ahead of the mean
+  # clock arrival of the registers that drive its inputs. On a plain leaf it
+  # was clocked about 80 ps after them, so its 50 ps hold check padded every
+  # write data and address pin.
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  foreach entry $detached {
+    lassign $entry pin registers root
+    set sram [$pin getInst]
+    set data_pins {}
+    foreach iterm [$sram getITerms] {
+      if {[$iterm isInputSignal] && $iterm ne $pin && [$iterm getNet] ne "NULL"} {
+        lappend data_pins [sta::db_to_sta_pin $iterm]
+      }
+    }
+    set arrivals {}
+    foreach start [get_fanin -to $data_pins -startpoints_only -flat] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $start]]
+      if {$inst ne "NULL" && [is_flop $inst]} {
+        lappend arrivals [pin_arrival [$inst findITerm CLK]]
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      error "no register drives the inputs of [$sram getName]"
+    }
+    set source_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set target [expr {$source_mean - $sram_clock_lead - $sram_clock_buffer_delay}]
+    set box [$pin getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    set best ""
+    foreach net [upright_tree_nets $root] {
+      set driver [net_driver $net]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set driver_box [[$driver getInst] getBBox]
+      set distance [microns [expr {abs([$driver_box xCenter] - $x) + abs([$driver_box yCenter] - $y)}]]
+      if {$distance > $sram_clock_search} {
+        continue
+      }
+      set arrival [pin_arrival $driver]
+      if {$arrival > $target} {
+        continue
+      }
+      if {$best eq "" || $arrival > $best_arrival} {
+        set best $net
+        set best_arrival $arrival
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no clock net within $sram_clock_search um of [$sram getName] arrives by [format %.1f $target] ps"
+    }
+    $pin connect $best
+    incr clock_buffer_index
+    set sram_pin [get_pins [sta_pattern [$sram getName]]/$sram_clock_pin]
+    set driver_box [[[net_driver $best] getInst] getBBox]
+    insert_buffer -buffer_cell $sram_clock_driver -load_pins $sram_pin \
+      -location [list [microns [$driver_box xCenter]] [microns [$driver_box yCenter]]] -buffer_name sram_clock_$clock_buffer_index -net_name sram_clock_$clock_buffer_index
+    puts [format "%s from %s (%.1f ps at SS, %.1f um), its %d source registers at %.1f ps" \
+      [$sram getName] [$best getName] $best_arrival $best_distance [llength $arrivals] $source_mean]
+  }
+  set detached {}
+  estimate_parasitics -placement
+  foreach inst [instances_of fakeram_256x128] {
+    puts [format "%s clock at %.1f ps at SS" $inst [pin_arrival [[[ord::get_db_block] findInst $inst] findITerm $sram_clock_pin]]]
+  }
+}
+
 foreach entry $detached {
   lassign $entry pin registers
   set box [$pin getBBox]

@@ -167,6 +167,13 @@ set setup_aim [expr {$setup_reserve($level) + 5}]
 set sram_clock_pin clk
 set sram_clock_reach 20
 set sram_clock_driver BUFx12f_ASAP7_75t_L
+# The top's SRAMs are clocked ahead of the registers that write them, by
+# arrival at SS (the lane keeps its SRAMs on their nearest leaf).
+set sram_clock_by_arrival(rast_lane) 0
+set sram_clock_by_arrival(lorcha_rast) 1
+set sram_clock_lead 60
+set sram_clock_buffer_delay 50
+set sram_clock_search 80
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set global_route_adjustment 0.25
 set route_time_limit 1500
