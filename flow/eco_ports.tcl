@@ -12,11 +12,13 @@ source $repository/flow/cells.tcl
 # input path that holds less than port_hold_margin at any scene with delay
 # buffers at its register, and routes only the nets that it changed.
 
-# Input paths hold at least port_hold_margin at every scene after this stage.
-# Flat timing counted the inputs' minimum delay 16.6 ps earlier at FF than
-# the top alone in the layouts of commit 7d33360. The rounds insert up to
-# port_hold_headroom above the margin, since the new nets have no wire yet.
-set port_hold_margin 30
+# Input paths hold at least port_hold_margin at every scene after this stage:
+# the top's repair margin of 14 ps, and the 8.6 ps by which flat timing
+# counted the inputs' reference arrival earlier at FF than the top alone
+# (clk; 3.8 ps for ring_clk), measured on the layouts of commit 7d0928d
+# (eco_ports.txt and flat timing's input_reference figures). The rounds insert
+# up to port_hold_headroom above the margin, since the new nets have no wire yet.
+set port_hold_margin 23
 set port_hold_headroom 3
 set port_hold_rounds 4
 set port_hold_buffer BUFx2_ASAP7_75t_L
@@ -88,6 +90,12 @@ set out [open $reports_dir/eco_ports.txt w]
 puts $out "port_hold_margin_ps $port_hold_margin"
 puts $out [format "setup_before_ps %.1f" [worst -max]]
 puts $out [format "hold_before_ps %.1f" [worst -min]]
+# the input ports' reference pins and their earliest arrival over the scenes,
+# to compare with flat timing's
+foreach clock {clk ring_clk} {
+  set reference [lindex [at_mean_arrival $clock] end]
+  puts $out [format "input_reference_%s_ps %.1f %s" $clock [get_property $reference arrival_min_rise] [get_full_name $reference]]
+}
 set before [short_port_paths $port_hold_margin]
 puts $out "short_port_ends_before [dict size $before]"
 dict for {pin slack} [lsort -stride 2 -index 0 $before] {

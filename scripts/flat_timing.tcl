@@ -164,6 +164,12 @@ proc time_corner {} {
   puts $out [format "hold_wns_ps %.1f" [worst_slack -min]]
   puts $out [format "hold_tns_ps %.1f" [total_negative_slack -min]]
   puts $out "hold_violations [llength $hold_violations]"
+  puts $out [format "input_hold_ps %s" [slack_of [find_timing_paths -from [all_inputs -no_clocks] -path_delay min]]]
+  foreach clock {clk ring_clk} {
+    set reference [lindex [at_mean_arrival $clock] end]
+    puts $out [format "input_reference_%s_ps %.1f" $clock [get_property $reference arrival_min_rise]]
+    puts $out "input_reference_${clock}_pin [get_full_name $reference]"
+  }
   puts $out [format "lane_port_setup_ps %s" [slack_of [find_timing_paths -through $lane_ports -path_delay max]]]
   puts $out [format "lane_port_hold_ps %s" [slack_of [find_timing_paths -through $lane_ports -path_delay min]]]
 
