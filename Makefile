@@ -19,7 +19,7 @@ COMMON_SCRIPTS := flow/settings.tcl flow/outline.tcl flow/cells.tcl flow/scan.tc
 FLOORPLAN_SCRIPTS := $(COMMON_SCRIPTS) flow/floorplan.tcl flow/lane_floorplan.tcl flow/lane_grid.tcl \
 	flow/top_floorplan.tcl flow/top_grid.tcl
 PLACE_SCRIPTS := $(COMMON_SCRIPTS) flow/place.tcl
-CTS_SCRIPTS := $(COMMON_SCRIPTS) flow/cts.tcl
+CTS_SCRIPTS := $(COMMON_SCRIPTS) flow/cts.tcl flow/clock_trunk.tcl
 ROUTE_SCRIPTS := $(COMMON_SCRIPTS) flow/route.tcl
 ECO_SCRIPTS := $(COMMON_SCRIPTS) flow/eco_ports.tcl
 FINAL_SCRIPTS := $(COMMON_SCRIPTS) flow/final.tcl

@@ -2,6 +2,7 @@ source [file dirname [info script]]/settings.tcl
 source $repository/flow/outline.tcl
 source $repository/flow/scan.tcl
 source $repository/flow/cells.tcl
+source $repository/flow/clock_trunk.tcl
 
 # an instance name as a pattern, its brackets escaped once
 proc sta_pattern {name} {
@@ -43,6 +44,10 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM clock pins off the tree: [llength $detached]"
 
+foreach clock $trunk_clocks($level) {
+  build_clock_trunk $clock
+}
+
 # tree
 # A limit on the clock paths' slew makes the builder hold every net of the tree
 # to it, and not only the nets at the registers.
@@ -78,7 +83,7 @@ proc upright_tree_nets {root} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {![string match clkbuf_* [$inst getName]]} {
+      if {![regexp {^(BUF|INV|CKINV)} $master]} {
         continue
       }
       foreach output [$inst getITerms] {

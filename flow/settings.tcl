@@ -149,6 +149,13 @@ proc set_layers_and_rc {} {
 set clock_max_slew 50
 set clock_max_skew 25
 set clock_slew_repair 55
+# The top's clk gets a trunk of placed buffers to the lanes' clock pins,
+# with its taps 7 um below them. ring_clk, whose port is at the west end,
+# keeps the builder's tree.
+set trunk_clocks(rast_lane) {}
+set trunk_clocks(lorcha_rast) {clk}
+set trunk_buffer BUFx24_ASAP7_75t_L
+set trunk_tap_y 90.0
 set timing_corners {ss tt ff}
 set timed_scenes $timing_corners
 # Hold margin by level, the same in both modes, since both time the scan
