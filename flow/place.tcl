@@ -9,6 +9,38 @@ read_sdc $sdc_file
 set_layers_and_rc
 set_dont_use $dont_use_cells
 
+# The scan swap made every flop anew, outside its unit's group. The drive maps'
+# port registers join their band again by name, and the rest of each unit's new
+# flops join the column that holds its table.
+set block [ord::get_db_block]
+set rows_per_band [package_constant ROWS_PER_BAND]
+foreach group [$block getGroups] {
+  set members [odb::dbStringProperty_find $group members]
+  if {$members eq "NULL"} {
+    continue
+  }
+  foreach name [$members getValue] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+    }
+  }
+}
+foreach group [$block getGroups] {
+  if {![regexp {^drive_map_(\d+)$} [$group getName] -> index]} {
+    continue
+  }
+  set unit [driving_unit "dc_code\[[expr {8 * $rows_per_band * $index}]\]"]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[string first "$unit." [$inst getName]] == 0 && [$inst getGroup] eq "NULL"} {
+      $group addInst $inst
+      incr joined
+    }
+  }
+  puts "[$group getName]: $joined cells join $unit"
+}
+
 # Placement density a little above the cells' share of the free rows, and at
 # least 0.55: the top's strip holds few cells for its area, and spread thin they
 # lengthen every wire.
@@ -39,6 +71,13 @@ puts "buffers below the lanes: [llength $held_buffers]"
 global_placement -density $density -skip_io
 set chains [stitch_scan_chains $reports_dir/scan_chains.txt]
 puts "scan chains: $chains"
+# The tree stage restitches the chains and finds their scan-out buffers by
+# name, so repair must not take them out. The hold is lifted after repair,
+# since the restitch connects them anew. The lane, whose repair keeps them,
+# goes without it and keeps its signed-off layout.
+if {$level eq "lorcha_rast"} {
+  set_dont_touch [get_cells scan_out_buffer_*]
+}
 
 # The pins are placed, so this pass goes without -skip_io, which would turn
 # the timing and routability aims off.
@@ -67,6 +106,10 @@ repair_timing -setup -setup_margin $setup_aim
 limit_threshold_share $slvt_share_target
 set_dont_use {*_ASAP7_75t_SL}
 repair_timing -setup -setup_margin $setup_aim
+
+if {$level eq "lorcha_rast"} {
+  unset_dont_touch [get_cells scan_out_buffer_*]
+}
 
 detailed_placement
 optimize_mirroring

@@ -77,35 +77,122 @@ foreach queue $queues {
   incr index
 }
 
-# Each lane's drive map, the unit whose registers drive that lane's codes, is held
-# in a block at the top of the strip below the lane's level pins, east of the
-# queue SRAM and clear of the channel above it, so the codes leave from registers
-# close below their pins. The block is sized for half density and is at least
-# 40 rows high.
+# Each lane's drive map, the unit whose registers drive that lane's codes, stands
+# east of the queue SRAM below its lane, in two parts. The active table and its
+# lookup are held in a column along the SRAM's east side over the strip's whole
+# height, so that the pending table's wires reach the table bits over the SRAM on
+# M6 and through the channel above it alike. Held in one band at the top of the
+# strip, the table drew all of those wires into the band's height. The port
+# registers, which take the lane's levels and drive the codes, are held in a band
+# at the top of the strip east of the column, close below the lane's pins.
 set index 0
 foreach x $lane_left {
+  set lane [$block findInst [lindex $lanes $index]]
   set unit [driving_unit "dc_code\[[expr {8 * $rows_per_band * $index}]\]"]
-  set members {}
-  set area 0.0
-  foreach inst [$block getInsts] {
-    if {[string first "$unit." [$inst getName]] == 0} {
-      lappend members $inst
-      set master [$inst getMaster]
-      set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+
+  # port registers: from each code pin back through buffers and inverters, and
+  # from each level pin of the lane through at most one gate
+  set port_cells [dict create]
+  set codes [expr {8 * $rows_per_band}]
+  set ports [list "dc_valid\[$index\]" "dc_band_start\[$index\]"]
+  for {set bit [expr {$codes * $index}]} {$bit < $codes * ($index + 1)} {incr bit} {
+    lappend ports "dc_code\[$bit\]"
+  }
+  foreach port $ports {
+    set net [[$block findBTerm $port] getNet]
+    while {[set driver [net_driver $net]] ne "NULL"} {
+      set inst [$driver getInst]
+      dict set port_cells [$inst getName] $inst
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend inputs $iterm
+        }
+      }
+      if {[[$inst getMaster] isSequential] || [llength $inputs] != 1} {
+        break
+      }
+      set net [[lindex $inputs 0] getNet]
     }
   }
+  foreach iterm [$lane getITerms] {
+    if {![string match lvl_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [net_sinks [$iterm getNet]] {
+      set inst [$sink getInst]
+      if {[string first "$unit." [$inst getName]] != 0} {
+        continue
+      }
+      dict set port_cells [$inst getName] $inst
+      if {[[$inst getMaster] isSequential]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          foreach next [net_sinks [$output getNet]] {
+            if {[[[$next getInst] getMaster] isSequential]} {
+              dict set port_cells [[$next getInst] getName] [$next getInst]
+            }
+          }
+        }
+      }
+    }
+  }
+
+  set band_members {}
+  set column_members {}
+  set band_area 0.0
+  set column_area 0.0
+  foreach inst [$block getInsts] {
+    if {[string first "$unit." [$inst getName]] != 0} {
+      continue
+    }
+    set master [$inst getMaster]
+    # flops count at the size of the scan flops that replace them
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
+      set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+    }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[dict exists $port_cells [$inst getName]]} {
+      lappend band_members $inst
+      set band_area [expr {$band_area + $area}]
+    } else {
+      lappend column_members $inst
+      set column_area [expr {$column_area + $area}]
+    }
+  }
+
+  # The band is sized for half density and is at least 40 rows high.
   set west [snap [expr {[lindex $queue_right $index] + $macro_halo}] $site_width]
   set east [expr {$x + $lane_width}]
-  set band [snap [expr {max(10.8, 2.0 * $area / ($east - $west))}] $row_height]
-  set region [odb::dbRegion_create $block "drive_map_$index"]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [database_units $west] [database_units [expr {$lane_y - $band}]] \
+  set middle [snap [expr {($west + $east) / 2}] $site_width]
+  set band [snap [expr {max(10.8, 2.0 * $band_area / ($east - $middle))}] $row_height]
+  set band_region [odb::dbRegion_create $block "drive_map_ports_$index"]
+  $band_region setRegionType INCLUSIVE
+  odb::dbBox_create $band_region [database_units $middle] [database_units [expr {$lane_y - $band}]] \
     [database_units $east] [database_units $lane_y]
-  set group [odb::dbGroup_create $region "drive_map_$index"]
-  foreach inst $members {
-    $group addInst $inst
+  set band_group [odb::dbGroup_create $band_region "drive_map_ports_$index"]
+  set names {}
+  foreach inst $band_members {
+    $band_group addInst $inst
+    lappend names [$inst getName]
   }
-  puts [format "drive map %s: %d cells, %.1f um2, in %.2f x %.2f um" $unit [llength $members] $area [expr {$east - $west}] $band]
+  # The scan swap makes every flop anew, outside its group, so placement puts
+  # them back by these names.
+  odb::dbStringProperty_create $band_group members $names
+
+  set column_region [odb::dbRegion_create $block "drive_map_$index"]
+  $column_region setRegionType INCLUSIVE
+  odb::dbBox_create $column_region [database_units $west] [database_units $core_ly] \
+    [database_units $middle] [database_units $lane_y]
+  set column_group [odb::dbGroup_create $column_region "drive_map_$index"]
+  foreach inst $column_members {
+    $column_group addInst $inst
+  }
+  puts [format "drive map %s: %d port cells, %.1f um2, in %.2f x %.2f um; %d cells, %.1f um2, in %.2f x %.2f um" \
+    $unit [llength $band_members] $band_area [expr {$east - $middle}] $band \
+    [llength $column_members] $column_area [expr {$middle - $west}] [expr {$lane_y - $core_ly}]]
   incr index
 }
 
