@@ -102,8 +102,8 @@ proc pin_arrival {iterm} {
 
 if {$sram_clock_by_arrival($level)} {
   # Each SRAM takes its clock from the tree net whose arrival at SS, plus its
-  # own buffer's delay, comes closest to sram_clock_lead ahead of the mean
-  # clock arrival of the registers that drive its inputs. On a plain leaf it
+  # own buffer's delay and the wire to it, comes closest to sram_clock_lead
+  # ahead of the mean clock arrival of the registers that drive its inputs. On a plain leaf it
   # was clocked about 80 ps after them, so its 50 ps hold check padded every
   # write data and address pin.
   set_propagated_clock [all_clocks]
@@ -143,7 +143,7 @@ if {$sram_clock_by_arrival($level)} {
       if {$distance > $sram_clock_search} {
         continue
       }
-      set arrival [pin_arrival $driver]
+      set arrival [expr {[pin_arrival $driver] + $sram_clock_wire_delay * $distance}]
       if {$arrival > $target} {
         continue
       }

@@ -178,9 +178,12 @@ set sram_clock_driver BUFx12f_ASAP7_75t_L
 # arrival at SS (the lane keeps its SRAMs on their nearest leaf).
 set sram_clock_by_arrival(rast_lane) 0
 set sram_clock_by_arrival(lorcha_rast) 1
+# The buffer and its wire took 32 ps and 0.55 ps/um at SS on the trunk's
+# placement, measured on the SRAMs' clock pins after the tree.
 set sram_clock_lead 60
-set sram_clock_buffer_delay 50
-set sram_clock_search 80
+set sram_clock_buffer_delay 32
+set sram_clock_wire_delay 0.55
+set sram_clock_search 50
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set global_route_adjustment 0.25
 set route_time_limit 1500
