@@ -46,7 +46,7 @@ proc build_clock_trunk {clock} {
   }
   set taps {}
   foreach x $tap_x sinks $groups {
-    set name ${clock}_tap_[llength $taps]
+    set name clock_tap_${clock}_[llength $taps]
     lappend taps [insert_buffer -buffer_cell $trunk_buffer -load_pins $sinks \
       -location [list $x $trunk_tap_y] -buffer_name $name -net_name $name]
     puts [format "%s: %d sinks at x %.1f um" $name [llength $sinks] $x]
@@ -56,12 +56,12 @@ proc build_clock_trunk {clock} {
   set branches {}
   foreach side {west east} pair [list [lrange $taps 0 1] [lrange $taps 2 3]] {
     set x [expr {([microns [[[lindex $pair 0] getBBox] xCenter]] + [microns [[[lindex $pair 1] getBBox] xCenter]]) / 2}]
-    set name ${clock}_trunk_$side
+    set name clock_trunk_${clock}_$side
     lappend branches [insert_buffer -buffer_cell $trunk_buffer -load_pins [lmap tap $pair {input_pin $tap}] \
       -location [list $x $trunk_tap_y] -buffer_name $name -net_name $name]
   }
   set centre [insert_buffer -buffer_cell $trunk_buffer -load_pins [lmap branch $branches {input_pin $branch}] \
-    -location [list $port_x $trunk_tap_y] -buffer_name ${clock}_trunk_centre -net_name ${clock}_trunk_centre]
+    -location [list $port_x $trunk_tap_y] -buffer_name clock_trunk_${clock}_centre -net_name clock_trunk_${clock}_centre]
   insert_buffer -buffer_cell $trunk_buffer -load_pins [input_pin $centre] \
-    -location [list $port_x [microns [$port_box yMax]]] -buffer_name ${clock}_trunk_root -net_name ${clock}_trunk_root
+    -location [list $port_x [microns [$port_box yMax]]] -buffer_name clock_trunk_${clock}_root -net_name clock_trunk_${clock}_root
 }

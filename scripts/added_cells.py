@@ -6,7 +6,7 @@ import sys
 
 from cell_counts import read_cells
 
-CLOCK = re.compile(r"^(clkbuf|clkload|clkinv|sram_clock|clock_pin_buffer|cts)")
+CLOCK = re.compile(r"^(clkbuf|clkload|clkinv|sram_clock|clock_pin_buffer|clock_trunk|clock_tap|cts)")
 PORT = re.compile(r"^(input|output)\d+$")
 REPEATER = re.compile(r"^(rebuffer|split|wire|load_slew|max_cap|max_length|fanout|buffer)\d*")
 SCAN = re.compile(r"^(scan_out_buffer|test_enable_buffer|scan_enable_buffer)")
