@@ -13,12 +13,12 @@ source $repository/flow/cells.tcl
 # buffers at its register, and routes only the nets that it changed.
 
 # Input paths hold at least port_hold_margin at every scene after this stage:
-# the top's repair margin of 14 ps, and the 8.6 ps by which flat timing
-# counted the inputs' reference arrival earlier at FF than the top alone
-# (clk; 3.8 ps for ring_clk), measured on the layouts of commit 7d0928d
-# (eco_ports.txt and flat timing's input_reference figures). The rounds insert
-# up to port_hold_headroom above the margin, since the new nets have no wire yet.
-set port_hold_margin 23
+# the top's repair margin of 14 ps, and the 3.3 ps by which flat timing counted
+# the inputs' reference arrival earlier at FF than the top alone (clk; none
+# for ring_clk), measured on the layouts of commit c33cba1 (eco_ports.txt and
+# flat timing's input_reference figures). The rounds insert up to
+# port_hold_headroom above the margin, since the new nets have no wire yet.
+set port_hold_margin 18
 set port_hold_headroom 3
 set port_hold_rounds 4
 set port_hold_buffer BUFx2_ASAP7_75t_L
