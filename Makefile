@@ -29,7 +29,7 @@ ABSTRACT_SCRIPTS := $(COMMON_SCRIPTS) flow/abstract.tcl
 LANE_VIEWS := build/$(LANE)/$(LANE).lef build/$(LANE)/$(LANE)_ss.lib build/$(LANE)/$(LANE)_tt.lib build/$(LANE)/$(LANE)_ff.lib
 LANE_SYNTH_VIEW := build/$(LANE)/synth_view.lib
 
-.PHONY: all ci ci-steps synth floorplan place cts route final abstract flat check check-route bench coverage mutants signoff-early signoff \
+.PHONY: all ci ci-steps synth floorplan place cts route final abstract flat congestion check check-route bench coverage mutants signoff-early signoff \
 	four-state scan-shift images kit equiv equiv-$(LANE) equiv-$(TOP) kit-eco kit-eco-$(LANE) kit-eco-$(TOP) kit-eco-views kit-eco-top-views flat-kit signoff-kit-eco top-abstract handoff handoff-kit model-test clean lane-synth-view counts check-bumps bumps \
 	$(foreach level,$(LEVELS),$(foreach step,synth floorplan place cts route final check check-route signoff-early signoff,$(step)-$(level))) eco-$(TOP)
 
@@ -185,6 +185,16 @@ handoff: top-abstract
 flat: final
 	env FLAT_STAGE=6_final THREADS=$(THREADS) $(ROUTER) -no_init -no_splash -threads $(THREADS) -exit \
 		-log build/$(TOP)/flat_timing.log scripts/flat_timing.tcl
+
+# The top's global route at the tree stage, by layer, region and class of net,
+# with a picture of its overflowed gcell edges over the floorplan.
+congestion: cts-$(TOP)
+	env LEVEL=$(TOP) BUILD_DIR=build/$(TOP) THREADS=$(THREADS) $(ROUTER) -no_init -no_splash -threads $(THREADS) -exit \
+		-log build/$(TOP)/congestion.log scripts/congestion.tcl
+	$(PYTHON) scripts/congestion.py build/$(TOP)/reports/congestion_global_route.rpt \
+		build/$(TOP)/reports/congestion_layout.txt build/$(TOP)/congestion.log > build/$(TOP)/reports/congestion.txt
+	$(PYTHON) scripts/congestion_map.py build/$(TOP)/reports/congestion_global_route.rpt \
+		build/$(TOP)/reports/congestion_layout.txt build/$(TOP)/congestion_map.png
 
 # checks
 check: $(foreach level,$(LEVELS),check-$(level)) check-bumps
