@@ -958,10 +958,15 @@ lane, its clip unit, its queue SRAM upright with its pins facing the clip and
 the lane's pins, and its drive map. The queue SRAMs stand on the core's south
 edge, at y = 1.1 to 85.1 um, which leaves an 11.6 um channel under the lanes
 for the east-west wiring of the broadcast and the pending table. A soft
-placement blockage keeps that channel free of logic. Each drive map is held
-in a region of about 40.7 x 20.3 um at the top of the strip, east of its
-queue and below the lane's level pins, so that its output registers sit close
-to the M7 wires that carry the codes north.
+placement blockage keeps that channel free of logic. Each drive map stands
+east of its queue SRAM in two regions. Its active table and lookup fill a
+column of about 20.4 x 96.1 um along the SRAM's east side, so that the
+pending table's wires reach the table bits over the SRAM on M6 and through
+the channel above it alike, over the strip's whole height. Its port
+registers, which take the lane's levels and drive the codes, fill a band of
+about 20.3 x 10.8 um at the top of the strip below the lane's level pins, so
+that they sit close to the M7 wires that carry the codes north. The scan swap
+makes every flop anew, so placement returns the new flops to these regions.
 SRAMs are placed unrotated or mirrored, never turned by 90 degrees, because
 the fins run one way.
 
