@@ -39,8 +39,8 @@ other register D pins, other inputs,     666
 scan, logic inputs
 =======================================  =======  ===============================================
 
-An example of the port reference at FF in release 1.1's first trial layout:
-the reference register ``u_ring_node.in_word[0]`` and the capturing register
+An example of the port reference at FF, in the routed layout of commit
+ffcb384 before its port ECO: the reference register ``u_ring_node.in_word[0]`` and the capturing register
 ``u_ring_node.in_word[3]`` sit on the same leaf behind the same clock gate,
 yet the reference's early arrival is 295.9 ps and the capture's late arrival
 340.9 ps, and the path needed nine hold buffers.
