@@ -100,14 +100,46 @@ proc clock_domain {inst} {
 
 # A chain must not end on a synchronizer's first stage. Any flop fed from
 # another domain or a port, or whose output only feeds one flop, is avoided.
-proc chain_end_suspect {inst domain_of} {
+# The restitch after the tree, which sets the chains' last flops, follows the
+# output through buffers and inverters and looks past the chain's own links;
+# the first stitch, whose order the restitch replaces, looks at the output's
+# net alone, as it did when the lane was signed off.
+proc chain_end_suspect {inst domain_of {traced 1}} {
   set out [[$inst findITerm QN] getNet]
-  if {$out ne "NULL"} {
+  if {!$traced && $out ne "NULL"} {
     set sinks [net_sinks $out]
     if {[llength $sinks] == 1 && [llength [$out getBTerms]] == 0} {
       set sink [[lindex $sinks 0] getInst]
       if {[dict exists $domain_of [$sink getName]] && [[[lindex $sinks 0] getMTerm] getName] eq "D"} {
         return 1
+      }
+    }
+  }
+  for {set step 0} {$traced && $step < 8 && $out ne "NULL" && [llength [$out getBTerms]] == 0} {incr step} {
+    set sinks {}
+    foreach sink [net_sinks $out] {
+      if {[[$sink getMTerm] getName] ne "SI" && ![string match scan_out_buffer_* [[$sink getInst] getName]]} {
+        lappend sinks $sink
+      }
+    }
+    if {[llength $sinks] != 1} {
+      break
+    }
+    set sink [lindex $sinks 0]
+    set cell [$sink getInst]
+    if {[dict exists $domain_of [$cell getName]]} {
+      if {[[$sink getMTerm] getName] eq "D"} {
+        return 1
+      }
+      break
+    }
+    if {[single_input_source $cell] eq "NULL"} {
+      break
+    }
+    set out "NULL"
+    foreach output [$cell getITerms] {
+      if {[$output isOutputSignal]} {
+        set out [$output getNet]
       }
     }
   }
@@ -288,7 +320,7 @@ proc stitch_scan_chains {report} {
 
       # end on a flop that is no synchronizer stage
       for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
-        if {![chain_end_suspect [lindex $order $i] $domain_of]} {
+        if {![chain_end_suspect [lindex $order $i] $domain_of 0]} {
           break
         }
       }
