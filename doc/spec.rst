@@ -1058,31 +1058,67 @@ SRAM inputs (estimate)             50 ps setup, 55 ps with its derate
 
 The stages that bind are the in-row error loop, 16 copies, the multiplier
 stages, the SRAM read and the broadcast along the strip, which crosses about
-300 um in each of its two stages. The top's clock tree balances its
-registers at the lane ports to the lanes' own insertion delay, so each side
-of a lane port keeps half the period.
+300 um in each of its two stages.
 
-The plan put the insertion delay at about 300 ps at SS. The routed layouts of
-commit 0ccb502 measure more, as sign-off gives the mean arrival at the
-registers from each clock port.
+The top's ``clk`` reaches the lanes through a trunk of placed buffers: one at
+the port, one at the port's x under the lanes, one midway between each pair
+of lanes' clock pins, and a tap 7 um below each lane's clock pin. Each tap
+drives its lane's clock pin and the top's registers and clock gates
+nearest to it by x. The tree builder keeps the trunk, builds the tree
+below each tap, and balances the top's registers against the lane's
+insertion from the lane's timing model, so each side of a lane port keeps
+half the period. ``ring_clk``, whose port is at the west end and which runs
+at 10 ns, keeps the builder's own tree.
+
+The plan put the insertion delay at about 300 ps at SS. Sign-off of release
+1.1 (commit 5f721d9) gives the mean arrival at the registers from each clock
+port:
 
 ===============================  ========  ========  ========
 Clock, level                     SS        TT        FF
 ===============================  ========  ========  ========
 ``clk``, ``rast_lane`` alone     277 ps    205 ps    165 ps
 ``ring_clk``, ``rast_lane``      219 ps    162 ps    130 ps
-``clk``, ``lorcha_rast``         469 ps    355 ps    290 ps
-``ring_clk``, ``lorcha_rast``    558 ps    432 ps    359 ps
+``clk``, ``lorcha_rast``         481 ps    364 ps    296 ps
+``ring_clk``, ``lorcha_rast``    519 ps    396 ps    326 ps
 ===============================  ========  ========  ========
 
-At the top a lane's registers take the top's tree to the lane's clock pin and
-then the lane's own 277 ps. The 5% derate acts on every part of the two clock
-paths of a lane port that the paths do not share. Where they part near the
-root, as between a strip register and a lane register, that costs up to
-0.05 x (469 + 469) = 47 ps of setup at SS, against 30 ps at the plan's
-300 ps. Hold at FF loses up to
-0.05 x (290 + 290) = 29 ps the same way. The lane port budgets still met with
-these figures, with the top's setup at +66.0 ps and hold at +13.0 ps.
+Release 1.0 gave 469, 355 and 290 ps for the top's ``clk``, and 558, 432
+and 359 ps for its ``ring_clk``, whose tree the builder made anew on release
+1.1's placement.
+
+The top's insertion is the arrival at a lane's clock pin plus the lane's
+own, because the top's registers are balanced against the lane's registers.
+The pins stand 150 to 320 um from the clock port, four or five buffer stages
+away, and are reached in about 200 ps at SS, so the trunk does not bring the
+top's insertion below that of the builder's own tree in release 1.0
+(469 ps). What it changes is where the two clock paths of a lane port part.
+The 5% derate acts on every part of them that they do not share, and at a
+tap the lane and the top's registers around it share about 193 ps at SS.
+Measured path by path in flat timing on release 1.1's layouts
+(``scripts/lane_port_ocv.tcl``, the worst path to each of the 1,069 ends
+across a lane port), the derates take at most 31.5 ps of setup at SS from a
+lane port path, 27.2 ps on average, and at most 19.1 ps of hold at FF,
+16.1 ps on average. In release 1.0, where the paths parted two to four
+levels from the root, they took up to 38.1 and 23.3 ps.
+
+Each queue SRAM is clocked about 60 ps ahead of the mean arrival of the
+registers that write it. Its clock comes from the tree net within 50 um
+whose arrival at SS, with the SRAM's own buffer and its wire (32 ps and
+0.55 ps/um), lands the SRAM there. The SRAM's 50 ps hold check at its write
+data and address pins then takes little padding, and the write path, 50 ps
+of setup against a whole cycle, has the margin to give.
+
+The input ports' budgets count from a reference register at the mean clock
+arrival. The timer gives no reconvergence credit between that reference and
+the register that captures an input, so the derates act on both whole clock
+paths, about 10% of 290 ps at FF, and short input paths take hold buffers in
+the flow. Flat timing counts the reference from the mean over the lanes'
+registers as well, which lay 3.3 ps earlier at FF for ``clk`` and no earlier
+for ``ring_clk`` on the layouts of commit c33cba1. The top's port ECO
+therefore pads every input path to 18 ps of hold, the top's repair margin of
+14 ps plus that loss. On release 1.1's layouts the loss is 4.0 ps, and flat
+timing holds the inputs by 15.7 ps at FF.
 
 The pending calibration table in ``rast_calib`` reaches the active tables of
 the four drive maps along the south strip, about 500 um. That path is timed

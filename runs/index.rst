@@ -56,6 +56,14 @@ sign-off, lane, kit update  9a3f942     sign-off PASS  +55.0 ps   0         +10.
 sign-off, top, kit update   9a3f942     sign-off OPEN  +56.2 ps   0         +13.2 ps   0         0      184,876 um2
 CI, both levels and ECOs    641a593     detail route   as above   0         as above   991       0      as above
 CI, both levels and ECOs    9a3f942     detail route   as above   0         as above   991       0      as above
+flow, top (SRAMs ahead)     7d0928d     ECO route      +54.5 ps   0         +13.0 ps   894       0      184,876 um2
+flow, top (trunk)           07db044     ECO route      +58.0 ps   0         +13.0 ps   841       0      184,876 um2
+flow, top (drive maps)      ffcb384     ECO route      +75.2 ps   0         +13.3 ps   21        0      184,876 um2
+flow, top (ECO margin 18)   023ccbf     ECO route      +75.2 ps   0         +13.3 ps   21        0      184,876 um2
+sign-off, lane              cee1623     sign-off PASS  +85.0 ps   0         +9.0 ps    0         0      25,471 um2
+sign-off, top               cee1623     sign-off FAIL  +85.0 ps   0         +12.6 ps   0         0      184,876 um2
+CI, both levels and ECOs    cee1623     detail route   +75.2 ps   0         +13.3 ps   21        0      as above
+CI, both levels and ECOs    5f721d9     detail route   +51.4 ps   0         +13.4 ps   34        0      184,876 um2
 ==========================  ==========  =============  =========  ========  =========  ========  =====  ============
 
 From commit 4efd523 on, repair keeps the setup reserve for the late kit
@@ -110,9 +118,17 @@ Records
 * ``ci-641a593.rst``: the CI run with the mutant proofs among its steps.
 * ``release-1.0.rst``: release 1.0, the whole ``make signoff`` of commit
   9a3f942 on a clean clone.
+* ``top-recovery.rst``: the top's hold padding by path group and cause, the
+  clock trunk, the SRAMs' clocks, the drive maps' regions and the trials
+  that decided them.
+* ``ci-cee1623.rst``: the CI run of the first release 1.1 candidate.
+* ``ci-5f721d9.rst``: the CI run of the release 1.1 commit.
+* ``release-1.1.rst``: release 1.1, the whole ``make signoff`` of commit
+  5f721d9 on a clean clone, and its first candidate cee1623, whose top failed
+  the crossing check.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded in the
-whole runs of release 1.0 (commit 9a3f942), for ``rast_lane``,
+whole runs of release 1.1 (commit 5f721d9), for ``rast_lane``,
 ``lorcha_rast``, ``rast_lane_kit`` and ``lorcha_rast_kit``. The command
 writes that file and checks later runs against it, and its format has no
 room for a commit, so the commit is named here.

@@ -69,10 +69,16 @@ one for the level registers, two for the inputs        none      1,725    34,229
 drive maps split, flops back in their groups,          ffcb384   1,501    35,327  +75.2 ps  +13.3 ps  21        487 ps
 floorplan and placement run
 SRAM pick by buffer and wire delay, ECO margin 18      023ccbf   1,484    35,310  +75.2 ps  +13.3 ps  21        487 ps
+chain ends kept off synchronizers (release 1.1)        5f721d9   1,835    35,704  +51.4 ps  +13.4 ps  34        487 ps
 =====================================================  ========  =======  ======  ========  ========  ========  ===========
 
 The mean clock arrival at SS is the tree stage's estimate over the top's
-registers. The first trunk trial handed the tap nets and the clock gates'
+registers. The last two rows differ only in the order in which the tree
+stage restitches the scan chains, yet the lanes' level outputs took 97 hold
+buffers in the first and 419 in the second. Those paths hold by about 12 ps
+at FF before any padding (a lane 1 path in the first trunk layout held
+12.3 ps before its four buffers), just under the top's repair margin of
+14 ps, so whether repair pads them turns on small changes elsewhere. The first trunk trial handed the tap nets and the clock gates'
 nets to the builder as its only nets. It then built each gated tree apart,
 unbalanced against the rest, and gated registers came 110 to 140 ps late.
 Repeaters along the trunk slowed it, since each added a buffer's delay
@@ -89,8 +95,9 @@ against the lanes' registers, which sit at the lane's clock pin plus the
 lane's own insertion (278 ps mean at SS in the routed lane), so the top's
 insertion is the pin's arrival plus about 280 ps. The pins stand 150 to
 320 um from the clock port, four or five buffer stages away, which the tree
-builder reached in about 180 ps at SS in release 1.0 and the trunk reaches
-in about 190 ps. What the trunk changes is where the clock paths part: the
+builder reached in 166 to 200 ps at SS in release 1.0 and the trunk reaches
+in 200 to 202 ps (flat timing of each release's layouts by
+``scripts/lane_port_ocv.tcl``). What the trunk changes is where the clock paths part: the
 lane and the top's registers around it share the path down to the lane's
 tap.
 
