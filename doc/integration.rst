@@ -10,13 +10,16 @@ codes to the modulator link from its north edge. The ports, handshakes and
 register map are given in the LORCHA-RAST interfaces document, and the
 behaviour behind them in the LORCHA-RAST specification.
 
-Release 1.0 (commit 9a3f942) went through a whole run of ``make signoff``
-on a clean clone, whose record is the run record *Release 1.0*.
+Release 1.1 (commit 5f721d9) went through a whole run of ``make signoff``
+on a clean clone, whose record is the run record *Release 1.1*.
 The lane gives SIGNOFF PASS on the installed kit and SIGNOFF PASS on the
 updated one. The top passes every check of its whole sign-off but the mutant
-check, on both kits, so the block is not signed off. Figures below come from
-that run on the layouts of commit 9a3f942, which are those of commit 0ccb502,
-unless they name another.
+check on the installed kit. On the updated kit it also fails its electrical
+check on one net (lane 2's ``scan_out[17]`` to its port buffer, 331.9 ps of
+slew at SS against 320 ps), so the block is not signed off. Release 1.1 changes
+the top's layout alone; the lane's layouts, the pins and the outlines are
+those of release 1.0 (commit 9a3f942). Figures below come from the release
+1.1 run unless they name another.
 
 Outline
 -------
@@ -42,7 +45,7 @@ Pins
 
 The floorplan places the pins by script, and the kit update's ECO kept their
 shapes and order. The positions below are read from the final layout of
-commit 0ccb502.
+commit 5f721d9, where they are those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -119,7 +122,7 @@ A keep-out of 20 x 20 um on the south edge, below the centre of lane 1, at
 x = 248.1 to 268.1 um and y = 0 to 20 um, is left free for the chip's
 process and thermal monitor. It holds no row, cell, macro or signal wire,
 and M1 to M7 are blocked there. Only the M8 and M9 supply straps cross it
-(final layout of commit 0ccb502). The floorplan check in CI holds the
+(final layout of commit 5f721d9). The floorplan check in CI holds the
 keep-out, the pin sides and the routing layers.
 
 Power
@@ -150,12 +153,12 @@ levels, because a lane's drop adds to the top's drop at the lane's pins.
 Level              Share       Installed kit         Updated kit
 =================  ==========  ====================  ====================
 ``rast_lane``      0.5%        0.45%                 0.45%
-``lorcha_rast``    2.5%        2.15%, VDD            2.15%, VDD
+``lorcha_rast``    2.5%        2.14%, VDD            2.15%, VDD
 =================  ==========  ====================  ====================
 
 With the sustained workload's activity at TT the release run gives a lane
-105.6 mW and the block 475.5 mW, and 105.9 mW and 477.0 mW after the
-kit update. The SRAMs' power comes from their Liberty power and the limits'
+105.6 mW and the block 475.7 mW, and 105.9 mW and 477.2 mW after
+the kit update. The SRAMs' power comes from their Liberty power and the limits'
 macro figures (4 mW for a 256x64, 3 mW for a 128x64 and 6 mW for a 256x128
 SRAM, 164 mW in all), so power and IR drop are estimates.
 
@@ -163,10 +166,12 @@ Clocks
 ------
 
 The insertion delay is sign-off's mean clock arrival at the registers from
-the clock pin, measured by its clocks check on the layouts of commit 0ccb502.
+the clock pin, measured by its timing runs on the layouts of commit 5f721d9.
 At the top the mean is taken over the top's registers. A lane's registers
 inside the top see the top's tree to the lane's clock pin and then the
-lane's tree.
+lane's tree. The top's ``clk`` reaches each lane's clock pin through a trunk
+of placed buffers, and the top's registers around a lane hang below the
+same tap, so that they share the clock path down to it.
 
 .. list-table::
    :header-rows: 1
@@ -182,33 +187,34 @@ lane's tree.
      - south, x = 335.7 um
      - 714 ps
      - 10 ns
-     - 469 / 355 / 290 ps
+     - 481 / 364 / 296 ps
      - 277 / 205 / 165 ps
    * - ``ring_clk``
      - south, x = 3.1 um
      - 10 ns
      - 10 ns
-     - 558 / 432 / 359 ps
+     - 519 / 396 / 326 ps
      - 219 / 162 / 130 ps
 
 ``ring_clk`` is asynchronous to ``clk``. Both are timed with 20 ps setup and
 8 ps hold uncertainty and 5% OCV. The clock-pin slew at TT, against a limit of
-60 ps, is 36.8 ps in the lane and 31.4 ps at the top, and 37.5 ps and
-33.0 ps after the kit update.
+60 ps, is 36.8 ps in the lane and 33.4 ps at the top, and 37.5 ps and
+34.3 ps after the kit update.
 
 Port budgets count from the mean clock arrival at the registers. The
 sign-off command's SDC procedure takes the register clock pin nearest that
 mean as the reference. The top's sign-off, which times the top alone, takes the mean over
 the top's registers, since the lanes' registers lie inside their timing views. Flat
 timing of the top with its four lanes (``make flat``) takes it over the
-lanes' registers too, which arrive earlier, and on the layouts of commit
-7d33360 the reference moved 16.6 ps earlier at FF. Each input path is given
-at least 30 ps of hold in the top alone by the top's port hold ECO, so it
-holds with either reference. After the kit update the ECO repairs the drive
-codes and ``trap_ready`` timed from a clock edge 435 ps late, as flat timing
-counts them (commit 632a2bb). On the layouts of commit 0ccb502 flat timing
-gave +22.0 ps of setup at SS and +11.4 ps of hold at FF, and +12.1 ps and
-+11.6 ps after the kit update (the run record *Hold padding*).
+lanes' registers too, and on the layouts of commit 5f721d9 the reference
+lies 4.0 ps earlier at FF for ``clk`` and no earlier for ``ring_clk``. Each
+input path is given at least 18 ps of hold in the top alone by the top's
+port hold ECO, so it holds with either reference (15.7 ps at FF in flat
+timing). After the kit update the ECO repairs the drive codes and
+``trap_ready`` timed from a clock edge 435 ps late, as flat timing counts
+them (commit 632a2bb). In the release run flat timing gave +51.4 ps of setup
+at SS and +11.4 ps of hold at FF, and +44.5 ps and +11.6 ps after the kit
+update.
 
 The chip either balances the registers that launch the trapezoids and
 capture the drive codes to the block's insertion delay, or times the
@@ -294,7 +300,7 @@ All flip-flops are on the scan chains, and there are 84 chains
 (``scan_in[83:0]``, ``scan_out[83:0]``). Each chain stays in one clock
 domain, holds at most 1,000 flip-flops and does not end on a synchronizer's
 first stage. The lengths below are read from the chain reports of the
-layouts of commit 0ccb502.
+layouts of commit 5f721d9.
 
 =============================  ============  ============  ========================
 Chains                         Level         Domain        Flip-flops per chain
@@ -322,11 +328,12 @@ flip-flop of its chain, and its value has no meaning.
 The chains are stitched by location after placement, and once the clock
 tree is built each chain is stitched again in the order of the tree, with
 the flip-flops of one leaf buffer in a row and the leaves of one branch next
-to each other. Lengths, ports and chain ends are unchanged by the second
-stitch. The order of each chain is in the final netlist, and
+to each other. Lengths and ports are unchanged by the second stitch, which
+picks each chain's last flip-flop again, off any synchronizer's first stage.
+The order of each chain is in the final netlist, and
 ``build/LEVEL/reports/scan_chains.txt`` gives the first and last flip-flop
-of each chain. On the layouts of commit 0ccb502 the scan shift simulation
-passed through all 84 chains, and timing was met in both modes.
+of each chain. In the release run the scan shift simulation passed through
+all 84 chains, and timing was met in both modes.
 
 Programming the configuration ring
 ----------------------------------
@@ -492,13 +499,19 @@ levels.
      - release 1.0, commit 9a3f942
      - 8 (6 OAI22x1, 1 AOI22x1, 1 AOI211x1)
      - 42 nets routed again, none after the repair
+   * - ``lorcha_rast``
+     - release 1.1, commit 5f721d9
+     - 9 (6 OAI22x1, 1 AOI22x1, 2 AOI211x1)
+     - 48 nets routed again, none after the repair
 
 The first two rows are those of the run record *Late kit update by ECO*,
-on the layouts before the chains were restitched. The last two are the ECO
+on the layouts before the chains were restitched. The next two are the ECO
 of release 1.0, whose whole sign-off runs gave SIGNOFF PASS for the updated
 lane (setup +55.0 ps at SS, hold +10.6 ps) and left the updated
 top open on the mutant check alone (setup +56.2 ps at SS, hold
-+13.2 ps). Sign-off's frozen check held the ports, the pin shapes and
++13.2 ps). Release 1.1 keeps release 1.0's lane, whose ECO swaps the same
+cells, and its updated top's whole sign-off gave setup +57.1 ps at SS and hold
++13.3 ps, and failed the electrical check on the one net above. Sign-off's frozen check held the ports, the pin shapes and
 their order, the outline and the clock tree of both levels to the closed
 layouts. No banned cell is left at either level.
 

@@ -64,6 +64,10 @@ sign-off, lane              cee1623     sign-off PASS  +85.0 ps   0         +9.0
 sign-off, top               cee1623     sign-off FAIL  +85.0 ps   0         +12.6 ps   0         0      184,876 um2
 CI, both levels and ECOs    cee1623     detail route   +75.2 ps   0         +13.3 ps   21        0      as above
 CI, both levels and ECOs    5f721d9     detail route   +51.4 ps   0         +13.4 ps   34        0      184,876 um2
+sign-off, lane              5f721d9     sign-off PASS  +85.0 ps   0         +9.0 ps    0         0      25,471 um2
+sign-off, top               5f721d9     sign-off OPEN  +61.1 ps   0         +12.9 ps   0         0      184,876 um2
+sign-off, lane, kit update  5f721d9     sign-off PASS  +55.0 ps   0         +10.6 ps   0         0      25,471 um2
+sign-off, top, kit update   5f721d9     sign-off FAIL  +57.1 ps   0         +13.3 ps   0         0      184,876 um2
 ==========================  ==========  =============  =========  ========  =========  ========  =====  ============
 
 From commit 4efd523 on, repair keeps the setup reserve for the late kit

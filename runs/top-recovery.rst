@@ -117,23 +117,25 @@ anew outside its unit's group, so the drive-map regions held only the maps'
 logic, about 640 flops a map spread freely, and the 512-bit table bus
 crossed each SRAM near the channel's height.
 
-==================================================================  =====  ==========  ======================
+==================================================================  =====  ===========  ==========
 Floorplan trial                                                     Edges  Setup, tree  Hold, tree
-==================================================================  =====  ==========  ======================
-release 1.0                                                         1,008  +5.4 ps     +13.9 ps
-scan flops back in their groups, band sized for them                1,038  +12.5 ps    +14.0 ps
-the same, region over the strip's full height                       37     -7.4 ps     -6.4 ps
-port registers in a band at the top, table in a column below it     680    +3.1 ps     +10.9 ps
-table in a column beside the SRAM, port registers in a band         32     +0.8 ps     +14.0 ps
-the same, without returning the flops                               830    -14.9 ps    +14.0 ps
-==================================================================  =====  ==========  ======================
+==================================================================  =====  ===========  ==========
+release 1.0                                                         1,008  +5.4 ps      +13.9 ps
+scan flops back in their groups, band sized for them                1,038  +12.5 ps     +14.0 ps
+the same, region over the strip's full height                       37     -7.4 ps      -6.4 ps
+port registers in a band at the top, table in a column below it     680    +3.1 ps      +10.9 ps
+table in a column beside the SRAM, port registers in a band         32     +0.8 ps      +14.0 ps
+the same, without returning the flops                               830    -14.9 ps     +14.0 ps
+==================================================================  =====  ===========  ==========
 
 These floorplan trials ran floorplan, placement, tree and global route with
 release 1.0's tree script, and the figures are the tree stage's worst setup
 and hold over all scenes, before the route stage's repair. The fourth was
-kept, and with the trunk and the SRAMs ahead it routes with 21 edges over
-(29 at the tree stage), all horizontal, on M4 and M6 above and over queue
-SRAMs 1 to 3.
+kept. With the trunk and the SRAMs ahead, release 1.1's route stage ends
+with 34 edges over capacity (48 at the tree stage), all horizontal, on M6,
+M4 and M2. Of the 48, 27 lie over and above queue SRAM 1, and 73% of the
+nets through all of them are the pending table's, which still crosses the
+SRAMs where only M6 runs east-west. Detailed routing closes them.
 
 .. list-table::
 

@@ -9,23 +9,35 @@ modulator drive code, 16 spots a cycle at 1.4 GHz. It is built in ASAP7 as one
 top level, `lorcha_rast`, holding four copies of the hardened partition
 `rast_lane`, with about 287,000 standard cells and 40 SRAMs.
 
-![Top level after routing, lanes along the north edge](runs/img/lorcha_rast_release.png)
+![Top level after routing, lanes along the north edge](runs/img/lorcha_rast_release_1.1.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 9a3f942. `make signoff` ran whole on a clean clone of
-it with an empty `build/` (`runs/release-1.0.rst`), and every figure below
-comes from that run unless its row names another. CI passed on the release
-commit in 21 minutes.
+Release 1.1 is commit 5f721d9. `make signoff` ran whole on a clean clone of
+it with an empty `build/` (`runs/release-1.1.rst`), through the whole
+sign-off of both levels on both kits, and stopped with the updated top's
+failed check; the hand-off views were built after it from the same build.
+Every figure below comes from that run unless its row names another. CI passed on the release
+commit in 23.6 minutes. Against release 1.0 (commit 9a3f942) it
+changes the top's layout only: a clock trunk from the port to each lane's
+clock pin, the queue SRAMs clocked ahead of the registers that write them,
+each drive map split into a table column and a port band, and the chains'
+last flops kept off synchronizer first stages. The RTL, the testbench and the
+lane's layouts are release 1.0's (`runs/top-recovery.rst`).
 
 | Level | Installed kit | Updated kit (ECO) |
 |---|---|---|
 | `rast_lane` | **SIGNOFF PASS**, signed off | **SIGNOFF PASS**, signed off |
-| `lorcha_rast` | **SIGNOFF OPEN**, 28 checks pass, open on mutants alone, not signed off | **SIGNOFF OPEN**, 29 checks pass, open on mutants alone, not signed off |
+| `lorcha_rast` | **SIGNOFF OPEN**, 28 checks pass, open on mutants alone, not signed off | **SIGNOFF FAIL**, 28 checks pass, fails the electrical check on one net (slew 331.9 ps against 320 ps), open on mutants, not signed off |
 
-The design as a whole is **not signed off**. The top's mutant check catches
-24 of 30 mutants where 26 are needed, on both kits, and that is its one open
-check. No survivor changes an output of the top in any cycle of the
+The design as a whole is **not signed off**. On the updated kit the top
+fails its electrical check on one net, lane 2's `scan_out[17]` to its port
+buffer, whose slew at SS is 331.9 ps against the library's 320 ps: the kit's
+10% more wire capacitance pushed it over, and the kit update's ECO repairs
+setup and hold but not slew. It is listed in `signoff/pending`, and release
+1.0's updated top passed this check. The top's mutant check catches
+24 of 30 mutants where 26 are needed, on both kits, and that is its other
+open check. No survivor changes an output of the top in any cycle of the
 testbench, five of the six are proved unreachable under the specification's
 input rules (`make formal`), and the pair left reaches only a lane output
 while its valid is low (`runs/mutants.rst`). The sign-off command does not
@@ -37,15 +49,15 @@ frozen at commit 12191cb (`runs/rtl-freeze.rst`).
 Timing and power that touch the SRAMs rest on their typical views and are
 estimates.
 
-| Target | Specification | Measured (release 1.0, commit 9a3f942) |
+| Target | Specification | Measured (release 1.1, commit 5f721d9) |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 714 ps, setup slack >= 0 | lane +85.0 ps, top +66.0 ps |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | lane +9.0 ps, top +13.0 ps |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 714 ps, setup slack >= 0 | lane +85.0 ps, top +61.1 ps |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | lane +9.0 ps, top +12.9 ps |
 | Both modes, `func` and `shift` | met | met at both levels |
-| Flat timing across both levels, both modes | >= 0 | setup +22.0 ps at SS, hold +11.4 ps at FF |
-| Setup reserve for the late kit update | lane 65 ps, top 30 ps at SS | lane +85.0 ps, top +66.0 ps |
+| Flat timing across both levels, both modes | >= 0 | setup +51.4 ps at SS, hold +11.4 ps at FF |
+| Setup reserve for the late kit update | lane 65 ps, top 30 ps at SS | lane +85.0 ps, top +61.1 ps |
 | Spots per cycle | >= 15.8 | 16.0 (bench `workload`) |
-| Standard cells | about 290,000 | 287,266 synthesized (4 x 65,660 + 24,626); 325,618 placed and routed (4 x 72,357 + 36,190), 347,004 with tap and end cells |
+| Standard cells | about 290,000 | 287,266 synthesized (4 x 65,660 + 24,626); 325,132 placed and routed (4 x 72,357 + 35,704), 346,518 with tap and end cells |
 | SRAMs | 40 | 40 (9 a lane, 4 at the top) |
 | Utilization at the floorplan | 62% at both levels | lane 62.0%, top 61.9% (synthesis of commit 12191cb, `runs/rtl-freeze.rst`) |
 | Die area (frozen outline) | lane <= 26,170 um2, top <= 186,923 um2 | 26,169.6 and 186,922.7 um2 |
@@ -53,22 +65,27 @@ estimates.
 | Channels between lanes | <= 12 um | 10.01 to 10.06 um |
 | Monitor keep-out, 20 x 20 um | no cell, macro or signal wire | held |
 | Routing layers | lane M1 to M6, top to M7, M8 and M9 supply | held |
-| SLVT share | <= 25% per level | lane 6.5%, top 6.3% (the release's route stage) |
-| Clock-pin slew at TT | <= 60 ps | lane 36.8 ps, top 31.4 ps |
+| SLVT share | <= 25% per level | lane 6.5%, top 7.5% (the release's route stage) |
+| Clock-pin slew at TT | <= 60 ps | lane 36.8 ps, top 33.4 ps |
 | Scan chains | <= 1,000 flops, one domain | 84 chains, longest 915, shift passes in all |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.45%, top 2.15% (estimates) |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.45%, top 2.14% (estimates) |
 | DRC and LVS | no error beyond a stock block's | both levels pass |
 | Equivalence of the final netlists | proved | both levels proved |
-| Late kit update | no banned cell, targets met on the new extraction, outline, pins and macros unchanged | lane 1,088 and top 8 cells swapped, 0 left; updated lane setup +55.0 ps, hold +10.6 ps; updated top setup +56.2 ps, hold +13.2 ps; flat setup +12.1 ps and hold +11.6 ps; frozen check passes |
+| Late kit update | no banned cell, targets met on the new extraction, outline, pins and macros unchanged | lane 1,088 and top 9 cells swapped, 0 left; updated lane setup +55.0 ps, hold +10.6 ps; updated top setup +57.1 ps, hold +13.3 ps; flat setup +44.5 ps and hold +11.6 ps; frozen check passes; the updated top fails slew on one net (above) |
 | Mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 19 of 20; top 24 of 30 (open) and 18 of 20 |
 | Coverage | 90% of lines and branches | lane 99.8% and 99.3%, top 99.5% and 98.5% |
 
 The placed and routed counts are sign-off's, without tap, end and fill
-cells. Of the cells added after synthesis, hold buffers are 1,854 in a lane
-and 3,762 at the top, the clock trees 560 and 697, and
-repeaters 4,501 and 6,610, and tap and end cells add 2,757 in a lane and
-10,358 at the top (`runs/hold-padding.rst`, layouts of commit 0ccb502, the
-same as the release's).
+cells. Of the cells added after synthesis at the top, hold buffers are
+1,835 (3,762 in release 1.0), the clock tree 979
+(697) and repeaters 7,708 (6,610); a lane keeps 1,854, 560 and 4,501.
+Against release 1.0 the top's functional hold buffers fell from 3,615 to
+1,634, global route overflow from 991 to 34 edges, and flat setup rose from
++22.0 to +51.4 ps (+12.1 to +44.5 ps on the updated kit). Placed cells fell
+only from 36,190 to 35,704, the `clk` insertion rose from 469 to 481 ps at
+SS, and the top's own setup slack fell from +66.0 to +61.1 ps and its hold
+from +13.0 to +12.9 ps; `runs/release-1.1.rst` gives the whole comparison
+and the causes.
 
 ## Building
 
@@ -82,9 +99,9 @@ scan shift simulation, the mutant proofs, early sign-off on each placed
 layout, the floorplan check, the hand-off views, and the kit update's ECO of
 both levels with its banned-cell check, routed-figure check, equivalence
 proofs and flat timing. `.ci/run` installs what it needs and calls it. A
-clean clone of commit 641a593 passed in 23.3 minutes with CI's own PATH and
-an empty home folder, and built byte for byte the layouts of the release
-(`runs/ci-641a593.rst`, `runs/ci-0ccb502.rst`).
+clean clone of commit cee1623 passed in 22.5 minutes with CI's own PATH and
+an empty home folder (`runs/ci-cee1623.rst`), and one of the release commit
+5f721d9 in 23.6 minutes.
 `make signoff` rebuilds both levels to GDS and runs the whole sign-off of
 the lane, then of the top, the project's own checks, and the whole sign-off
 of both updated levels; with `SIGNOFF_RECORD=--record` it writes each
@@ -95,9 +112,10 @@ verdict's figures to `runs/signoff.csv`.
 | `make synth` | synthesis of the lane, then of the top with the lane as a block |
 | `make floorplan`, `make place` | floorplan, power grid, scan swap and stitch, placement of both levels |
 | `make cts`, `make route`, `make final` | clock tree and the second stitch of the chains in its order, routing, GDS and final netlist of both levels |
-| `make eco-lorcha_rast` | the top's ECO on its routed database, which gives every input path 30 ps of hold |
+| `make eco-lorcha_rast` | the top's ECO on its routed database, which gives every input path 18 ps of hold |
 | `make handoff` | GDS, LEF, Liberty and SPEF (SS, TT, FF), netlist and SDC of each mode of both levels in `build/handoff` |
 | `make flat` | flat timing of the top with its four lanes, both modes |
+| `make congestion` | the top's global route at the tree stage by layer, region and class of net, and a picture of its overflowed edges |
 | `make four-state`, `make scan-shift` | the four-state reset simulation and the shift through every chain |
 | `make kit`, `make kit-eco` | the updated kit, and the late kit update as an ECO on both closed levels in `build/eco`, with the banned-cell check, the routed-figure check and the equivalence proof |
 | `make signoff-kit-eco` | the whole sign-off of both levels after the kit update (`eco/`) |
@@ -131,7 +149,7 @@ OpenROAD, KLayout and the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 | `tests/` | the case generator and the cases it writes |
 | `constraints/` | SDC of each level, modes `func` and `shift` |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, final and abstract stages |
-| `scripts/` | the floorplan check, flat timing, cell counts and added cells, hold losses, bump sources, stamps |
+| `scripts/` | the floorplan check, flat timing, lane-port OCV, congestion report and map, cell counts, added cells and hold buffers by path group, hold losses, bump sources, stamps |
 | `formal/` | the mutant proofs and the simulation of each survivor beside the RTL |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
