@@ -19,8 +19,8 @@ COMMON_SCRIPTS := flow/settings.tcl flow/outline.tcl flow/cells.tcl flow/scan.tc
 FLOORPLAN_SCRIPTS := $(COMMON_SCRIPTS) flow/floorplan.tcl flow/lane_floorplan.tcl flow/lane_grid.tcl \
 	flow/top_floorplan.tcl flow/top_grid.tcl
 PLACE_SCRIPTS := $(COMMON_SCRIPTS) flow/place.tcl
-CTS_SCRIPTS := $(COMMON_SCRIPTS) flow/cts.tcl flow/clock_trunk.tcl
-ROUTE_SCRIPTS := $(COMMON_SCRIPTS) flow/route.tcl
+CTS_SCRIPTS := $(COMMON_SCRIPTS) flow/cts.tcl flow/clock_trunk.tcl flow/design_rules.tcl flow/flat_outputs.tcl
+ROUTE_SCRIPTS := $(COMMON_SCRIPTS) flow/route.tcl flow/design_rules.tcl flow/flat_outputs.tcl
 ECO_SCRIPTS := $(COMMON_SCRIPTS) flow/eco_ports.tcl
 FINAL_SCRIPTS := $(COMMON_SCRIPTS) flow/final.tcl
 ABSTRACT_SCRIPTS := $(COMMON_SCRIPTS) flow/abstract.tcl
@@ -30,7 +30,7 @@ LANE_VIEWS := build/$(LANE)/$(LANE).lef build/$(LANE)/$(LANE)_ss.lib build/$(LAN
 LANE_SYNTH_VIEW := build/$(LANE)/synth_view.lib
 
 .PHONY: all ci ci-steps synth floorplan place cts route final abstract flat congestion check check-route bench coverage mutants signoff-early signoff \
-	four-state scan-shift images kit equiv equiv-$(LANE) equiv-$(TOP) kit-eco kit-eco-$(LANE) kit-eco-$(TOP) kit-eco-views kit-eco-top-views flat-kit signoff-kit-eco top-abstract handoff handoff-kit model-test clean lane-synth-view counts check-bumps bumps \
+	four-state scan-shift images headroom headroom-kit kit equiv equiv-$(LANE) equiv-$(TOP) kit-eco kit-eco-$(LANE) kit-eco-$(TOP) kit-eco-views kit-eco-top-views flat-kit signoff-kit-eco top-abstract handoff handoff-kit model-test clean lane-synth-view counts check-bumps bumps \
 	$(foreach level,$(LEVELS),$(foreach step,synth floorplan place cts route final check check-route signoff-early signoff,$(step)-$(level))) eco-$(TOP)
 
 all: final
@@ -196,6 +196,24 @@ congestion: cts-$(TOP)
 	$(PYTHON) scripts/congestion_map.py build/$(TOP)/reports/congestion_global_route.rpt \
 		build/$(TOP)/reports/congestion_layout.txt build/$(TOP)/congestion_map.png
 
+# Design-rule headroom of both levels' final layouts at SS in both modes: the
+# worst nets against their slew, capacitance and fanout limits, and how many
+# stand within 5% and 10% of them; headroom-kit reads the updated levels.
+# $(call headroom,LEVEL,BUILD_DIR,LANE_BUILD_DIR,FLOW_HOME)
+headroom = env LEVEL=$(1) BUILD_DIR=$(2) LANE_BUILD_DIR=$(3) THREADS=$(THREADS) FLOW_HOME=$(4) \
+	HEADROOM_DB=$(2)/6_final.odb HEADROOM_PARASITICS=$(2)/6_final_ss.spef HEADROOM_OUT=$(2)/reports/headroom.txt \
+	$(ROUTER) -no_init -no_splash -threads $(THREADS) -exit -log $(2)/headroom.log scripts/headroom.tcl
+
+headroom: final
+	$(call headroom,$(LANE),build/$(LANE),build/$(LANE),$(FLOW_HOME))
+	$(call headroom,$(TOP),build/$(TOP),build/$(LANE),$(FLOW_HOME))
+	@grep -h "design-rule headroom\|nets_with_limit" build/$(LANE)/reports/headroom.txt build/$(TOP)/reports/headroom.txt
+
+headroom-kit: kit-eco
+	$(call headroom,$(LANE),build/eco/$(LANE),build/eco/$(LANE),$(KIT_HOME))
+	$(call headroom,$(TOP),build/eco/$(TOP),build/eco/$(LANE),$(KIT_HOME))
+	@grep -h "design-rule headroom\|nets_with_limit" build/eco/$(LANE)/reports/headroom.txt build/eco/$(TOP)/reports/headroom.txt
+
 # checks
 check: $(foreach level,$(LEVELS),check-$(level)) check-bumps
 check-route: $(foreach level,$(LEVELS),check-route-$(level))
@@ -240,7 +258,7 @@ formal:
 KIT_HOME := $(CURDIR)/build/kit
 KIT_FILES := $(KIT_HOME)/banned_cells.txt $(KIT_HOME)/replacements.tsv \
 	$(KIT_HOME)/platforms/asap7/setRC.tcl $(KIT_HOME)/platforms/asap7/rcx_patterns.rules
-SWAP_SCRIPTS := $(COMMON_SCRIPTS) flow/eco_swap.tcl
+SWAP_SCRIPTS := $(COMMON_SCRIPTS) flow/eco_swap.tcl flow/design_rules.tcl
 KIT_LANE_VIEWS := build/eco/$(LANE)/$(LANE).lef build/eco/$(LANE)/$(LANE)_ss.lib build/eco/$(LANE)/$(LANE)_tt.lib \
 	build/eco/$(LANE)/$(LANE)_ff.lib
 
@@ -337,10 +355,11 @@ scan-shift:
 
 signoff-early: $(foreach level,$(LEVELS),signoff-early-$(level))
 
-# the whole sign-off of both levels, lane first, the project's own checks, and
-# the whole sign-off of both levels after the kit update; SIGNOFF_RECORD=--record
+# the whole sign-off of both levels, lane first, the project's own checks and
+# design-rule headroom, and the whole sign-off of both levels after the kit
+# update; SIGNOFF_RECORD=--record
 # adds each verdict to runs/signoff.csv
-signoff: signoff-$(LANE) signoff-$(TOP) flat four-state scan-shift check check-route signoff-kit-eco
+signoff: signoff-$(LANE) signoff-$(TOP) flat four-state scan-shift check check-route headroom headroom-kit signoff-kit-eco
 
 # continuous integration
 # Every step runs and is timed, and a failure in any of them fails the whole.
@@ -349,7 +368,7 @@ signoff: signoff-$(LANE) signoff-$(TOP) flat four-state scan-shift check check-r
 # which needs the routed lane, are skipped and counted as failed.
 FLOW_STEPS = $(foreach level,$(LEVELS),$(addsuffix -$(level),synth floorplan place cts route $(if $(filter $(TOP),$(level)),eco) final) $(if $(filter $(LANE),$(level)),abstract))
 CI_CHECK_STEPS = bench coverage mutants model-test
-CI_FLOW_STEPS = $(FLOW_STEPS) equiv-$(TOP) equiv-$(LANE) check-route flat four-state scan-shift formal signoff-early check handoff kit-eco
+CI_FLOW_STEPS = $(FLOW_STEPS) equiv-$(TOP) equiv-$(LANE) check-route headroom flat four-state scan-shift formal signoff-early check handoff kit-eco headroom-kit
 
 # The source checks, mutants the longest, run beside the flow on cores of
 # their own. Each list runs step by step, and writes its own record.

@@ -3,6 +3,8 @@ source $repository/flow/outline.tcl
 source $repository/flow/scan.tcl
 source $repository/flow/cells.tcl
 source $repository/flow/clock_trunk.tcl
+source $repository/flow/design_rules.tcl
+source $repository/flow/flat_outputs.tcl
 
 # an instance name as a pattern, its brackets escaped once
 proc sta_pattern {name} {
@@ -242,9 +244,11 @@ puts "scan shifts by shared clock path: $hops"
 # Port budgets count from the mean clock arrival, which the tree has only now
 # set, so the constraints are read again before timing is repaired.
 read_sdc $sdc_file
+keep_output_budgets
 time_shift_mode
 estimate_parasitics -placement
 
+time_outputs_as_flat $flat_output_reference
 repair_timing -setup -setup_margin $setup_aim
 repair_timing -hold -hold_margin $hold_margin
 lassign [threshold_counts] cells slvt
@@ -255,12 +259,22 @@ if {$slvt > $slvt_share_target * $cells} {
   repair_timing -hold -hold_margin $hold_margin
 }
 
+# Design rules: placement repaired them against the flow's 150 ps, but the
+# timing repairs above take out buffers that it put in (1,238 at the top in
+# release 1.1, one of them on the net from lane 2's scan_out[17] to its port
+# buffer), and the restitch makes new links. Nothing after this stage repairs
+# design rules before routing, so they are repaired here with the margin that
+# routing and the kit update take.
+repair_design_rules $reports_dir/cts_design_rules.txt $design_rule_margin $design_rule_margin {ss shift_ss}
+time_outputs_by_budget
+
 detailed_placement
 check_placement
 global_connect
 estimate_parasitics -placement
 
 report_stage_figures $reports_dir/cts.txt
+report_design_rule_headroom $reports_dir/cts_headroom.txt "[file tail $build_dir] after the tree, placement estimate" {ss shift_ss}
 report_clock_figures $reports_dir/cts_clock.txt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1 > $reports_dir/cts_setup_paths.txt

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/settings.tcl
 source $repository/flow/outline.tcl
 source $repository/flow/cells.tcl
+source $repository/flow/design_rules.tcl
 
 # The updated kit comes in through FLOW_HOME: its platform gives the router's
 # RC and the extraction rules, and its folder the banned cells and their
@@ -328,6 +329,41 @@ puts $out "nets_rerouted_swap $touched"
 puts $out "router_violations_swap [router_violations]"
 close $out
 measure swap $platform/rcx_patterns.rules
+report_design_rule_headroom $reports_dir/eco_swap_headroom.txt "[file tail $build_dir] after the swap, updated extraction" {ss shift_ss}
+
+# design rules
+# The updated kit's wires carry 10% more capacitance, and the installed kit's
+# layouts were held to their limits by the slews of its own extraction. Slew,
+# capacitance and fanout are repaired on the updated extraction, by buffering
+# and sizing only, before timing, since buffers change the delays that timing
+# repair then sees. A run with ECO_DESIGN_RULE_REPAIR=0 repairs nothing here
+# and must fail the check at the end of this stage wherever a net is over.
+set rules_repair 1
+if {[info exists ::env(ECO_DESIGN_RULE_REPAIR)]} {
+  set rules_repair $::env(ECO_DESIGN_RULE_REPAIR)
+}
+set places_before [cell_places]
+set pins_before [net_pins]
+remove_fillers
+global_route -start_incremental
+if {$rules_repair} {
+  lassign [repair_design_rules $reports_dir/eco_design_rules.txt $eco_design_rule_margin $eco_design_rule_margin $timed_scenes] \
+    rules_added rules_resized
+} else {
+  set out [open $reports_dir/eco_design_rules.txt w]
+  puts $out "design-rule repair skipped (ECO_DESIGN_RULE_REPAIR=0)"
+  close $out
+  lassign {0 0} rules_added rules_resized
+}
+legalize [changed_cells $places_before]
+set touched [reroute $pins_before]
+fill_and_connect
+set out [open $reports_dir/eco_design_rules.txt a]
+puts $out "nets_rerouted $touched"
+puts $out "router_violations [router_violations]"
+close $out
+puts "design rules: $rules_added buffers added, $rules_resized cells resized, $touched nets rerouted"
+measure rules $platform/rcx_patterns.rules
 
 # repair
 # Repair keeps to sizing and buffering on the new RC and rebuilds no logic.
@@ -344,20 +380,22 @@ set places_before [cell_places]
 set pins_before [net_pins]
 remove_fillers
 global_route -start_incremental
-# Flat timing counts the top's output budgets from the lane register nearest
-# the mean arrival over all registers, 444.5 ps after the clock pin at SS in
-# the layouts of commit d6691cd. The top alone counts them from one of its
-# own pins and gains the common clock path with it. The repair therefore
-# times the core-clock outputs from the clock edge 435 ps late, as flat
-# timing does, and their budgets are set back after it.
-set flat_reference 435
+# Flat timing counts the top's output budgets from a lane register nearest
+# the mean arrival over all registers. The top alone counts them from one of
+# its own pins and gains the common clock path with it. The repair therefore
+# times the core-clock outputs from the clock edge eco_flat_output_reference
+# late, flat timing's reference arrival at SS on the updated kit, re-derived
+# on the layouts of release 1.2 (settings), with no common-path credit, and
+# their budgets are set back after it.
+set flat_reference $eco_flat_output_reference
 if {$level eq "lorcha_rast"} {
   set_output_delay -clock clk -max [expr {$func_code_budget - $flat_reference}] [get_ports dc_*]
   set_output_delay -clock clk -max [expr {$func_trap_budget - $flat_reference}] [get_ports trap_ready]
   set path_end [lindex [find_timing_paths -to [get_ports {dc_* trap_ready}] -path_delay max -scene ss] 0]
   puts [format "outputs timed as flat: setup at ss %.1f ps" [expr {[$path_end slack] * 1e12}]]
 }
-repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+# Setup repair takes out no buffers, since some of them were put in for slew.
+repair_timing -setup -skip_pin_swap -skip_buffer_removal -setup_margin $setup_margin
 if {$level eq "lorcha_rast"} {
   set path_end [lindex [find_timing_paths -to [get_ports {dc_* trap_ready}] -path_delay max -scene ss] 0]
   puts [format "outputs timed as flat, repaired: setup at ss %.1f ps" [expr {[$path_end slack] * 1e12}]]
@@ -381,6 +419,14 @@ puts $out "wiring_faults $opens"
 puts $out "antenna_violations $antenna_violations"
 close $out
 
+# Sign-off fails a pin over a slew, capacitance or fanout limit: the stage
+# stops on one at any scene, after the report.
+report_design_rule_headroom $reports_dir/eco_headroom.txt "[file tail $build_dir] after the ECO, updated extraction" {ss shift_ss}
+set over_limits [nets_within_margin 0 $timed_scenes $reports_dir/eco_limits.part]
+set out [open $reports_dir/eco_repair.txt a]
+puts $out "pins_over_limits $over_limits"
+close $out
+
 set remaining [banned_instances]
 set out [open $reports_dir/eco_banned.txt a]
 puts $out "banned_instances_after [llength $remaining]"
@@ -394,6 +440,9 @@ if {[fixed_geometry] ne $start_geometry} {
 }
 if {[llength $remaining] > 0} {
   error "banned instances left: [llength $remaining]"
+}
+if {$over_limits > 0} {
+  error "$over_limits pins over a slew, capacitance or fanout limit after the ECO ([file tail $reports_dir]/eco_headroom.txt)"
 }
 
 set physical {}

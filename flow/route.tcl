@@ -1,12 +1,15 @@
 source [file dirname [info script]]/settings.tcl
 source $repository/flow/outline.tcl
 source $repository/flow/cells.tcl
+source $repository/flow/design_rules.tcl
+source $repository/flow/flat_outputs.tcl
 
 read_corner_views $timing_corners
 read_db $build_dir/4_cts.odb
 set ::clock_tree_built 1
 set_mode func
 read_sdc $sdc_file
+keep_output_budgets
 set_propagated_clock [all_clocks]
 time_shift_mode
 set_layers_and_rc
@@ -52,16 +55,32 @@ estimate_parasitics -global_routing
 report_stage_figures $reports_dir/global_route.txt
 
 # Repair on the global routes only where they fall short of the setup aim, or
-# hold within half its margin; each repair reroutes the nets that it touched.
-if {[worst_setup] < $setup_aim || [worst_hold] < $hold_margin / 2.0} {
+# hold within half its margin, or where a net stands within the design-rule
+# margin; each repair reroutes the nets that it touched. Setup repair takes
+# out buffers, some of them put in for slew, so design rules are repaired
+# after it: this is the last repair before detailed routing that can make or
+# lengthen a signal net.
+file delete $reports_dir/global_route_design_rules.txt
+time_outputs_as_flat $flat_output_reference
+set timing_short [expr {[worst_setup] < $setup_aim || [worst_hold] < $hold_margin / 2.0}]
+set rules_short [nets_within_margin $design_rule_margin {ss shift_ss} $reports_dir/global_route_limits.part]
+puts "pins within the design-rule margin on the global routes: $rules_short"
+if {$timing_short || $rules_short > 0} {
   global_route -start_incremental
-  repair_timing -setup -setup_margin $setup_aim
-  repair_timing -hold -hold_margin $hold_margin
+  if {$timing_short} {
+    repair_timing -setup -setup_margin $setup_aim
+    repair_timing -hold -hold_margin $hold_margin
+  }
+  repair_design_rules $reports_dir/global_route_design_rules.txt $design_rule_margin $design_rule_margin {ss shift_ss}
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
+  time_outputs_by_budget
   report_stage_figures $reports_dir/global_route_repaired.txt
+} else {
+  time_outputs_by_budget
 }
+report_design_rule_headroom $reports_dir/global_route_headroom.txt "[file tail $build_dir] on the global routes" {ss shift_ss}
 
 # The congestion report lists the gcell edges over the adjusted capacity,
 # most of which still have free tracks. Detailed routing takes most of the

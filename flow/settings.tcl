@@ -188,6 +188,27 @@ set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL F
 set global_route_adjustment 0.25
 set route_time_limit 1500
 set route_start_slack -15
+# Design-rule margins, in percent of each slew and capacitance limit (timing
+# plan). After the tree and on the global routes the repair works on wires
+# estimated from placement. On the release 1.1 layouts of the top, nets that
+# the tree stage estimated over 150 ps of slew read up to 1.347 times that
+# once routed and extracted, and the updated kit's extraction read up to 1.103
+# times the installed kit's on nets over 150 ps, so such a net must stand at
+# 1 / (1.347 x 1.103) = 67% of its limit on the estimate.
+set design_rule_margin 33
+# The clock arrival (ps at SS) from which the top's repairs time its
+# core-clock outputs, as flat timing counts their budgets (flat_outputs.tcl):
+# flat timing's reference arrival for clk, input_reference_clk, was 429.4 ps
+# on the installed kit and 441.9 ps on the updated one in release 1.1, and
+# 429.2 and 442.0 ps on release 1.2's trial layouts, whose clock tree is
+# release 1.1's. The kit update's ECO takes the updated kit's figure.
+set flat_output_reference 429
+set eco_flat_output_reference 442
+# The kit update's ECO repairs on the updated kit's extraction of the routed
+# database. Its margin covers the flow's extraction against sign-off's (0.3%
+# lower on the worst net of release 1.1) and the wires of the nets that the
+# repair makes, which are estimated until they are routed.
+set eco_design_rule_margin 10
 
 proc read_corner_views {corners} {
   global tech_lef cell_lefs platform level_macros level lane_build_dir

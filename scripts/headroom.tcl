@@ -1,0 +1,37 @@
+# Design-rule headroom of one database at SS, in both modes: the worst nets
+# against their slew, capacitance and fanout limits, and how many stand within
+# 5% and 10% of them (flow/design_rules.tcl). HEADROOM_PARASITICS names the SS
+# parasitics file, or "placement" for the estimate from placement.
+source [file dirname [info script]]/../flow/settings.tcl
+source $repository/flow/design_rules.tcl
+
+foreach name {HEADROOM_DB HEADROOM_PARASITICS HEADROOM_OUT} {
+  if {![info exists ::env($name)]} {
+    error "headroom: $name is not set"
+  }
+}
+set timing_corners {ss}
+set timed_scenes {ss}
+read_corner_views $timing_corners
+read_db $::env(HEADROOM_DB)
+set ::clock_tree_built 1
+set_mode func
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+time_shift_mode
+set_layers_and_rc
+if {$::env(HEADROOM_PARASITICS) eq "placement"} {
+  estimate_parasitics -placement
+} else {
+  if {![file exists $::env(HEADROOM_PARASITICS)]} {
+    error "headroom: no parasitics file $::env(HEADROOM_PARASITICS)"
+  }
+  # read for every scene, the shift mode's too
+  read_spef $::env(HEADROOM_PARASITICS)
+}
+set all_file ""
+if {[info exists ::env(HEADROOM_ALL)]} {
+  set all_file $::env(HEADROOM_ALL)
+}
+report_design_rule_headroom $::env(HEADROOM_OUT) "$level, [file tail $::env(HEADROOM_DB)], parasitics [file tail $::env(HEADROOM_PARASITICS)], kit [file tail [file dirname [file dirname $platform]]]" \
+  {ss shift_ss} 10 $all_file
