@@ -199,9 +199,12 @@ set design_rule_margin 33
 # The clock arrival (ps at SS) from which the top's repairs time its
 # core-clock outputs, as flat timing counts their budgets (flat_outputs.tcl):
 # flat timing's reference arrival for clk, input_reference_clk, was 429.4 ps
-# on the installed kit and 441.9 ps on the updated one in release 1.1, and
-# 429.2 and 442.0 ps on release 1.2's trial layouts, whose clock tree is
-# release 1.1's. The kit update's ECO takes the updated kit's figure.
+# on the installed kit and 441.9 ps on the updated one in release 1.1. On
+# trials of release 1.2's flow, whose clock tree is release 1.1's, it was
+# 429.2 and 442.0 ps before the outputs were timed this way, and 427.0 and
+# 439.0 ps after, from registers in other lanes. Flat timing's common-path
+# credit on the worst output (9.7 ps or more) covers the 2 to 3 ps between.
+# The kit update's ECO takes the updated kit's figure.
 set flat_output_reference 429
 set eco_flat_output_reference 442
 # The kit update's ECO repairs on the updated kit's extraction of the routed
