@@ -1158,6 +1158,33 @@ views are then written again on the updated kit, and then the top, which
 reads those views. Each level has its own sign-off configuration for it,
 with the same limits and a frozen table whose start is the closed layout.
 
+Design rules (slew, capacitance and fanout against the library's limits,
+320 ps of slew at SS for every cell pin) are repaired three times. Placement
+repairs them against the flow's own 150 ps. The timing repairs after the
+clock tree and on the global routes take buffers out, some of them buffers
+that placement put in for slew, so both stages repair design rules again
+after their timing repair, with **33% of each limit in hand** on the
+estimated wires. On the top of release 1.1, nets that the tree stage
+estimated over 150 ps of slew read up to 1.347 times that once routed and
+extracted, and the updated kit's extraction read up to 1.103 times the
+installed kit's on nets over 150 ps; a net at 1 / (1.347 x 1.103) = 67% of
+its limit on the estimate therefore still meets it on the updated kit. The
+kit update's ECO repairs design rules on the updated extraction before it
+repairs timing, with **10% in hand**: the flow's extraction read 0.3% under
+sign-off's on the worst net of release 1.1, and the nets that the repair
+makes are estimated until they are routed. Its setup repair takes out no
+buffers. The lane's nets stood at 56% of their slew limit or less on release
+1.1's layouts, 60% on the updated kit, so these repairs leave the lane
+unchanged.
+
+The top's repairs time its drive-code outputs and ``trap_ready`` from the
+clock edge 429 ps late, 442 ps in the kit update's ECO, with no reference
+pin. These are flat timing's reference arrivals for ``clk`` at SS on the
+installed and updated kits, from the register nearest the mean arrival over
+both levels' registers. Flat timing then credits the common clock path of
+that register and the launching one on top, 9.7 to 20.6 ps on the worst
+output, depending on which lane the register stands in.
+
 Verification
 ------------
 
