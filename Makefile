@@ -198,18 +198,20 @@ congestion: cts-$(TOP)
 
 # Design-rule headroom of both levels' final layouts at SS in both modes: the
 # worst nets against their slew, capacitance and fanout limits, and how many
-# stand within 5% and 10% of them; headroom-kit reads the updated levels.
+# stand within 5% and 10% of them; headroom-kit reads the updated levels. It
+# reads each level's SS extraction, which the steps that write the timing
+# views also write.
 # $(call headroom,LEVEL,BUILD_DIR,LANE_BUILD_DIR,FLOW_HOME)
 headroom = env LEVEL=$(1) BUILD_DIR=$(2) LANE_BUILD_DIR=$(3) THREADS=$(THREADS) FLOW_HOME=$(4) \
 	HEADROOM_DB=$(2)/6_final.odb HEADROOM_PARASITICS=$(2)/6_final_ss.spef HEADROOM_OUT=$(2)/reports/headroom.txt \
 	$(ROUTER) -no_init -no_splash -threads $(THREADS) -exit -log $(2)/headroom.log scripts/headroom.tcl
 
-headroom: final
+headroom: top-abstract
 	$(call headroom,$(LANE),build/$(LANE),build/$(LANE),$(FLOW_HOME))
 	$(call headroom,$(TOP),build/$(TOP),build/$(LANE),$(FLOW_HOME))
 	@grep -h "design-rule headroom\|nets_with_limit" build/$(LANE)/reports/headroom.txt build/$(TOP)/reports/headroom.txt
 
-headroom-kit: kit-eco
+headroom-kit: kit-eco kit-eco-top-views
 	$(call headroom,$(LANE),build/eco/$(LANE),build/eco/$(LANE),$(KIT_HOME))
 	$(call headroom,$(TOP),build/eco/$(TOP),build/eco/$(LANE),$(KIT_HOME))
 	@grep -h "design-rule headroom\|nets_with_limit" build/eco/$(LANE)/reports/headroom.txt build/eco/$(TOP)/reports/headroom.txt
