@@ -32,5 +32,5 @@ reads the extraction of.
 Every step passed. The kit update's ECO found no net within its design-rule
 margin at either level (0 buffers added, 0 cells resized). The clone built
 byte for byte the final DEF of both levels, before and after the kit
-update, that the release's second flow trial built (``release-1.2.rst``),
-and the lane's is release 1.1's.
+update, that the release run built (``release-1.2.rst``), and the lane's is
+release 1.1's.

@@ -68,6 +68,14 @@ sign-off, lane              5f721d9     sign-off PASS  +85.0 ps   0         +9.0
 sign-off, top               5f721d9     sign-off OPEN  +61.1 ps   0         +12.9 ps   0         0      184,876 um2
 sign-off, lane, kit update  5f721d9     sign-off PASS  +55.0 ps   0         +10.6 ps   0         0      25,471 um2
 sign-off, top, kit update   5f721d9     sign-off FAIL  +57.1 ps   0         +13.3 ps   0         0      184,876 um2
+flow, top (design rules)    trial       ECO route      +57.3 ps   0         +13.5 ps   30        0      184,876 um2
+flow, top (flat outputs)    0120b21     ECO route      +54.7 ps   0         +13.5 ps   32        0      184,876 um2
+kit update ECO, top         0120b21     ECO route      +48.8 ps   0         +13.7 ps   n/a       0      184,876 um2
+CI, both levels and ECOs    dbf5c91     detail route   +54.7 ps   0         +13.5 ps   32        0      184,876 um2
+sign-off, lane              dbf5c91     sign-off PASS  +85.0 ps   0         +9.0 ps    0         0      25,471 um2
+sign-off, top               dbf5c91     sign-off OPEN  +60.6 ps   0         +13.0 ps   0         0      184,876 um2
+sign-off, lane, kit update  dbf5c91     sign-off PASS  +55.0 ps   0         +10.6 ps   0         0      25,471 um2
+sign-off, top, kit update   dbf5c91     sign-off OPEN  +55.1 ps   0         +13.4 ps   0         0      184,876 um2
 ==========================  ==========  =============  =========  ========  =========  ========  =====  ============
 
 From commit 4efd523 on, repair keeps the setup reserve for the late kit
@@ -87,6 +95,10 @@ clock-tree order after the tree and hold is repaired to 14 ps at the top and
 builds the same layouts as 0ccb502, and its rows are the whole sign-off runs
 of ``make signoff`` on a clean clone. Commits from 4efd523 to de27e1b build the same lane, and those from db910f7 to
 ebf5808 the same top, apart from the GDS's dates before ebf5808.
+The row marked "trial" ran the design-rule repairs of commit 0120b21
+without its flat output timing, before that commit was made; the rows of
+0120b21 ran its flow before its later comment-only changes, and built the
+final layouts of release 1.2 (dbf5c91) byte for byte (``release-1.2.rst``).
 The first placements ran on the tree committed as f9568e7 with the RTL of
 that time; the routing and kit update trials used the stage scripts before
 they were committed, as their records say. The CI rows come from a clean
@@ -130,9 +142,13 @@ Records
 * ``release-1.1.rst``: release 1.1, the whole ``make signoff`` of commit
   5f721d9 on a clean clone, and its first candidate cee1623, whose top failed
   the crossing check.
+* ``ci-dbf5c91.rst``: the CI run of the release 1.2 commit.
+* ``release-1.2.rst``: release 1.2, the cause of release 1.1's slew miss,
+  the design-rule headroom before and after, the trials, and the whole
+  ``make signoff`` of commit dbf5c91 on a clean clone.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded in the
-whole runs of release 1.1 (commit 5f721d9), for ``rast_lane``,
+whole runs of release 1.2 (commit dbf5c91), for ``rast_lane``,
 ``lorcha_rast``, ``rast_lane_kit`` and ``lorcha_rast_kit``. The command
 writes that file and checks later runs against it, and its format has no
 room for a commit, so the commit is named here.

@@ -2,37 +2,37 @@ name,figure,value
 lorcha_rast,bench_cycles,18044
 lorcha_rast,bench_decider_wait_cycles,3396
 lorcha_rast,bench_spots_per_cycle,16
-lorcha_rast,cell_area_um2,5923.99
+lorcha_rast,cell_area_um2,5941.01
 lorcha_rast,core_area_um2,184876
 lorcha_rast,die_area_um2,186923
 lorcha_rast,excepted_endpoints,6416
 lorcha_rast,exceptions,12
-lorcha_rast,hold_slack_ns,0.012912
+lorcha_rast,hold_slack_ns,0.013046
 lorcha_rast,max_delays_ns,0.714
 lorcha_rast,multicycles,3
 lorcha_rast,period_ns,0.714
-lorcha_rast,power_mw,475.729
-lorcha_rast,setup_slack_ns,0.061137
+lorcha_rast,power_mw,475.686
+lorcha_rast,setup_slack_ns,0.060591
 lorcha_rast,synth_cells,24626
 lorcha_rast,timed_endpoints,37684
-lorcha_rast,wire_length_um,804099
+lorcha_rast,wire_length_um,800650
 lorcha_rast_kit,bench_cycles,18044
 lorcha_rast_kit,bench_decider_wait_cycles,3396
 lorcha_rast_kit,bench_spots_per_cycle,16
-lorcha_rast_kit,cell_area_um2,5924.48
+lorcha_rast_kit,cell_area_um2,5941.64
 lorcha_rast_kit,core_area_um2,184876
 lorcha_rast_kit,die_area_um2,186923
 lorcha_rast_kit,excepted_endpoints,6416
 lorcha_rast_kit,exceptions,12
-lorcha_rast_kit,hold_slack_ns,0.013324
+lorcha_rast_kit,hold_slack_ns,0.013379
 lorcha_rast_kit,max_delays_ns,0.714
 lorcha_rast_kit,multicycles,3
 lorcha_rast_kit,period_ns,0.714
-lorcha_rast_kit,power_mw,477.231
-lorcha_rast_kit,setup_slack_ns,0.057106
+lorcha_rast_kit,power_mw,477.185
+lorcha_rast_kit,setup_slack_ns,0.055091
 lorcha_rast_kit,synth_cells,24626
 lorcha_rast_kit,timed_endpoints,37684
-lorcha_rast_kit,wire_length_um,804110
+lorcha_rast_kit,wire_length_um,800701
 rast_lane,bench_cycles,18044
 rast_lane,bench_decider_wait_cycles,3396
 rast_lane,bench_spots_per_cycle,16
