@@ -10,16 +10,16 @@ codes to the modulator link from its north edge. The ports, handshakes and
 register map are given in the LORCHA-RAST interfaces document, and the
 behaviour behind them in the LORCHA-RAST specification.
 
-Release 1.1 (commit 5f721d9) went through a whole run of ``make signoff``
-on a clean clone, whose record is the run record *Release 1.1*.
+Release 1.2 (commit dbf5c91) went through a whole run of ``make signoff``
+on a clean clone, whose record is the run record *Release 1.2*.
 The lane gives SIGNOFF PASS on the installed kit and SIGNOFF PASS on the
 updated one. The top passes every check of its whole sign-off but the mutant
-check on the installed kit. On the updated kit it also fails its electrical
-check on one net (lane 2's ``scan_out[17]`` to its port buffer, 331.9 ps of
-slew at SS against 320 ps), so the block is not signed off. Release 1.1 changes
-the top's layout alone; the lane's layouts, the pins and the outlines are
-those of release 1.0 (commit 9a3f942). Figures below come from the release
-1.1 run unless they name another.
+check on the installed kit, and passes every check but the mutant check on the updated one, so the block is
+not signed off. Release 1.2 changes the top's layout alone, by the
+design-rule repairs after the clock tree and the output timing of its
+repairs; the lane's layouts, the pins and the outlines are those of release
+1.0 (commit 9a3f942). Figures below come from the release 1.2 run unless they
+name another.
 
 Outline
 -------
@@ -210,11 +210,12 @@ lanes' registers too, and on the layouts of commit 5f721d9 the reference
 lies 4.0 ps earlier at FF for ``clk`` and no earlier for ``ring_clk``. Each
 input path is given at least 18 ps of hold in the top alone by the top's
 port hold ECO, so it holds with either reference (15.7 ps at FF in flat
-timing). After the kit update the ECO repairs the drive codes and
-``trap_ready`` timed from a clock edge 435 ps late, as flat timing counts
-them (commit 632a2bb). In the release run flat timing gave +51.4 ps of setup
-at SS and +11.4 ps of hold at FF, and +44.5 ps and +11.6 ps after the kit
-update.
+timing on those layouts). The top's repairs time the drive codes and
+``trap_ready`` from a clock edge 429 ps late at SS, and the kit update's
+ECO from one 442 ps late, flat timing's reference arrival on each kit, with
+no common-path credit. In the release 1.2 run flat timing gave +54.7 ps of
+setup at SS and +11.4 ps of hold at FF, and +48.8 ps and +11.6 ps after the
+kit update.
 
 The chip either balances the registers that launch the trapezoids and
 capture the drive codes to the block's insertion delay, or times the
@@ -503,6 +504,10 @@ levels.
      - release 1.1, commit 5f721d9
      - 9 (6 OAI22x1, 1 AOI22x1, 2 AOI211x1)
      - 48 nets routed again, none after the repair
+   * - ``lorcha_rast``
+     - release 1.2, commit dbf5c91
+     - 12 (9 OAI22x1, 1 AOI22x1, 2 AOI211x1)
+     - 65 nets routed again by the swap; no design-rule or timing repair needed
 
 The first two rows are those of the run record *Late kit update by ECO*,
 on the layouts before the chains were restitched. The next two are the ECO
@@ -511,7 +516,11 @@ lane (setup +55.0 ps at SS, hold +10.6 ps) and left the updated
 top open on the mutant check alone (setup +56.2 ps at SS, hold
 +13.2 ps). Release 1.1 keeps release 1.0's lane, whose ECO swaps the same
 cells, and its updated top's whole sign-off gave setup +57.1 ps at SS and hold
-+13.3 ps, and failed the electrical check on the one net above. Sign-off's frozen check held the ports, the pin shapes and
++13.3 ps, and failed the electrical check on lane 2's ``scan_out[17]`` net
+(331.9 ps of slew against 320 ps). Release 1.2 keeps the same lane again;
+its updated top's whole sign-off gave setup +55.1 ps at SS and hold +13.4 ps,
+and the ECO's design-rule repair found no net within 10% of a limit, since
+the top's own flow now repairs design rules after its timing repairs. Sign-off's frozen check held the ports, the pin shapes and
 their order, the outline and the clock tree of both levels to the closed
 layouts. No banned cell is left at either level.
 

@@ -9,55 +9,58 @@ modulator drive code, 16 spots a cycle at 1.4 GHz. It is built in ASAP7 as one
 top level, `lorcha_rast`, holding four copies of the hardened partition
 `rast_lane`, with about 287,000 standard cells and 40 SRAMs.
 
-![Top level after routing, lanes along the north edge](runs/img/lorcha_rast_release_1.1.png)
+![Top level after routing, lanes along the north edge](runs/img/lorcha_rast_release_1.2.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 5f721d9. `make signoff` ran whole on a clean clone of
-it with an empty `build/` (`runs/release-1.1.rst`), through the whole
-sign-off of both levels on both kits, and stopped with the updated top's
-failed check; the hand-off views were built after it from the same build.
-Every figure below comes from that run unless its row names another. CI passed on the release
-commit in 23.6 minutes. Against release 1.0 (commit 9a3f942) it
-changes the top's layout only: a clock trunk from the port to each lane's
-clock pin, the queue SRAMs clocked ahead of the registers that write them,
-each drive map split into a table column and a port band, and the chains'
-last flops kept off synchronizer first stages. The RTL, the testbench and the
-lane's layouts are release 1.0's (`runs/top-recovery.rst`).
+Release 1.2 is commit dbf5c91. `make signoff handoff handoff-kit` ran whole
+on a clean clone of it with an empty `build/` (`runs/release-1.2.rst`),
+through the whole sign-off of both levels on both kits, flat timing, the
+four-state and scan-shift simulations, the floorplan, banned-cell and
+routed-figure checks, the design-rule headroom reports and the hand-off
+views of both kits. Every figure below comes from that run unless its row
+names another. CI passed on the release commit in 22.3 minutes
+(`runs/ci-dbf5c91.rst`). Against release 1.1 (commit 5f721d9) it changes how
+the flow keeps design rules: the clock-tree and global-route stages repair
+slew, capacitance and fanout after their timing repairs with 33% of each
+limit in hand, the kit update's ECO repairs them on the updated extraction
+before its timing repair and stops if a pin is left over a limit, and the
+top's repairs time its drive-code outputs and `trap_ready` from flat
+timing's reference. The RTL, the testbench and the lane's layouts on both
+kits are release 1.1's, which are release 1.0's.
 
 | Level | Installed kit | Updated kit (ECO) |
 |---|---|---|
 | `rast_lane` | **SIGNOFF PASS**, signed off | **SIGNOFF PASS**, signed off |
-| `lorcha_rast` | **SIGNOFF OPEN**, 28 checks pass, open on mutants alone, not signed off | **SIGNOFF FAIL**, 28 checks pass, fails the electrical check on one net (slew 331.9 ps against 320 ps), open on mutants, not signed off |
+| `lorcha_rast` | **SIGNOFF OPEN**, 28 checks pass, open on mutants alone, not signed off | **SIGNOFF OPEN**, 29 checks pass, open on mutants alone, not signed off |
 
-The design as a whole is **not signed off**. On the updated kit the top
-fails its electrical check on one net, lane 2's `scan_out[17]` to its port
-buffer, whose slew at SS is 331.9 ps against the library's 320 ps: the kit's
-10% more wire capacitance pushed it over, and the kit update's ECO repairs
-setup and hold but not slew. It is listed in `signoff/pending`, and release
-1.0's updated top passed this check. The top's mutant check catches
-24 of 30 mutants where 26 are needed, on both kits, and that is its other
-open check. No survivor changes an output of the top in any cycle of the
-testbench, five of the six are proved unreachable under the specification's
-input rules (`make formal`), and the pair left reaches only a lane output
-while its valid is low (`runs/mutants.rst`). The sign-off command does not
-count those proofs, so the item stays in `signoff/pending`. The RTL is
-frozen at commit 12191cb (`runs/rtl-freeze.rst`).
+The design as a whole is **not signed off**: the top's mutant check catches
+24 of 30 mutants where 26 are needed, on both kits. No survivor changes an
+output of the top in any cycle of the testbench, five of the six are proved
+unreachable under the specification's input rules (`make formal`), and the
+pair left reaches only a lane output while its valid is low
+(`runs/mutants.rst`). The sign-off command does not count those proofs, so
+the item stays in `signoff/pending`. Release 1.1's failure on the updated
+top, lane 2's `scan_out[17]` net at 331.9 ps of slew against 320 ps, is gone:
+the tree stage's timing repair had taken out the slew buffer that placement
+put on that net, and no later stage repaired design rules. The worst
+signal net of the updated top now stands at 231.7 ps. The RTL is frozen at
+commit 12191cb (`runs/rtl-freeze.rst`).
 
 ## Targets and results
 
 Timing and power that touch the SRAMs rest on their typical views and are
 estimates.
 
-| Target | Specification | Measured (release 1.1, commit 5f721d9) |
+| Target | Specification | Measured (release 1.2, commit dbf5c91) |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 714 ps, setup slack >= 0 | lane +85.0 ps, top +61.1 ps |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | lane +9.0 ps, top +12.9 ps |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 714 ps, setup slack >= 0 | lane +85.0 ps, top +60.6 ps |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | lane +9.0 ps, top +13.0 ps |
 | Both modes, `func` and `shift` | met | met at both levels |
-| Flat timing across both levels, both modes | >= 0 | setup +51.4 ps at SS, hold +11.4 ps at FF |
-| Setup reserve for the late kit update | lane 65 ps, top 30 ps at SS | lane +85.0 ps, top +61.1 ps |
+| Flat timing across both levels, both modes | >= 0 | setup +54.7 ps at SS, hold +11.4 ps at FF |
+| Setup reserve for the late kit update | lane 65 ps, top 30 ps at SS | lane +85.0 ps, top +60.6 ps |
 | Spots per cycle | >= 15.8 | 16.0 (bench `workload`) |
-| Standard cells | about 290,000 | 287,266 synthesized (4 x 65,660 + 24,626); 325,132 placed and routed (4 x 72,357 + 35,704), 346,518 with tap and end cells |
+| Standard cells | about 290,000 | 287,266 synthesized (4 x 65,660 + 24,626); 325,363 placed and routed (4 x 72,357 + 35,935), 346,749 with tap and end cells |
 | SRAMs | 40 | 40 (9 a lane, 4 at the top) |
 | Utilization at the floorplan | 62% at both levels | lane 62.0%, top 61.9% (synthesis of commit 12191cb, `runs/rtl-freeze.rst`) |
 | Die area (frozen outline) | lane <= 26,170 um2, top <= 186,923 um2 | 26,169.6 and 186,922.7 um2 |
@@ -65,27 +68,28 @@ estimates.
 | Channels between lanes | <= 12 um | 10.01 to 10.06 um |
 | Monitor keep-out, 20 x 20 um | no cell, macro or signal wire | held |
 | Routing layers | lane M1 to M6, top to M7, M8 and M9 supply | held |
-| SLVT share | <= 25% per level | lane 6.5%, top 7.5% (the release's route stage) |
-| Clock-pin slew at TT | <= 60 ps | lane 36.8 ps, top 33.4 ps |
+| SLVT share | <= 25% per level | lane 6.5%, top 5.3% (the release's route stage) |
+| Clock-pin slew at TT | <= 60 ps | lane 36.8 ps, top 33.3 ps |
 | Scan chains | <= 1,000 flops, one domain | 84 chains, longest 915, shift passes in all |
 | Static IR drop | 0.5% lane, 2.5% top | lane 0.45%, top 2.14% (estimates) |
 | DRC and LVS | no error beyond a stock block's | both levels pass |
 | Equivalence of the final netlists | proved | both levels proved |
-| Late kit update | no banned cell, targets met on the new extraction, outline, pins and macros unchanged | lane 1,088 and top 9 cells swapped, 0 left; updated lane setup +55.0 ps, hold +10.6 ps; updated top setup +57.1 ps, hold +13.3 ps; flat setup +44.5 ps and hold +11.6 ps; frozen check passes; the updated top fails slew on one net (above) |
+| Late kit update | no banned cell, targets met on the new extraction, outline, pins and macros unchanged | lane 1,088 and top 12 cells swapped, 0 left; updated lane setup +55.0 ps, hold +10.6 ps; updated top setup +55.1 ps, hold +13.4 ps; flat setup +48.8 ps and hold +11.6 ps; frozen check passes; worst signal-net slew of the updated top 231.7 ps, 27.6% under the limit |
 | Mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 19 of 20; top 24 of 30 (open) and 18 of 20 |
 | Coverage | 90% of lines and branches | lane 99.8% and 99.3%, top 99.5% and 98.5% |
 
 The placed and routed counts are sign-off's, without tap, end and fill
 cells. Of the cells added after synthesis at the top, hold buffers are
-1,835 (3,762 in release 1.0), the clock tree 979
-(697) and repeaters 7,708 (6,610); a lane keeps 1,854, 560 and 4,501.
-Against release 1.0 the top's functional hold buffers fell from 3,615 to
-1,634, global route overflow from 991 to 34 edges, and flat setup rose from
-+22.0 to +51.4 ps (+12.1 to +44.5 ps on the updated kit). Placed cells fell
-only from 36,190 to 35,704, the `clk` insertion rose from 469 to 481 ps at
-SS, and the top's own setup slack fell from +66.0 to +61.1 ps and its hold
-from +13.0 to +12.9 ps; `runs/release-1.1.rst` gives the whole comparison
-and the causes.
+1,901 (1,835 in release 1.1), the clock tree 979 (979) and repeaters and
+slew buffers 7,861 (7,708); a lane keeps 1,854, 560 and 4,501. Against
+release 1.1 flat setup rose from +51.4 to +54.7 ps (+44.5 to +48.8 ps on the
+updated kit) and global route overflow fell from 34 to 32 edges. Placed
+cells rose from 35,704 to 35,935, cell area from 5,924.0 to 5,941.0 um2,
+and the top's own setup slack fell from +61.1 to +60.6 ps, on an input-stage
+carry chain that now ends in a hold buffer, while its hold rose from +12.9
+to +13.0 ps. On the updated kit the top's setup fell from +57.1 to +55.1 ps
+on the same chain, and its hold rose from +13.3 to +13.4 ps;
+`runs/release-1.2.rst` gives the whole comparison and the causes.
 
 ## Building
 
@@ -98,13 +102,14 @@ reserve), flat timing in both modes, the four-state reset simulation, the
 scan shift simulation, the mutant proofs, early sign-off on each placed
 layout, the floorplan check, the hand-off views, and the kit update's ECO of
 both levels with its banned-cell check, routed-figure check, equivalence
-proofs and flat timing. `.ci/run` installs what it needs and calls it. A
-clean clone of commit cee1623 passed in 22.5 minutes with CI's own PATH and
-an empty home folder (`runs/ci-cee1623.rst`), and one of the release commit
-5f721d9 in 23.6 minutes.
+proofs and flat timing, and the design-rule headroom of both levels on both
+kits. `.ci/run` installs what it needs and calls it. A clean clone of the
+release commit dbf5c91 passed in 22.3 minutes with CI's own PATH and an
+empty home folder, at low priority beside the release run
+(`runs/ci-dbf5c91.rst`).
 `make signoff` rebuilds both levels to GDS and runs the whole sign-off of
-the lane, then of the top, the project's own checks, and the whole sign-off
-of both updated levels; with `SIGNOFF_RECORD=--record` it writes each
+the lane, then of the top, the project's own checks, the design-rule
+headroom reports, and the whole sign-off of both updated levels; with `SIGNOFF_RECORD=--record` it writes each
 verdict's figures to `runs/signoff.csv`.
 
 | Target | What it does |
@@ -115,6 +120,7 @@ verdict's figures to `runs/signoff.csv`.
 | `make eco-lorcha_rast` | the top's ECO on its routed database, which gives every input path 18 ps of hold |
 | `make handoff` | GDS, LEF, Liberty and SPEF (SS, TT, FF), netlist and SDC of each mode of both levels in `build/handoff` |
 | `make flat` | flat timing of the top with its four lanes, both modes |
+| `make headroom`, `make headroom-kit` | the nets nearest their slew, capacitance and fanout limits at SS in both modes, on each level's final layout, before and after the kit update (`build/*/reports/headroom.txt`) |
 | `make congestion` | the top's global route at the tree stage by layer, region and class of net, and a picture of its overflowed edges |
 | `make four-state`, `make scan-shift` | the four-state reset simulation and the shift through every chain |
 | `make kit`, `make kit-eco` | the updated kit, and the late kit update as an ECO on both closed levels in `build/eco`, with the banned-cell check, the routed-figure check and the equivalence proof |
@@ -149,7 +155,7 @@ OpenROAD, KLayout and the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 | `tests/` | the case generator and the cases it writes |
 | `constraints/` | SDC of each level, modes `func` and `shift` |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, final and abstract stages |
-| `scripts/` | the floorplan check, flat timing, lane-port OCV, congestion report and map, cell counts, added cells and hold buffers by path group, hold losses, bump sources, stamps |
+| `scripts/` | the floorplan check, flat timing, design-rule headroom, lane-port OCV, congestion report and map, cell counts, added cells and hold buffers by path group, hold losses, bump sources, stamps |
 | `formal/` | the mutant proofs and the simulation of each survivor beside the RTL |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
