@@ -128,11 +128,8 @@ top found 4 pins within 10% of a limit, 2 of them over, and added 7 buffers
 router violation. The worst slew then read 236.0 ps, and the flow's setup
 and hold (+46.4 and +13.5 ps) did not change. Run again with
 ``ECO_DESIGN_RULE_REPAIR=0``, which skips the repair, the stage stopped as it
-should:
-
-.. code-block:: text
-
-   Error: eco_swap.tcl, 445 2 pins over a slew, capacitance or fanout limit after the ECO (reports/eco_headroom.txt)
+should, with its own error: "2 pins over a slew, capacitance or fanout limit
+after the ECO (reports/eco_headroom.txt)".
 
 First flow trial, design rules alone. The tree stage's repair added 9
 buffers and resized 7 cells, the global route's 41 buffers and 24 cells
