@@ -10,7 +10,7 @@ threads=${THREADS:-4}
 platform=${PLATFORM_DIR:-/opt/orfs/flow/platforms/asap7}
 
 usage() {
-  echo "usage: tools/equiv.sh rast_lane|lorcha_rast [--netlist FILE] [--out DIR]" >&2
+  echo "usage: tools/equiv.sh rast_lane|lorcha_rast [--netlist FILE] [--out DIR] [--build DIR] [--design FILE]" >&2
   exit 2
 }
 
@@ -21,17 +21,23 @@ case $level in
   lorcha_rast) design=design.json; macros="fakeram_256x128"; boxes="rast_lane";;
   *) usage;;
 esac
-netlist=build/$level/6_final.v
+# --build names the level's build folder (a speed grade's), whose netlist and
+# synthesis stages are then read; --design a grade's design description.
+build=build/$level
+netlist=
 out=build/equiv/$level
 while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=$2; shift 2;;
     --out) out=$2; shift 2;;
+    --build) build=$2; shift 2;;
+    --design) design=$2; shift 2;;
     *) usage;;
   esac
 done
+netlist=${netlist:-$build/6_final.v}
 
-stages=build/$level/stages
+stages=$build/stages
 for input in "$netlist" "$stages/hints.lec"; do
   if [ ! -f "$input" ]; then
     echo "equiv.sh: no $input" >&2

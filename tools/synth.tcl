@@ -22,7 +22,18 @@ foreach macro $::env(SYNTH_MACROS) {
   read_lef $platform/lef/$macro.lef
 }
 
-set_dont_use [split $::env(SYNTH_DONT_USE)]
+# A speed grade on the updated kit adds the kit's banned cells, one a line.
+set dont_use [split $::env(SYNTH_DONT_USE)]
+if {[info exists ::env(SYNTH_DONT_USE_FILE)] && $::env(SYNTH_DONT_USE_FILE) ne ""} {
+  set source [open $::env(SYNTH_DONT_USE_FILE)]
+  set listed [lsearch -all -inline -not [split [string trim [read $source]] \n] {}]
+  close $source
+  if {[llength $listed] == 0} {
+    error "synth.tcl: $::env(SYNTH_DONT_USE_FILE) lists no cell"
+  }
+  lappend dont_use {*}$listed
+}
+set_dont_use $dont_use
 
 # sources
 set list [open $::env(SYNTH_FILES)]

@@ -28,3 +28,17 @@ lane_view = env PLATFORM_DIR=$(PLATFORM_DIR) VIEW_NETLIST=$(1) VIEW_LIB=$(2) SYN
 # $(call route,LEVEL,SCRIPT[,LOG_SUFFIX])
 route = env LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME) \
 	$(ROUTER) -no_init -no_splash -threads $(THREADS) -exit -log build/$(1)/$(basename $(notdir $(2)))$(3).log $(2)
+
+# speed grades
+# A grade is synthesized and laid out on the updated kit (KIT_HOME), with the
+# kit's banned cells unused, and its constraints take the grade's period.
+# $(call grade_synthesize,TOP,FILE_LIST,SDC,OUT_DIR,MACROS,BLOCK_LIBS)
+grade_synthesize = env GRADE=$(GRADE) PLATFORM_DIR=$(KIT_HOME)/platforms/asap7 DESIGN_HOME=$(CURDIR) THREADS=$(THREADS) \
+	SYNTH_TOP=$(1) SYNTH_FILES=$(2) SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYNTH_MACROS="$(5)" SYNTH_BLOCK_LIBS="$(6)" \
+	SYNTH_VT="$(SYNTH_VT)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	SYNTH_DONT_USE_FILE=$(KIT_HOME)/banned_cells.txt $(SYNTHESIS) tools/synth.tcl
+
+# $(call grade_route,LEVEL,SCRIPT[,LOG_SUFFIX])
+grade_route = env LEVEL=$(1) BUILD_DIR=$(GRADE_BUILD)/$(1) LANE_BUILD_DIR=$(GRADE_BUILD)/$(LANE) GRADE=$(GRADE) \
+	THREADS=$(THREADS) FLOW_HOME=$(KIT_HOME) \
+	$(ROUTER) -no_init -no_splash -threads $(THREADS) -exit -log $(GRADE_BUILD)/$(1)/$(basename $(notdir $(2)))$(3).log $(2)
