@@ -11,10 +11,14 @@ if {$mode ni {func shift}} {
 }
 
 # clocks
+# The functional period follows the speed grade (grade.tcl); scan shift runs
+# at 100 MHz in every grade.
+source constraints/grade.tcl
+set func_period [core_clock_period]
 if {$mode eq "shift"} {
   set core_period 10000
 } else {
-  set core_period 714
+  set core_period $func_period
 }
 set ring_period 10000
 create_clock -name clk -period $core_period [get_ports clk]
@@ -82,6 +86,7 @@ foreach group $groups {
 # In functional mode the scan ports carry no data, since the chains shift only
 # with scan_en high. They get 100 ps outside, and each lane's 300 ps for its
 # scan ports covers these and up to 200 ps in the top's port buffer and wire.
+# scan_en and test_mode, steady in functional mode, take half the period.
 if {$mode eq "shift"} {
   set trap_budget 4000
   set code_budget 4000
@@ -90,7 +95,7 @@ if {$mode eq "shift"} {
 } else {
   set trap_budget 320
   set code_budget 355
-  set test_budget 357
+  set test_budget [expr {$func_period / 2}]
   set scan_budget 100
 }
 set ring_budget 4000
@@ -140,11 +145,11 @@ if {$mode eq "shift"} {
   set_input_delay -clock clk 0 [get_ports rst_n]
   set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
   # rst_n is asserted asynchronously at the pin and reaches only the first stage of its two-stage synchronizer. One core period bounds that wire.
-  set_max_delay -ignore_clock_latency -from [get_ports rst_n] 714
+  set_max_delay -ignore_clock_latency -from [get_ports rst_n] $func_period
   # hold is not checked from the asynchronous rst_n
   set_false_path -hold -from [get_ports rst_n]
   # ring_rst_n is asserted asynchronously at the pin and reaches only the first stage of its two-stage synchronizer. One core period bounds that wire.
-  set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] 714
+  set_max_delay -ignore_clock_latency -from [get_ports ring_rst_n] $func_period
   # hold is not checked from the asynchronous ring_rst_n
   set_false_path -hold -from [get_ports ring_rst_n]
 }
@@ -161,12 +166,12 @@ if {$mode eq "func"} {
 # Every path from clk to ring_clk ends at a two-stage synchronizer or at a
 # holding register that a synchronized toggle loads. One core period bounds
 # the wire, and hold between unrelated clocks has no meaning.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 714
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $func_period
 # hold is not checked on the clk to ring_clk crossings bounded above
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Every path from ring_clk to clk ends at a two-stage synchronizer or at a
 # pending register that loads only while the ring holds the staged values
 # still. One core period bounds the wire.
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 714
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $func_period
 # hold is not checked on the ring_clk to clk crossings bounded above
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -11,10 +11,14 @@ if {$mode ni {func shift}} {
 }
 
 # clocks
+# The functional period follows the speed grade (grade.tcl); scan shift runs
+# at 100 MHz in every grade.
+source constraints/grade.tcl
+set func_period [core_clock_period]
 if {$mode eq "shift"} {
   set core_period 10000
 } else {
-  set core_period 714
+  set core_period $func_period
 }
 set ring_period 10000
 create_clock -name clk -period $core_period [get_ports clk]
@@ -73,14 +77,16 @@ for {set chain 0} {$chain < $count(LANE_CLK_CHAINS) + $count(LANE_RING_CHAINS)} 
 }
 
 # core clock ports
-# In functional mode the scan ports carry no data. The top gives them 100 ps
-# outside its pins, and their budget here adds up to 200 ps for the top's port
-# buffer and the wire between its scan pins and the lane's.
+# The lane's core-clock ports take half the functional period, and the top's
+# side of each path the other half. In functional mode the scan ports carry no
+# data. The top gives them 100 ps outside its pins, and their budget here adds
+# up to 200 ps for the top's port buffer and the wire between its scan pins and
+# the lane's.
 if {$mode eq "shift"} {
   set core_budget 5000
   set scan_budget 5000
 } else {
-  set core_budget 357
+  set core_budget [expr {$func_period / 2}]
   set scan_budget 300
 }
 set core_reference [at_mean_arrival clk]
@@ -109,12 +115,12 @@ set_output_delay {*}$ring_reference -min 0 $ring_outputs
 # Every path from clk to ring_clk ends at a two-stage synchronizer or at a
 # holding register that a synchronized toggle loads. One core period bounds
 # the wire, and hold between unrelated clocks has no meaning.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 714
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $func_period
 # hold is not checked on the clk to ring_clk crossings bounded above
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Every path from ring_clk to clk ends at a two-stage synchronizer or at a
 # pending register that loads only while the ring holds the staged values
 # still. One core period bounds the wire.
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 714
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $func_period
 # hold is not checked on the ring_clk to clk crossings bounded above
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

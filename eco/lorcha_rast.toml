@@ -35,3 +35,12 @@ rcx = "build/kit/platforms/asap7/rcx_patterns.rules"
 start = "build/lorcha_rast/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the kit update is an ECO on the closed top: its ports, pin shapes and order, outline and clock tree stay, while banned cells are swapped, repaired cells resized and their nets routed again"
+
+# the modes, whose constraints follow the period
+[[mode]]
+name = "func"
+sdc = ["constraints/lorcha_rast.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lorcha_rast.sdc"]

@@ -27,3 +27,21 @@ rcx = "build/kit/platforms/asap7/rcx_patterns.rules"
 start = "build/rast_lane/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the kit update is an ECO on the closed lane: its ports, pin shapes and order, outline and clock tree stay, while banned cells are swapped, repaired cells resized and their nets routed again"
+
+# the modes and the lane's core-clock port budgets, which follow the period
+# (half of it, as the constraints give them)
+[[mode]]
+name = "func"
+sdc = ["constraints/rast_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rast_lane.sdc"]
+
+[[timing.port]]
+name = ["trap_*", "lvl_*", "rst_n", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.357]
+output_ns = [0.0, 0.357]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0

@@ -10,14 +10,6 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/lorcha_rast.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/lorcha_rast.sdc"]
-
 # In functional mode the scan ports carry no data, since the chains shift only
 # with scan_en high. They get 100 ps outside, and the lane's budget for its own
 # scan ports holds these and the top's port buffer and wire.

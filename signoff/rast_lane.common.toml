@@ -6,22 +6,6 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/rast_lane.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rast_lane.sdc"]
-
-[[timing.port]]
-name = ["trap_*", "lvl_*", "rst_n", "scan_en", "test_mode"]
-modes = ["func"]
-input_ns = [0.0, 0.357]
-output_ns = [0.0, 0.357]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5.0
-
 # In functional mode the scan ports carry no data. Outside the lane they take
 # the top's 100 ps beyond its pins and up to 200 ps in the top's port buffer
 # and wire.
