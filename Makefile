@@ -49,7 +49,7 @@ build/%/rtl.f: FORCE
 
 synth-$(LANE): build/$(LANE)/rtl.f
 	$(STAMP) build/$(LANE)/synth.stamp --out build/$(LANE)/synth.v \
-		--in build/$(LANE)/rtl.f $(addprefix --in ,$(LANE_RTL)) --in constraints/$(LANE).sdc --in tools/synth.tcl \
+		--in build/$(LANE)/rtl.f $(addprefix --in ,$(LANE_RTL)) --in constraints/$(LANE).sdc --in constraints/grade.tcl --in tools/synth.tcl \
 		-- $(call synthesize,$(LANE),build/$(LANE)/rtl.f,constraints/$(LANE).sdc,build/$(LANE),$(LANE_MACROS),)
 	$(PYTHON) scripts/cell_counts.py build/$(LANE)/synth.v --level $(LANE) | tee build/$(LANE)/unit_cells.rpt
 
@@ -63,7 +63,7 @@ lane-synth-view: synth-$(LANE)
 # netlist (lane-synth-view) serves trials that start the top early.
 synth-$(TOP): build/$(TOP)/rtl.f abstract
 	$(STAMP) build/$(TOP)/synth.stamp --out build/$(TOP)/synth.v \
-		--in build/$(TOP)/rtl.f $(addprefix --in ,$(TOP_RTL)) --in constraints/$(TOP).sdc --in tools/synth.tcl \
+		--in build/$(TOP)/rtl.f $(addprefix --in ,$(TOP_RTL)) --in constraints/$(TOP).sdc --in constraints/grade.tcl --in tools/synth.tcl \
 		--in build/$(LANE)/$(LANE)_ss.lib \
 		-- $(call synthesize,$(TOP),build/$(TOP)/rtl.f,constraints/$(TOP).sdc,build/$(TOP),$(TOP_MACROS),build/$(LANE)/$(LANE)_ss.lib)
 	$(PYTHON) scripts/cell_counts.py build/$(TOP)/synth.v --level $(TOP) --block $(LANE)=$$(awk '/^standard cells:/ {print $$3}' build/$(LANE)/unit_cells.rpt) \
@@ -85,7 +85,7 @@ abstract: build/$(LANE)/abstract.stamp
 # $(call stage,LEVEL,NAME,INPUT STAGE,OUTPUT STAGE,SCRIPTS,EXTRA INPUTS,EXTRA OUTPUTS)
 define stage
 	$$(STAMP) build/$(1)/$(2).stamp --out build/$(4).odb --out build/$(4).def $(7) \
-		--in build/$(3) --in constraints/$(1).sdc --in rtl/rast_pkg.sv $$(addprefix --in ,$(5)) \
+		--in build/$(3) --in constraints/$(1).sdc --in constraints/grade.tcl --in rtl/rast_pkg.sv $$(addprefix --in ,$(5)) \
 		$(if $(filter $(TOP),$(1)),$$(addprefix --in ,$$(LANE_VIEWS))) $(6) \
 		-- $$(call route,$(1),flow/$(2).tcl)
 endef
@@ -141,7 +141,7 @@ $(eval $(call eco_step))
 # loaded takes the slow clock-to-output at every corner.
 build/$(LANE)/abstract.stamp: final-$(LANE)
 	$(STAMP) $@ $(addprefix --out ,$(LANE_VIEWS)) \
-		--in build/$(LANE)/6_final.odb --in constraints/$(LANE).sdc --in rtl/rast_pkg.sv $(addprefix --in ,$(ABSTRACT_SCRIPTS)) \
+		--in build/$(LANE)/6_final.odb --in constraints/$(LANE).sdc --in constraints/grade.tcl --in rtl/rast_pkg.sv $(addprefix --in ,$(ABSTRACT_SCRIPTS)) \
 		-- sh -c 'for corner in ss tt ff; do CORNER=$$corner $(call route,$(LANE),flow/abstract.tcl,_$$corner) || exit 1; done'
 
 # The top's views for chip integration, written the same way against the
@@ -149,12 +149,12 @@ build/$(LANE)/abstract.stamp: final-$(LANE)
 TOP_VIEWS := build/$(TOP)/$(TOP).lef build/$(TOP)/$(TOP)_ss.lib build/$(TOP)/$(TOP)_tt.lib build/$(TOP)/$(TOP)_ff.lib
 top-abstract: final-$(TOP) abstract
 	$(STAMP) build/$(TOP)/abstract.stamp $(addprefix --out ,$(TOP_VIEWS)) \
-		--in build/$(TOP)/6_final.odb --in constraints/$(TOP).sdc --in rtl/rast_pkg.sv $(addprefix --in ,$(ABSTRACT_SCRIPTS)) \
+		--in build/$(TOP)/6_final.odb --in constraints/$(TOP).sdc --in constraints/grade.tcl --in rtl/rast_pkg.sv $(addprefix --in ,$(ABSTRACT_SCRIPTS)) \
 		$(addprefix --in ,$(LANE_VIEWS)) \
 		-- sh -c 'for corner in ss tt ff; do CORNER=$$corner $(call route,$(TOP),flow/abstract.tcl,_$$corner) || exit 1; done'
 
 # hand-off views of both levels in one folder
-# $(call collect_views,SOURCE,DESTINATION[,KIT]) gathers them from SOURCE/LEVEL.
+# $(call collect_views,SOURCE,DESTINATION[,KIT[,GRADE]]) gathers them from SOURCE/LEVEL.
 define collect_views
 	rm -rf $(2)
 	mkdir -p $(2)/gds $(2)/lef $(2)/lib $(2)/netlist $(2)/spef $(2)/sdc
@@ -168,7 +168,7 @@ define collect_views
 		done && \
 		cp constraints/$$level.sdc $(2)/sdc/ && \
 		for mode in func shift; do \
-			env LEVEL=$$level BUILD_DIR=$(1)/$$level LANE_BUILD_DIR=$(1)/$(LANE) SDC_MODE=$$mode SDC_OUT=$(2)/sdc/$${level}_$$mode.sdc \
+			env LEVEL=$$level BUILD_DIR=$(1)/$$level LANE_BUILD_DIR=$(1)/$(LANE) SDC_MODE=$$mode SDC_OUT=$(2)/sdc/$${level}_$$mode.sdc GRADE=$(4) \
 				THREADS=$(THREADS) FLOW_HOME=$(or $(3),$(FLOW_HOME)) $(ROUTER) -no_init -no_splash -threads $(THREADS) -exit \
 				-log $(2)/sdc/$${level}_$$mode.log flow/mode_sdc.tcl || exit 1; \
 			rm $(2)/sdc/$${level}_$$mode.log; \
@@ -201,8 +201,8 @@ congestion: cts-$(TOP)
 # stand within 5% and 10% of them; headroom-kit reads the updated levels. It
 # reads each level's SS extraction, which the steps that write the timing
 # views also write.
-# $(call headroom,LEVEL,BUILD_DIR,LANE_BUILD_DIR,FLOW_HOME)
-headroom = env LEVEL=$(1) BUILD_DIR=$(2) LANE_BUILD_DIR=$(3) THREADS=$(THREADS) FLOW_HOME=$(4) \
+# $(call headroom,LEVEL,BUILD_DIR,LANE_BUILD_DIR,FLOW_HOME[,GRADE])
+headroom = env LEVEL=$(1) BUILD_DIR=$(2) LANE_BUILD_DIR=$(3) THREADS=$(THREADS) FLOW_HOME=$(4) GRADE=$(5) \
 	HEADROOM_DB=$(2)/6_final.odb HEADROOM_PARASITICS=$(2)/6_final_ss.spef HEADROOM_OUT=$(2)/reports/headroom.txt \
 	$(ROUTER) -no_init -no_splash -threads $(THREADS) -exit -log $(2)/headroom.log scripts/headroom.tcl
 
@@ -276,7 +276,7 @@ define kit_eco
 kit-eco-$(1): kit final-$(1) $(if $(filter $(TOP),$(1)),kit-eco-views)
 	mkdir -p build/eco/$(1)
 	$$(STAMP) build/eco/$(1)/swap.stamp --out build/eco/$(1)/6_eco.odb --out build/eco/$(1)/6_eco.def --out build/eco/$(1)/6_eco.v \
-		--in build/$(1)/6_final.odb --in constraints/$(1).sdc --in rtl/rast_pkg.sv $$(addprefix --in ,$$(SWAP_SCRIPTS) $$(KIT_FILES)) \
+		--in build/$(1)/6_final.odb --in constraints/$(1).sdc --in constraints/grade.tcl --in rtl/rast_pkg.sv $$(addprefix --in ,$$(SWAP_SCRIPTS) $$(KIT_FILES)) \
 		$(if $(filter $(TOP),$(1)),$$(addprefix --in ,$$(KIT_LANE_VIEWS))) \
 		-- $$(call in_kit,$(1),flow/eco_swap.tcl)
 	$$(STAMP) build/eco/$(1)/final.stamp --out build/eco/$(1)/6_final.odb --out build/eco/$(1)/6_final.def \
@@ -289,7 +289,7 @@ $(foreach level,$(LEVELS),$(eval $(call kit_eco,$(level))))
 # the updated lane's LEF and timing views, one session a corner
 kit-eco-views: kit-eco-$(LANE)
 	$(STAMP) build/eco/$(LANE)/abstract.stamp $(addprefix --out ,$(KIT_LANE_VIEWS)) \
-		--in build/eco/$(LANE)/6_final.odb --in constraints/$(LANE).sdc --in rtl/rast_pkg.sv \
+		--in build/eco/$(LANE)/6_final.odb --in constraints/$(LANE).sdc --in constraints/grade.tcl --in rtl/rast_pkg.sv \
 		$(addprefix --in ,$(ABSTRACT_SCRIPTS) $(KIT_FILES)) \
 		-- sh -c 'for corner in ss tt ff; do CORNER=$$corner $(call in_kit,$(LANE),flow/abstract.tcl,_$$corner) || exit 1; done'
 
@@ -298,7 +298,7 @@ KIT_TOP_VIEWS := build/eco/$(TOP)/$(TOP).lef build/eco/$(TOP)/$(TOP)_ss.lib buil
 	build/eco/$(TOP)/$(TOP)_ff.lib
 kit-eco-top-views: kit-eco-$(TOP)
 	$(STAMP) build/eco/$(TOP)/abstract.stamp $(addprefix --out ,$(KIT_TOP_VIEWS)) \
-		--in build/eco/$(TOP)/6_final.odb --in constraints/$(TOP).sdc --in rtl/rast_pkg.sv \
+		--in build/eco/$(TOP)/6_final.odb --in constraints/$(TOP).sdc --in constraints/grade.tcl --in rtl/rast_pkg.sv \
 		$(addprefix --in ,$(ABSTRACT_SCRIPTS) $(KIT_FILES) $(KIT_LANE_VIEWS)) \
 		-- sh -c 'for corner in ss tt ff; do CORNER=$$corner $(call in_kit,$(TOP),flow/abstract.tcl,_$$corner) || exit 1; done'
 
@@ -327,6 +327,158 @@ flat-kit:
 signoff-kit-eco: kit-eco
 	$(SIGNOFF) run -j $(THREADS) eco/$(LANE).toml $(SIGNOFF_RECORD)
 	$(SIGNOFF) run -j $(THREADS) eco/$(TOP).toml $(SIGNOFF_RECORD)
+
+# 1.5 GHz speed grade
+# Both levels again at the period that constraints/grades.toml gives the
+# grade, from the same RTL, on the updated kit from synthesis on (KIT_HOME,
+# whose banned cells no step uses), in GRADE_BUILD with a folder for each
+# level as in build/. The grade's levels are signed off as rast_lane_1500 and
+# lorcha_rast_1500, and their outline, ports, pin shapes and pin order are
+# held to the 1.4 GHz levels' final layouts. Nothing here touches build/LEVEL.
+GRADE := 1500
+GRADE_BUILD := build/g$(GRADE)
+GRADE_INPUTS := constraints/grade.tcl constraints/grades.toml $(KIT_FILES)
+GRADE_LANE_VIEWS := $(addprefix $(GRADE_BUILD)/$(LANE)/,$(LANE).lef $(LANE)_ss.lib $(LANE)_tt.lib $(LANE)_ff.lib)
+GRADE_TOP_VIEWS := $(addprefix $(GRADE_BUILD)/$(TOP)/,$(TOP).lef $(TOP)_ss.lib $(TOP)_tt.lib $(TOP)_ff.lib)
+
+.PHONY: grade-designs grade-flow abstract-$(GRADE) top-abstract-$(GRADE) flat-$(GRADE) equiv-$(GRADE) check-$(GRADE) \
+	check-route-$(GRADE) check-banned-$(GRADE) headroom-$(GRADE) four-state-$(GRADE) scan-shift-$(GRADE) signoff-early-$(GRADE) \
+	handoff-$(GRADE) signoff-$(GRADE) \
+	$(foreach level,$(LEVELS),$(foreach step,synth floorplan place cts route final check check-route signoff-early signoff,$(step)-$(level)_$(GRADE))) \
+	eco-$(TOP)_$(GRADE)
+
+# the grade's design descriptions must be as scripts/grade_designs.py writes them
+grade-designs:
+	$(PYTHON) scripts/grade_designs.py --check
+
+grade-flow: final-$(LANE)_$(GRADE) abstract-$(GRADE) final-$(TOP)_$(GRADE)
+
+$(GRADE_BUILD)/$(LANE)/rtl.f $(GRADE_BUILD)/$(TOP)/rtl.f: FORCE
+	@mkdir -p $(dir $@)
+	@$(PYTHON) scripts/design_files.py $(if $(findstring /$(LANE)/,$@),$(LANE_DESIGN),$(TOP_DESIGN)) rtl > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+synth-$(LANE)_$(GRADE): $(GRADE_BUILD)/$(LANE)/rtl.f grade-designs kit
+	$(STAMP) $(GRADE_BUILD)/$(LANE)/synth.stamp --out $(GRADE_BUILD)/$(LANE)/synth.v \
+		--in $(GRADE_BUILD)/$(LANE)/rtl.f $(addprefix --in ,$(LANE_RTL)) --in constraints/$(LANE).sdc --in tools/synth.tcl \
+		$(addprefix --in ,$(GRADE_INPUTS)) \
+		-- $(call grade_synthesize,$(LANE),$(GRADE_BUILD)/$(LANE)/rtl.f,constraints/$(LANE).sdc,$(GRADE_BUILD)/$(LANE),$(LANE_MACROS),)
+	$(PYTHON) scripts/cell_counts.py $(GRADE_BUILD)/$(LANE)/synth.v --level $(LANE) | tee $(GRADE_BUILD)/$(LANE)/unit_cells.rpt
+
+# The grade's top is synthesized against the slow view of the grade's routed lane.
+synth-$(TOP)_$(GRADE): $(GRADE_BUILD)/$(TOP)/rtl.f abstract-$(GRADE) grade-designs kit
+	$(STAMP) $(GRADE_BUILD)/$(TOP)/synth.stamp --out $(GRADE_BUILD)/$(TOP)/synth.v \
+		--in $(GRADE_BUILD)/$(TOP)/rtl.f $(addprefix --in ,$(TOP_RTL)) --in constraints/$(TOP).sdc --in tools/synth.tcl \
+		$(addprefix --in ,$(GRADE_INPUTS)) --in $(GRADE_BUILD)/$(LANE)/$(LANE)_ss.lib \
+		-- $(call grade_synthesize,$(TOP),$(GRADE_BUILD)/$(TOP)/rtl.f,constraints/$(TOP).sdc,$(GRADE_BUILD)/$(TOP),$(TOP_MACROS),$(GRADE_BUILD)/$(LANE)/$(LANE)_ss.lib)
+	$(PYTHON) scripts/cell_counts.py $(GRADE_BUILD)/$(TOP)/synth.v --level $(TOP) --block $(LANE)=$$(awk '/^standard cells:/ {print $$3}' $(GRADE_BUILD)/$(LANE)/unit_cells.rpt) \
+		| tee $(GRADE_BUILD)/$(TOP)/unit_cells.rpt
+
+# $(call grade_stage,LEVEL,NAME,INPUT STAGE,OUTPUT STAGE,SCRIPTS,EXTRA INPUTS,EXTRA OUTPUTS)
+define grade_stage
+	$$(STAMP) $(GRADE_BUILD)/$(1)/$(2).stamp --out $(GRADE_BUILD)/$(4).odb --out $(GRADE_BUILD)/$(4).def $(7) \
+		--in $(GRADE_BUILD)/$(3) --in constraints/$(1).sdc --in rtl/rast_pkg.sv $$(addprefix --in ,$(5) $$(GRADE_INPUTS)) \
+		$(if $(filter $(TOP),$(1)),$$(addprefix --in ,$$(GRADE_LANE_VIEWS))) $(6) \
+		-- $$(call grade_route,$(1),flow/$(2).tcl)
+endef
+
+define grade_steps
+floorplan-$(1)_$(GRADE): $(if $(filter $(TOP),$(1)),abstract-$(GRADE)) synth-$(1)_$(GRADE)
+$(call grade_stage,$(1),floorplan,$(1)/synth.v,$(1)/2_floorplan,$$(FLOORPLAN_SCRIPTS))
+
+place-$(1)_$(GRADE): floorplan-$(1)_$(GRADE)
+$(call grade_stage,$(1),place,$(1)/2_floorplan.odb,$(1)/3_place,$$(PLACE_SCRIPTS))
+
+cts-$(1)_$(GRADE): place-$(1)_$(GRADE)
+$(call grade_stage,$(1),cts,$(1)/3_place.odb,$(1)/4_cts,$$(CTS_SCRIPTS))
+
+route-$(1)_$(GRADE): cts-$(1)_$(GRADE)
+$(call grade_stage,$(1),route,$(1)/4_cts.odb,$(1)/5_route,$$(ROUTE_SCRIPTS),,--out $(GRADE_BUILD)/$(1)/5_route.spef)
+
+final-$(1)_$(GRADE): $(if $(filter $(TOP),$(1)),eco-$(1)_$(GRADE),route-$(1)_$(GRADE))
+$(call grade_stage,$(1),final,$(1)/$(if $(filter $(TOP),$(1)),5_eco,5_route).odb,$(1)/6_final,$$(FINAL_SCRIPTS),$(if $(filter $(TOP),$(1)),--in $(GRADE_BUILD)/$(LANE)/6_final.gds),--out $(GRADE_BUILD)/$(1)/6_final.gds --out $(GRADE_BUILD)/$(1)/6_final.v)
+
+check-$(1)_$(GRADE):
+	env LEVEL=$(1) BUILD_DIR=$(GRADE_BUILD)/$(1) FLOW_HOME=$(KIT_HOME) $$(PYTHON) scripts/check_floorplan.py
+
+check-route-$(1)_$(GRADE):
+	$$(PYTHON) scripts/check_route.py $(1)_$(GRADE) $(GRADE_BUILD)/$(1)/reports/route.txt signoff/pending
+	$(if $(filter $(TOP),$(1)),$$(PYTHON) scripts/check_route.py $(1)_$(GRADE) $(GRADE_BUILD)/$(1)/reports/eco.txt signoff/pending --stage eco)
+
+signoff-early-$(1)_$(GRADE):
+	target=$$$$(test -f $(GRADE_BUILD)/$(1)/3_place.def && echo $(GRADE_BUILD)/$(1)/3_place.def || echo $(GRADE_BUILD)/$(1)/synth.v); \
+	$$(SIGNOFF) run -j $(THREADS) signoff/$(1)_$(GRADE).toml --early $$$$target
+
+# The frozen check compares with the 1.4 GHz level's final layout, which is built first.
+signoff-$(1)_$(GRADE): final-$(1)_$(GRADE) final-$(1) $(if $(filter $(LANE),$(1)),abstract-$(GRADE),top-abstract-$(GRADE))
+	$$(SIGNOFF) run -j $(THREADS) signoff/$(1)_$(GRADE).toml $(SIGNOFF_RECORD)
+endef
+$(foreach level,$(LEVELS),$(eval $(call grade_steps,$(level))))
+
+define grade_eco_step
+eco-$(TOP)_$(GRADE): route-$(TOP)_$(GRADE)
+$(call grade_stage,$(TOP),eco_ports,$(TOP)/5_route.odb,$(TOP)/5_eco,$$(ECO_SCRIPTS),--in $(GRADE_BUILD)/$(TOP)/5_route.spef,--out $(GRADE_BUILD)/$(TOP)/5_eco.spef)
+endef
+$(eval $(call grade_eco_step))
+
+# the grade's lane views, and the top's, one session a corner
+abstract-$(GRADE): final-$(LANE)_$(GRADE)
+	$(STAMP) $(GRADE_BUILD)/$(LANE)/abstract.stamp $(addprefix --out ,$(GRADE_LANE_VIEWS)) \
+		--in $(GRADE_BUILD)/$(LANE)/6_final.odb --in constraints/$(LANE).sdc --in rtl/rast_pkg.sv \
+		$(addprefix --in ,$(ABSTRACT_SCRIPTS) $(GRADE_INPUTS)) \
+		-- sh -c 'for corner in ss tt ff; do CORNER=$$corner $(call grade_route,$(LANE),flow/abstract.tcl,_$$corner) || exit 1; done'
+
+top-abstract-$(GRADE): final-$(TOP)_$(GRADE) abstract-$(GRADE)
+	$(STAMP) $(GRADE_BUILD)/$(TOP)/abstract.stamp $(addprefix --out ,$(GRADE_TOP_VIEWS)) \
+		--in $(GRADE_BUILD)/$(TOP)/6_final.odb --in constraints/$(TOP).sdc --in rtl/rast_pkg.sv \
+		$(addprefix --in ,$(ABSTRACT_SCRIPTS) $(GRADE_INPUTS) $(GRADE_LANE_VIEWS)) \
+		-- sh -c 'for corner in ss tt ff; do CORNER=$$corner $(call grade_route,$(TOP),flow/abstract.tcl,_$$corner) || exit 1; done'
+
+# flat timing of the grade's top with its lanes, at the grade's period
+flat-$(GRADE): grade-flow
+	env FLOW_HOME=$(KIT_HOME) GRADE=$(GRADE) FLAT_STAGE=6_final FLAT_PREFIX=flat_$(GRADE) TOP_BUILD_DIR=$(GRADE_BUILD)/$(TOP) \
+		LANE_BUILD_DIR=$(GRADE_BUILD)/$(LANE) THREADS=$(THREADS) $(ROUTER) -no_init -no_splash -threads $(THREADS) -exit \
+		-log $(GRADE_BUILD)/$(TOP)/flat_timing.log scripts/flat_timing.tcl
+
+# each level's final netlist proved equal to the RTL, scan held off
+equiv-$(GRADE): grade-flow
+	for level in $(LEVELS); do \
+		env SYNTHESIS=$(SYNTHESIS) EQUIVALENCE=$(EQUIVALENCE) PLATFORM_DIR=$(KIT_HOME)/platforms/asap7 THREADS=$(THREADS) \
+			tools/equiv.sh $$level --build $(GRADE_BUILD)/$$level --out build/equiv/$${level}_$(GRADE) || exit 1; \
+	done
+
+# no banned cell at either level
+check-banned-$(GRADE): grade-flow
+	$(PYTHON) scripts/check_banned.py $(KIT_HOME)/banned_cells.txt $(GRADE_BUILD)/$(LANE)/6_final.def $(GRADE_BUILD)/$(TOP)/6_final.def
+
+check-$(GRADE): check-$(LANE)_$(GRADE) check-$(TOP)_$(GRADE)
+	$(PYTHON) scripts/bump_sources.py $(GRADE_BUILD)/$(TOP)/3_place.def --check signoff/$(TOP).bumps.toml
+
+check-route-$(GRADE): check-route-$(LANE)_$(GRADE) check-route-$(TOP)_$(GRADE)
+
+signoff-early-$(GRADE): signoff-early-$(LANE)_$(GRADE) signoff-early-$(TOP)_$(GRADE)
+
+headroom-$(GRADE): top-abstract-$(GRADE)
+	$(call headroom,$(LANE),$(GRADE_BUILD)/$(LANE),$(GRADE_BUILD)/$(LANE),$(KIT_HOME),$(GRADE))
+	$(call headroom,$(TOP),$(GRADE_BUILD)/$(TOP),$(GRADE_BUILD)/$(LANE),$(KIT_HOME),$(GRADE))
+	@grep -h "design-rule headroom\|nets_with_limit" $(GRADE_BUILD)/$(LANE)/reports/headroom.txt $(GRADE_BUILD)/$(TOP)/reports/headroom.txt
+
+# four-state reset simulation on the grade's synthesized netlists, and scan
+# shift through every chain of its placed levels
+four-state-$(GRADE): grade-flow
+	env SIMULATOR=$(SIMULATOR) THREADS=3 TOP_NETLIST=$(GRADE_BUILD)/$(TOP)/synth.v LANE_NETLIST=$(GRADE_BUILD)/$(LANE)/synth.v \
+		tools/four_state.sh --netlist --seed 1 --out $(GRADE_BUILD)/checks/four_state
+
+scan-shift-$(GRADE): grade-flow
+	env SIMULATOR=$(SIMULATOR) ROUTER=$(ROUTER) THREADS=3 FLOW_HOME=$(KIT_HOME) $(PYTHON) tools/scan_shift.py $(LANE) --build $(GRADE_BUILD)
+	env SIMULATOR=$(SIMULATOR) ROUTER=$(ROUTER) THREADS=3 FLOW_HOME=$(KIT_HOME) $(PYTHON) tools/scan_shift.py $(TOP) --build $(GRADE_BUILD)
+
+handoff-$(GRADE): top-abstract-$(GRADE)
+	$(call collect_views,$(GRADE_BUILD),build/handoff_$(GRADE),$(KIT_HOME),$(GRADE))
+
+# the grade's whole sign-off, lane first, and the project's own checks
+signoff-$(GRADE): signoff-$(LANE)_$(GRADE) signoff-$(TOP)_$(GRADE) flat-$(GRADE) check-banned-$(GRADE) four-state-$(GRADE) \
+	scan-shift-$(GRADE) check-$(GRADE) check-route-$(GRADE) headroom-$(GRADE)
 
 # pictures of the final layouts, small enough for the run records
 images:

@@ -248,7 +248,10 @@ keep_output_budgets
 time_shift_mode
 estimate_parasitics -placement
 
-time_outputs_as_flat $flat_output_reference
+if {$grade ne "" && $level eq "lorcha_rast"} {
+  measure_flat_output_reference cts placement
+}
+time_outputs_as_flat [flat_output_reference]
 repair_timing -setup -setup_margin $setup_aim
 repair_timing -hold -hold_margin $hold_margin
 lassign [threshold_counts] cells slvt

@@ -47,3 +47,82 @@ proc time_outputs_by_budget {} {
   set_output_delay {*}$core_reference -max $code_budget [get_ports dc_*]
   set_output_delay {*}$core_reference -max $trap_budget [get_ports trap_ready]
 }
+
+# The clock arrival from which the outputs are timed as flat: the settings'
+# figure for the released 1.4 GHz design, and for a speed grade the figure
+# that measure_flat_output_reference took on the layout in hand, which the
+# tree stage and the global-route stage each measure before they repair.
+proc flat_output_reference {} {
+  global grade flat_output_reference level
+  if {$grade eq "" || $level ne "lorcha_rast"} {
+    return $flat_output_reference
+  }
+  if {![info exists ::flat_reference_measured]} {
+    error "flat output reference: grade $grade has no measurement on this layout"
+  }
+  return $::flat_reference_measured
+}
+
+# Flat timing's reference arrival for clk, measured as flat timing measures
+# it (scripts/flat_timing.tcl): the top as it stands, with the parasitics
+# that the stage estimates (placement or global_routing), is written out and
+# timed flat at SS in functional mode together with the final lane, in
+# sessions of their own, and the earliest arrival at the register that flat
+# timing takes as its reference is the figure. Those sessions also give flat
+# setup and hold at the stage (reports/flat_reference_STAGE.txt).
+proc measure_flat_output_reference {stage parasitics} {
+  global build_dir lane_build_dir reports_dir repository threads
+  set dir $build_dir/flat_reference_$stage
+  file delete -force $dir
+  file mkdir $dir
+  # With several corners loaded, the estimate is written for each, as
+  # lorcha_rast_CORNER.spef; the slow corner's is the one timed.
+  estimate_parasitics -$parasitics -spef_file $dir/lorcha_rast.spef
+  if {![file exists $dir/lorcha_rast.spef] && [file exists $dir/lorcha_rast_ss.spef]} {
+    file rename $dir/lorcha_rast_ss.spef $dir/lorcha_rast.spef
+    file delete {*}[glob -nocomplain $dir/lorcha_rast_*.spef]
+  }
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[regexp {^(TAPCELL|FILLER|FILLERxp5|DECAP)} [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $dir/lorcha_rast.v
+  set script $repository/scripts/flat_timing.tcl
+  foreach {part log assignments} [list \
+    level $dir/rast_lane.log [list LEVEL=rast_lane BUILD_DIR=$lane_build_dir FLAT_STAGE=6_final] \
+    corner $dir/corner.log [list FLAT_STAGE=4_cts FLAT_CORNER=ss FLAT_MODE=func]] {
+    if {[catch {
+      exec env FLAT_PART=$part FLAT_DIR=$dir LANE_BUILD_DIR=$lane_build_dir TOP_BUILD_DIR=$build_dir THREADS=$threads {*}$assignments \
+        [info nameofexecutable] -no_init -no_splash -threads $threads -exit -log $log $script >@ stdout 2>@ stderr
+    } message]} {
+      error "flat output reference: the flat $part session failed, see $log: $message"
+    }
+  }
+  set file $dir/corner_func_ss.txt
+  if {![file readable $file]} {
+    error "flat output reference: no figures in $file"
+  }
+  set source [open $file]
+  set text [read $source]
+  close $source
+  if {![regexp -line {^input_reference_clk_ps (\S+)$} $text -> reference] || ![string is double -strict $reference]} {
+    error "flat output reference: $file gives no input_reference_clk_ps"
+  }
+  regexp -line {^input_reference_clk_pin (\S+)$} $text -> pin
+  set out [open $reports_dir/flat_reference_$stage.txt w]
+  puts $out "flat_output_reference_ps $reference"
+  puts $out "flat_output_reference_pin $pin"
+  foreach key {setup_wns_ps hold_wns_ps lane_port_setup_ps register_setup_ps} {
+    if {[regexp -line "^$key (\\S+)\$" $text -> value]} {
+      puts $out "tree_stage_flat_$key $value"
+    }
+  }
+  close $out
+  set ::flat_reference_measured $reference
+  puts "flat output reference measured at stage $stage: $reference ps at $pin"
+  return $reference
+}

@@ -61,7 +61,10 @@ report_stage_figures $reports_dir/global_route.txt
 # after it: this is the last repair before detailed routing that can make or
 # lengthen a signal net.
 file delete $reports_dir/global_route_design_rules.txt
-time_outputs_as_flat $flat_output_reference
+if {$grade ne "" && $level eq "lorcha_rast"} {
+  measure_flat_output_reference global_route global_routing
+}
+time_outputs_as_flat [flat_output_reference]
 set timing_short [expr {[worst_setup] < $setup_aim || [worst_hold] < $hold_margin / 2.0}]
 set rules_short [nets_within_margin $design_rule_margin {ss shift_ss} $reports_dir/global_route_limits.part]
 puts "pins within the design-rule margin on the global routes: $rules_short"

@@ -35,6 +35,27 @@ set tap_master TAPCELL_ASAP7_75t_L
 set tap_distance 25
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# speed grade
+# A speed grade other than the released 1.4 GHz design is named by GRADE, and
+# its constraints take that grade's period (constraints/grade.tcl). A grade is
+# built on the updated kit from synthesis on: FLOW_HOME is the derived kit,
+# whose platform gives the router's RC and the extraction rules, and no stage
+# may use a cell that the kit bans.
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+if {$grade ne ""} {
+  set banned_list $::env(FLOW_HOME)/banned_cells.txt
+  if {![file readable $banned_list]} {
+    error "settings.tcl: grade $grade is built on the updated kit, and $banned_list is missing"
+  }
+  set source [open $banned_list]
+  set banned_cells [lsearch -all -inline -not [split [string trim [read $source]] \n] {}]
+  close $source
+  if {[llength $banned_cells] == 0} {
+    error "settings.tcl: $banned_list lists no cell"
+  }
+  lappend dont_use_cells {*}$banned_cells
+}
+
 # corners by Liberty tag; the SRAMs have a typical view only, read at every corner
 set corner_tags {ss SS tt TT ff FF}
 set cell_libraries {AO_%_nldm_211120.lib.gz INVBUF_%_nldm_220122.lib.gz OA_%_nldm_211120.lib.gz SEQ_%_nldm_220123.lib SIMPLE_%_nldm_211120.lib.gz}
@@ -171,6 +192,14 @@ set hold_margin $hold_margin_of($level)
 set setup_reserve(rast_lane) 65
 set setup_reserve(lorcha_rast) 30
 set setup_aim [expr {$setup_reserve($level) + 5}]
+# A grade starts on the updated kit, so no reserve is kept for it. Repair aims
+# 10 ps above zero at both levels, for the flow's extraction against sign-off's
+# and, at the top, flat timing against the top alone (timing plan).
+if {$grade ne ""} {
+  set setup_reserve(rast_lane) 0
+  set setup_reserve(lorcha_rast) 0
+  set setup_aim 10
+}
 set sram_clock_pin clk
 set sram_clock_reach 20
 set sram_clock_driver BUFx12f_ASAP7_75t_L
@@ -196,6 +225,11 @@ set route_start_slack -15
 # times the installed kit's on nets over 150 ps, so such a net must stand at
 # 1 / (1.347 x 1.103) = 67% of its limit on the estimate.
 set design_rule_margin 33
+# A grade is estimated and extracted on the updated kit alone, so only the
+# routed-to-estimated ratio counts: 1 / 1.347 = 74% of each limit.
+if {$grade ne ""} {
+  set design_rule_margin 26
+}
 # The clock arrival (ps at SS) from which the top's repairs time its
 # core-clock outputs, as flat timing counts their budgets (flat_outputs.tcl):
 # flat timing's reference arrival for clk, input_reference_clk, was 429.4 ps
@@ -207,6 +241,8 @@ set design_rule_margin 33
 # The kit update's ECO takes the updated kit's figure.
 set flat_output_reference 429
 set eco_flat_output_reference 442
+# A grade measures its reference on its own layout instead, at each stage that
+# times the outputs so (measure_flat_output_reference, flat_outputs.tcl).
 # The kit update's ECO repairs on the updated kit's extraction of the routed
 # database. Its margin covers the flow's extraction against sign-off's (0.3%
 # lower on the worst net of release 1.1) and the wires of the nets that the
