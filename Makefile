@@ -510,10 +510,11 @@ scan-shift:
 signoff-early: $(foreach level,$(LEVELS),signoff-early-$(level))
 
 # the whole sign-off of both levels, lane first, the project's own checks and
-# design-rule headroom, and the whole sign-off of both levels after the kit
-# update; SIGNOFF_RECORD=--record
-# adds each verdict to runs/signoff.csv
-signoff: signoff-$(LANE) signoff-$(TOP) flat four-state scan-shift check check-route headroom headroom-kit signoff-kit-eco
+# design-rule headroom, the whole sign-off of both levels after the kit
+# update, and then the 1.5 GHz grade's; SIGNOFF_RECORD=--record adds each
+# verdict to runs/signoff.csv
+signoff: signoff-$(LANE) signoff-$(TOP) flat four-state scan-shift check check-route headroom headroom-kit signoff-kit-eco \
+	signoff-$(GRADE)
 
 # continuous integration
 # Every step runs and is timed, and a failure in any of them fails the whole.
@@ -523,6 +524,10 @@ signoff: signoff-$(LANE) signoff-$(TOP) flat four-state scan-shift check check-r
 FLOW_STEPS = $(foreach level,$(LEVELS),$(addsuffix -$(level),synth floorplan place cts route $(if $(filter $(TOP),$(level)),eco) final) $(if $(filter $(LANE),$(level)),abstract))
 CI_CHECK_STEPS = bench coverage mutants model-test
 CI_FLOW_STEPS = $(FLOW_STEPS) equiv-$(TOP) equiv-$(LANE) check-route headroom flat four-state scan-shift formal signoff-early check handoff kit-eco headroom-kit
+# The grade has the 1.4 GHz design's RTL and bench, so the source checks above
+# serve it too; its flow runs as a third list beside the other two.
+GRADE_FLOW_STEPS = $(foreach level,$(LEVELS),$(addsuffix -$(level)_$(GRADE),synth floorplan place cts route $(if $(filter $(TOP),$(level)),eco) final) $(if $(filter $(LANE),$(level)),abstract-$(GRADE)))
+CI_GRADE_STEPS = grade-designs $(GRADE_FLOW_STEPS) equiv-$(GRADE) check-route-$(GRADE) check-banned-$(GRADE) flat-$(GRADE) signoff-early-$(GRADE) check-$(GRADE)
 
 # The source checks, mutants the longest, run beside the flow on cores of
 # their own. Each list runs step by step, and writes its own record.
@@ -530,21 +535,26 @@ CHECK_JOBS ?= $(THREADS)
 CI_CHECK_JOBS = 6
 
 ci:
-	@mkdir -p build; rm -f build/ci_checks.txt build/ci_flow.txt; \
+	@mkdir -p build; rm -f build/ci_checks.txt build/ci_flow.txt build/ci_grade.txt; \
 	$(MAKE) --no-print-directory ci-steps CI_RUN="$(CI_CHECK_STEPS)" CI_RECORD=build/ci_checks.txt CHECK_JOBS=$(CI_CHECK_JOBS) \
 		> build/ci_checks.log 2>&1 & checks=$$!; \
+	$(MAKE) --no-print-directory ci-steps CI_RUN="$(CI_GRADE_STEPS)" CI_RECORD=build/ci_grade.txt \
+		> build/ci_grade.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory ci-steps CI_RUN="$(CI_FLOW_STEPS)" CI_RECORD=build/ci_flow.txt; flow=$$?; \
 	wait $$checks; checks=$$?; \
+	wait $$grade; grade=$$?; \
 	echo; echo "source checks, beside the flow:"; cat build/ci_checks.log; \
-	echo; echo "ci steps (step, result, seconds):"; cat build/ci_checks.txt build/ci_flow.txt | tee build/ci_steps.txt; \
-	test $$checks -eq 0 -a $$flow -eq 0 || { echo "ci: failed"; exit 1; }
+	echo; echo "1.5 GHz grade, beside the flow:"; tail -40 build/ci_grade.log; \
+	echo; echo "ci steps (step, result, seconds):"; cat build/ci_checks.txt build/ci_flow.txt build/ci_grade.txt | tee build/ci_steps.txt; \
+	test $$checks -eq 0 -a $$flow -eq 0 -a $$grade -eq 0 || { echo "ci: failed"; exit 1; }
 
 ci-steps:
 	@: > $(CI_RECORD); failed=; blocked=; \
 	for step in $(CI_RUN); do \
 		start=$$(date +%s); \
-		level=$$(echo $$step | sed -n 's/^[a-z]*-\($(LANE)\|$(TOP)\)$$/\1/p'); \
+		level=$$(echo $$step | sed -n 's/^[a-z]*-\(\($(LANE)\|$(TOP)\)\(_$(GRADE)\)\{0,1\}\)$$/\1/p'); \
 		test "$$step" = abstract && level=$(LANE); \
+		test "$$step" = abstract-$(GRADE) && level=$(LANE)_$(GRADE); \
 		skip=; \
 		if test -n "$$level"; then case " $$blocked " in *" $$level "*) skip=1;; esac; fi; \
 		if test -n "$$skip"; then result=skipped; failed="$$failed $$step"; \
@@ -553,6 +563,7 @@ ci-steps:
 			result=FAIL; failed="$$failed $$step"; \
 			test -n "$$level" && blocked="$$blocked $$level"; \
 			test "$$level" = $(LANE) && blocked="$$blocked $(TOP)"; \
+			test "$$level" = $(LANE)_$(GRADE) && blocked="$$blocked $(TOP)_$(GRADE)"; \
 		fi; \
 		echo "$$step $$result $$(( $$(date +%s) - start )) s" >> $(CI_RECORD); \
 	done; \

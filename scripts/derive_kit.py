@@ -402,22 +402,39 @@ def kit_cells(platform, corner):
 # derived platform
 # The derived platform links every file of the installed one, except those it
 # changes, so that the flow reads it as a whole through FLOW_HOME.
+# A kit that is already in place is left as it is, and a changed file is
+# replaced whole, so that a flow reading the kit while it is derived again
+# never sees a missing or half-written file.
+def write_if_changed(destination, text):
+    if destination.is_file() and not destination.is_symlink() and destination.read_text() == text:
+        return
+    temporary = destination.with_name(destination.name + ".new")
+    temporary.write_text(text)
+    os.replace(temporary, destination)
+
+
 def mirror(source, target, changed):
     target.mkdir(parents=True, exist_ok=True)
     for entry in sorted(source.iterdir()):
         destination = target / entry.name
         relative = [path for path in changed if path.parts[0] == entry.name]
-        if destination.is_symlink() or destination.is_file():
-            destination.unlink()
+        if not relative and destination.is_symlink() and os.readlink(destination) == str(entry):
+            continue
         if not relative:
-            if destination.is_dir():
+            if destination.is_dir() and not destination.is_symlink():
                 raise SystemExit(f"derive_kit: {destination} is a folder from an earlier run: remove it")
-            destination.symlink_to(entry)
+            temporary = destination.with_name(destination.name + ".new")
+            if temporary.is_symlink() or temporary.exists():
+                temporary.unlink()
+            temporary.symlink_to(entry)
+            os.replace(temporary, destination)
         elif entry.is_dir():
+            if destination.is_symlink() or destination.is_file():
+                destination.unlink()
             mirror(entry, destination, {Path(*path.parts[1:]): text for path, text in changed.items()
                                         if path.parts[0] == entry.name})
         else:
-            destination.write_text(changed[Path(entry.name)])
+            write_if_changed(destination, changed[Path(entry.name)])
 
 
 def main():
@@ -473,7 +490,7 @@ def main():
     banned.update({name: "xp33" for name in no_view if "xp33" in name})
     allowed = [cell for name, cell in cells.items() if name not in banned]
 
-    (out / "banned_cells.txt").write_text("".join(f"{name}\n" for name in sorted(banned)))
+    write_if_changed(out / "banned_cells.txt", "".join(f"{name}\n" for name in sorted(banned)))
     table = ["# banned cell, form, first cells, its pins (banned pin:cell pin), second cells, pin on the second cell's B\n"]
     unmatched = []
     for name in sorted(banned):
@@ -485,7 +502,7 @@ def main():
         pin_map = ",".join(f"{pin}:{cell_pin}" for pin, cell_pin in zip(cells[name]["inputs"] if kind != "split"
                            else [pin for pin in cells[name]["inputs"] if pin != split], pins))
         table.append(f"{name}\t{kind}\t{','.join(firsts)}\t{pin_map}\t{','.join(seconds) or '-'}\t{split}\n")
-    (out / "replacements.tsv").write_text("".join(table))
+    write_if_changed(out / "replacements.tsv", "".join(table))
 
     # summary
     print(f"platform {platform}")
