@@ -341,7 +341,7 @@ GRADE_INPUTS := constraints/grade.tcl constraints/grades.toml $(KIT_FILES)
 GRADE_LANE_VIEWS := $(addprefix $(GRADE_BUILD)/$(LANE)/,$(LANE).lef $(LANE)_ss.lib $(LANE)_tt.lib $(LANE)_ff.lib)
 GRADE_TOP_VIEWS := $(addprefix $(GRADE_BUILD)/$(TOP)/,$(TOP).lef $(TOP)_ss.lib $(TOP)_tt.lib $(TOP)_ff.lib)
 
-.PHONY: grade-designs grade-flow abstract-$(GRADE) top-abstract-$(GRADE) flat-$(GRADE) equiv-$(GRADE) check-$(GRADE) \
+.PHONY: grade-designs grade-flow images-$(GRADE) abstract-$(GRADE) top-abstract-$(GRADE) flat-$(GRADE) equiv-$(GRADE) check-$(GRADE) \
 	check-route-$(GRADE) check-banned-$(GRADE) headroom-$(GRADE) four-state-$(GRADE) scan-shift-$(GRADE) signoff-early-$(GRADE) \
 	handoff-$(GRADE) signoff-$(GRADE) \
 	$(foreach level,$(LEVELS),$(foreach step,synth floorplan place cts route final check check-route signoff-early signoff,$(step)-$(level)_$(GRADE))) \
@@ -485,6 +485,12 @@ images:
 	for level in $(LEVELS); do \
 		env QT_QPA_PLATFORM=offscreen LEVEL=$$level BUILD_DIR=build/$$level STAGE=6_final IMAGE_RESOLUTION=0.5 \
 			openroad -exit -no_init -no_splash -threads $(THREADS) scripts/layout_image.tcl || exit 1; \
+	done
+
+images-$(GRADE):
+	for level in $(LEVELS); do \
+		env QT_QPA_PLATFORM=offscreen LEVEL=$$level BUILD_DIR=$(GRADE_BUILD)/$$level LANE_BUILD_DIR=$(GRADE_BUILD)/$(LANE) \
+			STAGE=6_final IMAGE_RESOLUTION=0.5 openroad -exit -no_init -no_splash -threads $(THREADS) scripts/layout_image.tcl || exit 1; \
 	done
 
 # equivalence of each level's final netlist with its RTL, scan held off
