@@ -27,7 +27,8 @@ formula shows it.
 ==========================  ======================================
 Figure                      Value
 ==========================  ======================================
-Core clock                  1.4 GHz (714 ps), SS 0.63 V 100 C
+Core clock                  1.4 GHz (714 ps), SS 0.63 V 100 C;
+                            1.5 GHz (666 ps) in the 1.5 GHz grade
 Configuration ring clock    100 MHz, asynchronous to the core clock
 Spots per cycle             4R = 16
 Swath                       1,024 pixels per lane, 4,096 in all
@@ -1177,6 +1178,24 @@ buffers. The lane's nets stood at 56% of their slew limit or less on release
 1.1's layouts, 60% on the updated kit, so these repairs leave the lane
 unchanged.
 
+Crosstalk is not analysed. Sign-off's timing, like the flow's, counts each
+coupling capacitance of the extraction as a capacitance to ground at its full
+value, which holds while the neighbouring wire is quiet, so the delay that a
+switching neighbour adds to an edge or takes from it is not seen, and no
+sign-off check looks for it or for glitches. The 20 ps setup uncertainty and
+the 5% derates were not sized for it. What bounds the exposure is the slew
+limit, 320 ps at every pin and 60 ps at clock pins at TT, and the design-rule
+margins above, since a slow edge is the one that a neighbour moves most. At
+the top, the router's setup repair on the global routes and on the extracted
+wires reports 17,599 to 18,845 input pins in release 1.2, and 18,112 to
+18,244 in the 1.5 GHz grade's first build, whose own edge is slower than
+71.263 ps, a threshold of the router's that is the same at 714 and 666 ps.
+Almost all of them lie in the south strip rather than between the lanes, and
+on the grade's layouts the slowest are scan-enable pins, which hold still in
+functional mode. The block is
+therefore not signed off for crosstalk, and an analysis with timing windows
+is left to the chip's sign-off.
+
 The top's repairs time its drive-code outputs and ``trap_ready`` from the
 clock edge 429 ps late, 442 ps in the kit update's ECO, with no reference
 pin. These are flat timing's reference arrivals for ``clk`` at SS on the
@@ -1184,6 +1203,69 @@ installed and updated kits, from the register nearest the mean arrival over
 both levels' registers. Flat timing then credits the common clock path of
 that register and the launching one on top, 9.7 to 20.6 ps on the worst
 output, depending on which lane the register stands in.
+
+1.5 GHz grade
+~~~~~~~~~~~~~
+
+The 1.5 GHz grade runs ``clk`` at 666 ps from the same RTL and testbench,
+with the 1.4 GHz design's outline, ports, pin shapes and pin order, port
+budgets in picoseconds, ring and shift clocks and uncertainties, so it takes
+the 1.4 GHz block's place in the chip's floorplan. Its levels are signed off
+as ``rast_lane_1500`` and ``lorcha_rast_1500``, whose limits differ from the
+1.4 GHz ones only in the period and in the SRAMs' power, scaled by frequency
+to 4.29, 3.22 and 6.43 mW. The grade is built on the updated kit from
+synthesis on, so it never holds a banned cell and needs no swap.
+
+The period is set once, as the grade's ``clk_period_ps`` in
+``constraints/grades.toml``. Both levels' constraints read it in both modes,
+synthesis and the flow read those constraints, and
+``scripts/grade_designs.py`` writes the grade's design descriptions from it,
+which give the testbench its clock period. The released design keeps its own
+714 ps.
+
+=================================  ======================================================
+Budget at 666 ps                   Derivation
+=================================  ======================================================
+register to register               666 - 20 = 646 ps, less clock to output and setup
+trapezoid inputs                   666 - 320 - 20 = 326 ps for the input buffer and wire
+                                   into the port register
+``trap_ready``                     320 ps output delay, straight from its register
+drive codes                        666 - 355 - 20 = 291 ps from the mean clock arrival
+                                   to the pin
+lane ports                         half the period, 333 ps, on each side of the pin
+``scan_en``, ``test_mode``         half the period, 333 ps, at the top
+resets and crossings               bounded at 666 ps with no clock latency
+SRAM read (estimate)               240 ps with its derate, about 350 ps left
+=================================  ======================================================
+
+The grade keeps the clock-tree targets of the 1.4 GHz design: 50 ps of slew
+at SS and 25 ps of skew for the builder, the trunk to the lanes' clock pins,
+and the top's registers balanced against the lanes' insertion. The SLVT plan
+is unchanged as well. Placement and each later repair swap slack-rich SLVT
+cells back to LVT down to 23% and then repair with LVT alone, within the 25%
+limit.
+
+The setup reserve that the 1.4 GHz design keeps for the kit update does not
+apply to the grade, which starts on the updated kit. Repair aims 10 ps above
+zero at both levels, for the flow's extraction against sign-off's and, at
+the top, for flat timing against the top alone. The design-rule margin comes
+from the routed-to-estimated ratio alone, since the kit's 10% no longer comes
+on top of a closed layout: a net at 1 / 1.347 = 74% of its limit on the
+estimate meets it once routed, so the grade keeps **26% of each limit in
+hand** after the tree and on the global routes.
+
+The grade's top times its drive-code outputs and ``trap_ready`` as flat
+timing does, from flat timing's reference arrival for ``clk``, which the
+flow measures on the grade's own database. After the tree is built, and
+again on the global routes, the top as it stands is written out with its
+estimated parasitics and timed flat at SS together with the final lane, and
+the earliest arrival at the register that flat timing takes as its reference
+is the figure. On estimated wires the figure reads later than on the routed
+layout: 501.0 ps after the tree and 517.8 ps on the global routes of the
+grade's first build, against 485.7 ps in flat timing of its final layout. It
+follows the tree. Taken the same way on release 1.2's tree, it reads
+453.3 ps, 47.7 ps earlier, while flat timing of the final layouts on the
+updated kit reads 439.0 ps there, 46.7 ps earlier than the grade's.
 
 Verification
 ------------
