@@ -40,5 +40,5 @@ grade_synthesize = env GRADE=$(GRADE) PLATFORM_DIR=$(KIT_HOME)/platforms/asap7 D
 
 # $(call grade_route,LEVEL,SCRIPT[,LOG_SUFFIX])
 grade_route = env LEVEL=$(1) BUILD_DIR=$(GRADE_BUILD)/$(1) LANE_BUILD_DIR=$(GRADE_BUILD)/$(LANE) GRADE=$(GRADE) \
-	THREADS=$(THREADS) FLOW_HOME=$(KIT_HOME) \
+	THREADS=$(THREADS) FLOW_HOME=$(KIT_HOME) REPAIR_HOOK=tools/repair_hook.tcl \
 	$(ROUTER) -no_init -no_splash -threads $(THREADS) -exit -log $(GRADE_BUILD)/$(1)/$(basename $(notdir $(2)))$(3).log $(2)
