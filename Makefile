@@ -337,7 +337,7 @@ signoff-kit-eco: kit-eco
 # held to the 1.4 GHz levels' final layouts. Nothing here touches build/LEVEL.
 GRADE := 1500
 GRADE_BUILD := build/g$(GRADE)
-GRADE_INPUTS := constraints/grade.tcl constraints/grades.toml $(KIT_FILES)
+GRADE_INPUTS := constraints/grade.tcl constraints/grades.toml tools/repair_hook.tcl $(KIT_FILES)
 GRADE_LANE_VIEWS := $(addprefix $(GRADE_BUILD)/$(LANE)/,$(LANE).lef $(LANE)_ss.lib $(LANE)_tt.lib $(LANE)_ff.lib)
 GRADE_TOP_VIEWS := $(addprefix $(GRADE_BUILD)/$(TOP)/,$(TOP).lef $(TOP)_ss.lib $(TOP)_tt.lib $(TOP)_ff.lib)
 

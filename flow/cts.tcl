@@ -13,6 +13,7 @@ proc sta_pattern {name} {
 
 read_corner_views $timing_corners
 read_db $build_dir/3_place.odb
+grade_repair_options
 set_mode func
 read_sdc $sdc_file
 set_layers_and_rc
@@ -219,21 +220,71 @@ estimate_parasitics -placement
 
 # Any clock pin still over the limit, such as a clock gate at the far end of a
 # long branch, gets a buffer of its own beside the branch's driver.
-foreach pin [clock_input_pins] {
-  if {[get_property $pin slew_max] <= $clock_slew_repair} {
-    continue
+if {$grade eq ""} {
+  foreach pin [clock_input_pins] {
+    if {[get_property $pin slew_max] <= $clock_slew_repair} {
+      continue
+    }
+    set name [get_full_name [get_cells -of_objects $pin]]
+    set driver [[net_driver [[sta::sta_to_db_pin $pin] getNet]] getInst]
+    set box [$driver getBBox]
+    set buffer_cell [[$driver getMaster] getName]
+    if {![string match BUF* $buffer_cell]} {
+      set buffer_cell BUFx12f_ASAP7_75t_L
+    }
+    puts [format "%s: clock slew %.1f ps, buffer beside %s" [get_full_name $pin] [get_property $pin slew_max] [$driver getName]]
+    incr clock_buffer_index
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
+      -location [list [microns [$box xCenter]] [microns [$box yCenter]]] -buffer_name clock_pin_buffer_$clock_buffer_index -net_name clock_pin_buffer_$clock_buffer_index
   }
-  set name [get_full_name [get_cells -of_objects $pin]]
-  set driver [[net_driver [[sta::sta_to_db_pin $pin] getNet]] getInst]
-  set box [$driver getBBox]
-  set buffer_cell [[$driver getMaster] getName]
-  if {![string match BUF* $buffer_cell]} {
-    set buffer_cell BUFx12f_ASAP7_75t_L
+}
+
+# On the updated kit's wires a grade's tree left up to 38 pins of one leaf net
+# over the limit, and a copy of the leaf driver beside it for each of them
+# loaded that driver until its other pins went over too. In a grade, a
+# register's or gate's pin over the limit gets a small buffer halfway along
+# the wire to it, which halves that wire and adds little load, and an SRAM's
+# clock pin, of 25 fF, gets the SRAM clock buffer right at the pin. A pin is
+# looked at again just before its buffer goes in, since earlier buffers of the
+# same pass can bring it under the limit; there are up to two passes.
+if {$grade ne ""} {
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set over {}
+    foreach pin [clock_input_pins] {
+      if {[get_property $pin slew_max] > $clock_slew_repair} {
+        lappend over $pin
+      }
+    }
+    set added 0
+    foreach pin $over {
+      if {[get_property $pin slew_max] <= $clock_slew_repair} {
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set driver [[net_driver [[sta::sta_to_db_pin $pin] getNet]] getInst]
+      set driver_box [$driver getBBox]
+      set box [$inst getBBox]
+      if {[[$inst getMaster] isBlock]} {
+        set pin_box [[sta::sta_to_db_pin $pin] getBBox]
+        set buffer_cell $sram_clock_driver
+        set x [$pin_box xCenter]
+        set y [$pin_box yCenter]
+      } else {
+        set buffer_cell BUFx4f_ASAP7_75t_L
+        set x [expr {([$box xCenter] + [$driver_box xCenter]) / 2}]
+        set y [expr {([$box yCenter] + [$driver_box yCenter]) / 2}]
+      }
+      puts [format "pass %d, %s: clock slew %.1f ps, %s from %s" $pass [get_full_name $pin] [get_property $pin slew_max] $buffer_cell [$driver getName]]
+      incr clock_buffer_index
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location [list [microns $x] [microns $y]] \
+        -buffer_name clock_pin_buffer_$clock_buffer_index -net_name clock_pin_buffer_$clock_buffer_index
+      incr added
+    }
+    estimate_parasitics -placement
+    if {$added == 0} {
+      break
+    }
   }
-  puts [format "%s: clock slew %.1f ps, buffer beside %s" [get_full_name $pin] [get_property $pin slew_max] [$driver getName]]
-  incr clock_buffer_index
-  insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
-    -location [list [microns [$box xCenter]] [microns [$box yCenter]]] -buffer_name clock_pin_buffer_$clock_buffer_index -net_name clock_pin_buffer_$clock_buffer_index
 }
 estimate_parasitics -placement
 report_clock_figures $reports_dir/cts_tree.txt

@@ -5,6 +5,7 @@ source $repository/flow/cells.tcl
 
 read_views ss
 read_db $build_dir/2_floorplan.odb
+grade_repair_options
 read_sdc $sdc_file
 set_layers_and_rc
 set_dont_use $dont_use_cells

@@ -6,6 +6,7 @@ source $repository/flow/flat_outputs.tcl
 
 read_corner_views $timing_corners
 read_db $build_dir/4_cts.odb
+grade_repair_options
 set ::clock_tree_built 1
 set_mode func
 read_sdc $sdc_file

@@ -192,6 +192,19 @@ set hold_margin $hold_margin_of($level)
 set setup_reserve(rast_lane) 65
 set setup_reserve(lorcha_rast) 30
 set setup_aim [expr {$setup_reserve($level) + 5}]
+# A grade's top takes repair options of the router's own from the file that
+# REPAIR_HOOK names, after each stage reads its database.
+proc grade_repair_options {} {
+  global grade level
+  if {$grade eq "" || $level ne "lorcha_rast"} {
+    return
+  }
+  if {![info exists ::env(REPAIR_HOOK)] || ![file readable $::env(REPAIR_HOOK)]} {
+    error "settings.tcl: grade $grade's top needs REPAIR_HOOK"
+  }
+  uplevel #0 [list source $::env(REPAIR_HOOK)]
+}
+
 # A grade starts on the updated kit, so no reserve is kept for it. Repair aims
 # 10 ps above zero at both levels, for the flow's extraction against sign-off's
 # and, at the top, flat timing against the top alone (timing plan).
