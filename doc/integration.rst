@@ -538,7 +538,83 @@ updated hand-off views              ``make handoff-kit``            ``build/hand
 ==================================  ==============================  ========================
 
 ``make signoff`` runs the whole sign-off of both closed levels, the
-project's checks and the whole sign-off of both updated levels.
+project's checks, the whole sign-off of both updated levels, and then the
+whole sign-off of the 1.5 GHz grade's levels with its own checks.
+
+1.5 GHz grade
+-------------
+
+The 1.5 GHz grade is the same block at a ``clk`` period of 666 ps
+(``rast_lane_1500`` and ``lorcha_rast_1500``). Its outline, pins, pin
+shapes and pin order, its supply bumps and its macro placements are those
+of the 1.4 GHz block, so either grade fits the same place in the chip's
+floorplan, and sign-off's frozen check holds both levels' ports, pins, pin
+order and outline to the 1.4 GHz levels' final layouts. The port budgets in
+picoseconds, the ring and shift clocks and the uncertainties are unchanged;
+the drive codes therefore have 291 ps from the mean clock arrival to the pin.
+The grade is built on the updated kit from synthesis on and holds no banned
+cell.
+
+==================================  ==============================  ========================
+Database                            Command                         Folder
+==================================  ==============================  ========================
+the grade's lane and top            ``make grade-flow``             ``build/g1500``
+the grade's hand-off views          ``make handoff-1500``           ``build/handoff_1500``
+the grade's sign-off and checks     ``make signoff-1500``           ``build/signoff``
+==================================  ==============================  ========================
+
+The figures below come from the whole sign-off runs of the grade's levels
+on the layouts of commit 86fb6dd, recorded in ``runs/signoff.csv``, and the
+run record *1.5 GHz grade*. Release 1.2's updated kit is given beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - ``rast_lane_1500``
+     - ``lorcha_rast_1500``
+     - Release 1.2, updated kit (lane / top)
+   * - Verdict
+     - SIGNOFF PASS
+     - SIGNOFF OPEN, on the mutant check alone
+     - PASS / OPEN on the mutant check alone
+   * - Setup slack at SS, hold slack at FF
+     - +34.5 ps, +10.4 ps
+     - +10.9 ps, +12.1 ps
+     - +55.0 / +55.1 ps, +10.6 / +13.4 ps
+   * - Flat timing with the lanes (``make flat-1500``)
+     - 
+     - setup +12.2 ps, hold +9.6 ps
+     - setup +48.8 ps, hold +11.6 ps
+   * - ``clk`` insertion, SS / TT / FF
+     - 291 / 219 / 178 ps
+     - 534 / 405 / 332 ps
+     - 285 / 211 / 169 and 494 / 373 / 303 ps
+   * - ``ring_clk`` insertion at SS
+     - 145 ps
+     - 472 ps
+     - 225 / 537 ps
+   * - Power at TT on the workload
+     - 112.9 mW
+     - 509.6 mW
+     - 105.9 / 477.2 mW
+   * - Static IR drop (share)
+     - 0.484% (0.5%)
+     - 2.29%, VDD (2.5%)
+     - 0.45% / 2.15%
+
+The SRAMs' powers in the grade's limits are the 1.4 GHz figures scaled by
+frequency (4.29 mW for a 256x64, 3.22 mW for a 128x64 and 6.43 mW for a
+256x128 SRAM), so power and IR drop are estimates, as for the 1.4 GHz
+block. At 16 spots a cycle the grade renders 24.0 G spots a second, against
+22.4 G at 1.4 GHz.
+
+The grade's hand-off views have the same file names as the 1.4 GHz block's
+and are written the same way, on the updated kit. Its source SDC reads the
+period from ``constraints/grades.toml`` through ``constraints/grade.tcl``
+relative to the working folder, with ``GRADE`` set to 1500; the per-mode
+files carry 666 ps as a plain number.
 
 Hand-off views
 --------------
@@ -547,7 +623,8 @@ Hand-off views
 installed kit, into ``build/handoff``. ``make handoff-kit`` collects the same
 views of both levels after the ECO, built on the updated kit's RC and
 extraction, into ``build/handoff_kit``. Each folder has the same file names
-and a SHA256SUMS file. The table holds for both kits.
+and a SHA256SUMS file. ``make handoff-1500`` collects the 1.5 GHz grade's views into
+``build/handoff_1500`` the same way. The table holds for all three.
 
 .. list-table::
    :header-rows: 1
@@ -623,8 +700,9 @@ writes ``build/LEVEL/6_final_ss.spef``, ``_tt.spef`` and ``_ff.spef`` (in
 ``build/eco/LEVEL`` after the update), and the hand-off folder carries all
 three. The kit has one set of extraction rules for all corners, so the three
 files differ only in rounding. The source SDC reads the chain counts from
-``rtl/rast_pkg.sv`` relative to the working folder and sources the sign-off
-command's SDC procedures for the mean-arrival reference. The per-mode files
+``rtl/rast_pkg.sv`` and the grade's period through ``constraints/grade.tcl``
+relative to the working folder, and sources the sign-off command's SDC
+procedures for the mean-arrival reference. The per-mode files
 need neither, and the netlist of the same kit.
 
 Figures computed from these views inherit the SRAMs' typical-only timing and

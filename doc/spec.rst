@@ -1261,11 +1261,23 @@ again on the global routes, the top as it stands is written out with its
 estimated parasitics and timed flat at SS together with the final lane, and
 the earliest arrival at the register that flat timing takes as its reference
 is the figure. On estimated wires the figure reads later than on the routed
-layout: 501.0 ps after the tree and 517.8 ps on the global routes of the
-grade's first build, against 485.7 ps in flat timing of its final layout. It
-follows the tree. Taken the same way on release 1.2's tree, it reads
-453.3 ps, 47.7 ps earlier, while flat timing of the final layouts on the
-updated kit reads 439.0 ps there, 46.7 ps earlier than the grade's.
+layout: 501.1 ps after the tree and 518.8 ps on the global routes of the
+grade's build of commit 86fb6dd, against 485.1 ps in flat timing of its
+final layout. It follows the tree. Taken the same way on release 1.2's tree,
+it reads 453.3 ps, 47.8 ps earlier, while flat timing of release 1.2's final
+layouts on the updated kit reads 439.0 ps, 46.1 ps earlier than the grade's.
+On the global routes the drive-code outputs, timed from that figure, read 50
+to 60 ps short, while they end met once routed. Setup repair there must not
+stop at them, so at the grade's top it goes on to close the ends within
+reach, such as the trapezoid inputs.
+
+The grade's clock tree needs one more repair. On the updated kit's wires the
+builder's leaves left 131 clock pins over the flow's 55 ps at SS, against 3
+in release 1.2, and a copy of the leaf driver for each, as the 1.4 GHz flow
+gives, loaded those leaves until a routed pin reached 68.5 ps at TT against
+the 60 ps limit. In the grade a register's clock pin over 55 ps gets a small
+buffer halfway along its wire, and an SRAM's clock pin, of 25 fF, gets the
+SRAM clock buffer at the pin, in up to two passes.
 
 Verification
 ------------

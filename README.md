@@ -47,6 +47,53 @@ put on that net, and no later stage repaired design rules. The worst
 signal net of the updated top now stands at 231.7 ps. The RTL is frozen at
 commit 12191cb (`runs/rtl-freeze.rst`).
 
+## 1.5 GHz grade
+
+The 1.5 GHz grade builds both levels again at a `clk` period of 666 ps, from
+the same frozen RTL and testbench, on the updated kit from synthesis on and
+with no banned cell, in `build/g1500` (`make grade-flow`). Its outline, pins,
+pin shapes and pin order and its macro placements are the 1.4 GHz design's,
+so it takes the same place in the chip's floorplan. The period is set once,
+in `constraints/grades.toml`, and the budgets that follow are in the
+specification's timing plan. At 16 spots a cycle the block renders 22.4 G
+spots a second at 1.4 GHz and 24.0 G at 1.5 GHz.
+
+The grade's levels were signed off whole on the layouts of commit 86fb6dd
+(`runs/grade-1500.rst`, recorded in `runs/signoff.csv`). A release that
+builds and signs off all three configurations from one commit on a clean
+clone (release 1.3) has not been run yet.
+
+| Level | 1.5 GHz grade, commit 86fb6dd |
+|---|---|
+| `rast_lane_1500` | **SIGNOFF PASS**, signed off |
+| `lorcha_rast_1500` | **SIGNOFF OPEN**, 29 checks pass, open on mutants alone (24 of 30, the same six survivors as `lorcha_rast`), not signed off |
+
+| Target | Specification | Measured (grade, commit 86fb6dd) |
+|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 666 ps, setup slack >= 0 | lane +34.5 ps, top +10.9 ps |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | lane +10.4 ps, top +12.1 ps |
+| Both modes, `func` and `shift` | met | met at both levels |
+| Flat timing across both levels, both modes | >= 0 | setup +12.2 ps at SS, hold +9.6 ps at FF |
+| Drive codes from the mean clock arrival | 666 - 355 - 20 = 291 ps | met (flat and top alone) |
+| Banned cells of the updated kit | none | 0 at either level |
+| Outline, ports, pin shapes, pin order | as the 1.4 GHz design | frozen check passes at both levels |
+| SLVT share | <= 25% per level | lane 4.8%, top 5.2% (route stage) |
+| Clock-pin slew at TT | <= 60 ps | lane 32.7 ps, top 36.9 ps |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.484%, top 2.29% (estimates) |
+| Power at TT on the workload | | lane 112.9 mW, block 509.6 mW (estimates) |
+| Standard cells | | 67,428 and 24,681 synthesized; 74,754 and 36,926 placed and routed |
+| Spots per cycle | >= 15.8 | 16.0 (bench `workload` at 666 ps) |
+| DRC, LVS, equivalence | as for the 1.4 GHz design | pass at both levels |
+
+The grade's clock tree needed one change from the 1.4 GHz flow: on the
+updated kit's wires 131 of the top's clock pins came out over the flow's
+55 ps, and a copy of the leaf driver for each overloaded the leaves, so a
+routed pin reached 68.5 ps at TT. The grade gives each such pin a small
+buffer halfway along its wire instead, and each SRAM's clock pin a strong
+one at the pin. The top's setup repair on the global routes also goes on to
+the ends within reach when the drive-code outputs, timed from flat timing's
+reference on estimated wires, look out of reach.
+
 ## Targets and results
 
 Timing and power that touch the SRAMs rest on their typical views and are
@@ -93,9 +140,12 @@ on the same chain, and its hold rose from +13.3 to +13.4 ps;
 
 ## Building
 
-The test command is `make ci`. It runs two lists of steps side by side. The
+The test command is `make ci`. It runs three lists of steps side by side. The
 source checks (bench, coverage, mutants and the model's own test) run on six
-cores. Beside them, on eight threads, run the flow of both levels through
+cores, and serve both grades, which share the RTL and testbench. Beside them,
+on eight threads each, run the 1.5 GHz grade's flow of both levels through
+detailed routing with its equivalence proofs, routed-figure, banned-cell and
+floorplan checks, flat timing and early sign-off, and the flow of both levels through
 detailed routing, the top's ECO stage and GDS, the equivalence proof of both
 final netlists, the routed-figure check (slack in both modes and the setup
 reserve), flat timing in both modes, the four-state reset simulation, the
@@ -103,14 +153,16 @@ scan shift simulation, the mutant proofs, early sign-off on each placed
 layout, the floorplan check, the hand-off views, and the kit update's ECO of
 both levels with its banned-cell check, routed-figure check, equivalence
 proofs and flat timing, and the design-rule headroom of both levels on both
-kits. `.ci/run` installs what it needs and calls it. A clean clone of the
-release commit dbf5c91 passed in 22.3 minutes with CI's own PATH and an
-empty home folder, at low priority beside the release run
+kits. `.ci/run` installs what it needs and calls it. A clean clone of
+commit 86fb6dd passed in 28.2 minutes with CI's own PATH and an empty home
+folder, at low priority beside the grade's sign-off (`runs/ci-86fb6dd.rst`),
+and a clean clone of the release 1.2 commit dbf5c91 in 22.3 minutes
 (`runs/ci-dbf5c91.rst`).
 `make signoff` rebuilds both levels to GDS and runs the whole sign-off of
 the lane, then of the top, the project's own checks, the design-rule
-headroom reports, and the whole sign-off of both updated levels; with `SIGNOFF_RECORD=--record` it writes each
-verdict's figures to `runs/signoff.csv`.
+headroom reports, the whole sign-off of both updated levels, and then the
+1.5 GHz grade's whole sign-off and checks; with `SIGNOFF_RECORD=--record` it
+writes each verdict's figures to `runs/signoff.csv`.
 
 | Target | What it does |
 |---|---|
@@ -134,7 +186,11 @@ verdict's figures to `runs/signoff.csv`.
 | `make model-test` | the reference model's own test |
 | `make formal` | the proofs that five of the top's surviving mutants change no output |
 | `make signoff-early` | `signoff run --early` on each placed level |
-| `make signoff` | the whole sign-off of both levels |
+| `make signoff` | the whole sign-off of both levels on both kits, and of the 1.5 GHz grade |
+| `make grade-flow` | the 1.5 GHz grade's lane and top to GDS on the updated kit in `build/g1500` |
+| `make signoff-1500`, `make handoff-1500` | the grade's whole sign-off and project checks, and its hand-off views in `build/handoff_1500` |
+| `make flat-1500`, `make equiv-1500`, `make check-banned-1500`, `make headroom-1500`, `make images-1500` | the grade's flat timing, equivalence proofs, banned-cell check, design-rule headroom and pictures |
+| `make grade-designs` | checks that the grade's design descriptions follow `constraints/grades.toml` (`scripts/grade_designs.py` writes them) |
 
 Stages are redone when the content of their inputs changes. `THREADS`
 (default 8) pins the thread count of every step, and a stage run with another
