@@ -57,3 +57,9 @@ whole sign-off judged (``grade-1500.rst``).
 
 A first run on commit bfd00fc, whose grade had the clock-pin slew miss that
 ``grade-1500.rst`` describes, passed in 27.7 minutes (1,651 s) the same way.
+
+A clean clone of commit da09a55, whose later commits change only run
+records, documents and the tool notes, then passed the same way on an
+otherwise idle machine in 27.5 minutes (1,638 s for ``make ci``; the lists
+took 1,519 s, 1,638 s and 1,141 s), and again built all six final DEFs byte
+for byte.

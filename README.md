@@ -155,9 +155,10 @@ both levels with its banned-cell check, routed-figure check, equivalence
 proofs and flat timing, and the design-rule headroom of both levels on both
 kits. `.ci/run` installs what it needs and calls it. A clean clone of
 commit 86fb6dd passed in 28.2 minutes with CI's own PATH and an empty home
-folder, at low priority beside the grade's sign-off (`runs/ci-86fb6dd.rst`),
-and a clean clone of the release 1.2 commit dbf5c91 in 22.3 minutes
-(`runs/ci-dbf5c91.rst`).
+folder, at low priority beside the grade's sign-off, and a clean clone of
+commit da09a55 in 27.5 minutes on an otherwise idle machine
+(`runs/ci-86fb6dd.rst`). A clean clone of the release 1.2 commit dbf5c91
+passed in 22.3 minutes, before the grade was added (`runs/ci-dbf5c91.rst`).
 `make signoff` rebuilds both levels to GDS and runs the whole sign-off of
 the lane, then of the top, the project's own checks, the design-rule
 headroom reports, the whole sign-off of both updated levels, and then the
