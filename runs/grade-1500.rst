@@ -9,7 +9,7 @@ from synthesis on, in ``build/g1500``. Its levels are signed off as
 specification's timing plan. This record holds the trial, every run that
 decided something, the grade's whole sign-off runs and the check that the
 1.4 GHz layouts did not move. The release run that builds all six
-configurations from one commit (release 1.3) has not been made yet.
+configurations from one commit is release 1.3's (``release-1.3.rst``).
 
 .. image:: img/lorcha_rast_1500.png
    :alt: the grade's top after routing, lanes along the north edge
@@ -226,7 +226,7 @@ clock tree cells                  534          560          1,008        979
 clock-pin slew at TT              32.7 ps      37.5 ps      36.9 ps      34.1 ps
 port skew                         4.8 ps       4.6 ps       27.2 ps      16.3 ps
 global-route overflow (edges)     0            0            18           32
-power at TT, workload             112.9 mW     105.9 mW     509.6 mW     477.2 mW
+power at TT, workload             112.9 mW     105.9 mW     509.5 mW     477.2 mW
 static IR drop                    0.484%       0.45%        2.29%        2.15%
 cell area                         11,611.7     11,528.5     6,028.5 um2  5,941.6 um2
                                   um2          um2
@@ -272,11 +272,9 @@ Review items
 Not done and weaknesses
 -----------------------
 
-* Release 1.3, the whole ``make signoff`` of one commit on a clean clone
-  with the hand-off views of all three configurations, has not been run.
-  The 1.4 GHz layouts of both kits were rebuilt byte for byte from the
-  grade's commit (item 7 above and ``ci-86fb6dd.rst``), but not signed off
-  again from it.
+* This record's sign-off runs were made on the layouts of commit 86fb6dd,
+  not from one clean clone with the 1.4 GHz configurations; release 1.3
+  did that (``release-1.3.rst``), with the same layouts byte for byte.
 * The grade's top meets setup alone by 10.9 ps and flat by 12.2 ps, and its
   hold at FF by 9.6 ps flat. The estimates on the global routes read the
   drive-code outputs 50 to 60 ps short of what they end at, so the route

@@ -80,6 +80,12 @@ flow, grade lane            86fb6dd     detail route   +31.6 ps   0         +8.5
 flow, grade top             86fb6dd     detail route   +4.8 ps    0         +12.3 ps   18        0      184,876 um2
 sign-off, grade lane        86fb6dd     sign-off PASS  +34.5 ps   0         +10.4 ps   0         0      25,471 um2
 sign-off, grade top         86fb6dd     sign-off OPEN  +10.9 ps   0         +12.1 ps   0         0      184,876 um2
+sign-off, lane              4f36e5e     sign-off PASS  +85.0 ps   0         +9.0 ps    0         0      25,471 um2
+sign-off, top               4f36e5e     sign-off OPEN  +60.6 ps   0         +13.0 ps   0         0      184,876 um2
+sign-off, lane, kit update  4f36e5e     sign-off PASS  +55.0 ps   0         +10.6 ps   0         0      25,471 um2
+sign-off, top, kit update   4f36e5e     sign-off OPEN  +55.1 ps   0         +13.4 ps   0         0      184,876 um2
+sign-off, grade lane        4f36e5e     sign-off PASS  +34.5 ps   0         +10.4 ps   0         0      25,471 um2
+sign-off, grade top         4f36e5e     sign-off OPEN  +10.9 ps   0         +12.1 ps   0         0      184,876 um2
 ==========================  ==========  =============  =========  ========  =========  ========  =====  ============
 
 From commit 4efd523 on, repair keeps the setup reserve for the late kit
@@ -155,11 +161,17 @@ Records
   that decided its clock-pin repair and its repair on the global routes,
   and the whole sign-off of both its levels on the layouts of commit 86fb6dd.
 * ``ci-86fb6dd.rst``: the CI run with the grade's flow as a third list.
+* ``release-1.3.rst``: release 1.3, the 1.4 GHz block of release 1.2 and
+  the 1.5 GHz grade from one commit, 4f36e5e: the grade's trial by path
+  group, the runs that decided something, the whole ``make signoff`` on a
+  clean clone, the final layouts against release 1.2's and the grade
+  against release 1.2's updated kit.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded in the
 whole runs of release 1.2 (commit dbf5c91), for ``rast_lane``,
 ``lorcha_rast``, ``rast_lane_kit`` and ``lorcha_rast_kit``, and in the whole
 runs of the 1.5 GHz grade on the layouts of commit 86fb6dd, for
-``rast_lane_1500`` and ``lorcha_rast_1500``. The command writes that file
-and checks later runs against it, and its format has no room for a commit,
-so the commit is named here.
+``rast_lane_1500`` and ``lorcha_rast_1500``. The release 1.3 run (commit
+4f36e5e) recorded all six again with the same figures, so the file did not
+change. The command writes that file and checks later runs against it, and
+its format has no room for a commit, so the commit is named here.
