@@ -10,16 +10,18 @@ codes to the modulator link from its north edge. The ports, handshakes and
 register map are given in the LORCHA-RAST interfaces document, and the
 behaviour behind them in the LORCHA-RAST specification.
 
-Release 1.2 (commit dbf5c91) went through a whole run of ``make signoff``
-on a clean clone, whose record is the run record *Release 1.2*.
-The lane gives SIGNOFF PASS on the installed kit and SIGNOFF PASS on the
-updated one. The top passes every check of its whole sign-off but the mutant
-check on the installed kit, and passes every check but the mutant check on the updated one, so the block is
-not signed off. Release 1.2 changes the top's layout alone, by the
-design-rule repairs after the clock tree and the output timing of its
-repairs; the lane's layouts, the pins and the outlines are those of release
-1.0 (commit 9a3f942). Figures below come from the release 1.2 run unless they
-name another.
+Release 1.3 (commit 4f36e5e) went through a whole run of ``make signoff``
+on a clean clone, with the hand-off views of all three configurations,
+whose record is the run record *Release 1.3*. It holds the 1.4 GHz block of
+release 1.2 (commit dbf5c91), whose final layouts of both levels on both
+kits it rebuilt byte for byte, and the 1.5 GHz grade (section *1.5 GHz
+grade* below). The lane gives SIGNOFF PASS on the installed kit, on the
+updated one and at 1.5 GHz. The top passes every check of its whole
+sign-off but the mutant check in all three, so the block is not signed off.
+The lane's layouts, the pins and the outlines are those of release 1.0
+(commit 9a3f942) at 1.4 GHz, and the grade keeps the same pins and
+outlines. Figures below come from the release 1.3 run unless they name
+another; at 1.4 GHz they equal release 1.2's.
 
 Outline
 -------
@@ -156,7 +158,7 @@ Level              Share       Installed kit         Updated kit
 ``lorcha_rast``    2.5%        2.14%, VDD            2.15%, VDD
 =================  ==========  ====================  ====================
 
-With the sustained workload's activity at TT the release run gives a lane
+With the sustained workload's activity at TT the release 1.3 run gives a lane
 105.6 mW and the block 475.7 mW, and 105.9 mW and 477.2 mW after
 the kit update. The SRAMs' power comes from their Liberty power and the limits'
 macro figures (4 mW for a 256x64, 3 mW for a 128x64 and 6 mW for a 256x128
@@ -213,7 +215,7 @@ port hold ECO, so it holds with either reference (15.7 ps at FF in flat
 timing on those layouts). The top's repairs time the drive codes and
 ``trap_ready`` from a clock edge 429 ps late at SS, and the kit update's
 ECO from one 442 ps late, flat timing's reference arrival on each kit, with
-no common-path credit. In the release 1.2 run flat timing gave +54.7 ps of
+no common-path credit. In the release 1.3 run flat timing gave +54.7 ps of
 setup at SS and +11.4 ps of hold at FF, and +48.8 ps and +11.6 ps after the
 kit update.
 
@@ -333,7 +335,7 @@ to each other. Lengths and ports are unchanged by the second stitch, which
 picks each chain's last flip-flop again, off any synchronizer's first stage.
 The order of each chain is in the final netlist, and
 ``build/LEVEL/reports/scan_chains.txt`` gives the first and last flip-flop
-of each chain. In the release run the scan shift simulation passed through
+of each chain. In the release 1.3 run the scan shift simulation passed through
 all 84 chains, and timing was met in both modes.
 
 Programming the configuration ring
@@ -563,9 +565,10 @@ the grade's hand-off views          ``make handoff-1500``           ``build/hand
 the grade's sign-off and checks     ``make signoff-1500``           ``build/signoff``
 ==================================  ==============================  ========================
 
-The figures below come from the whole sign-off runs of the grade's levels
-on the layouts of commit 86fb6dd, recorded in ``runs/signoff.csv``, and the
-run record *1.5 GHz grade*. Release 1.2's updated kit is given beside them.
+The figures below come from the release 1.3 run (run record *Release
+1.3*), whose grade layouts are byte for byte those of commit 86fb6dd in the
+run record *1.5 GHz grade*. The 1.4 GHz block's updated kit, from the same
+run, is given beside them.
 
 .. list-table::
    :header-rows: 1
@@ -574,7 +577,7 @@ run record *1.5 GHz grade*. Release 1.2's updated kit is given beside them.
    * - Figure
      - ``rast_lane_1500``
      - ``lorcha_rast_1500``
-     - Release 1.2, updated kit (lane / top)
+     - 1.4 GHz, updated kit (lane / top)
    * - Verdict
      - SIGNOFF PASS
      - SIGNOFF OPEN, on the mutant check alone
@@ -597,7 +600,7 @@ run record *1.5 GHz grade*. Release 1.2's updated kit is given beside them.
      - 225 / 537 ps
    * - Power at TT on the workload
      - 112.9 mW
-     - 509.6 mW
+     - 509.5 mW
      - 105.9 / 477.2 mW
    * - Static IR drop (share)
      - 0.484% (0.5%)

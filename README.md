@@ -11,79 +11,126 @@ top level, `lorcha_rast`, holding four copies of the hardened partition
 
 ![Top level after routing, lanes along the north edge](runs/img/lorcha_rast_release_1.2.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit dbf5c91. `make signoff handoff handoff-kit` ran whole
-on a clean clone of it with an empty `build/` (`runs/release-1.2.rst`),
-through the whole sign-off of both levels on both kits, flat timing, the
-four-state and scan-shift simulations, the floorplan, banned-cell and
-routed-figure checks, the design-rule headroom reports and the hand-off
-views of both kits. Every figure below comes from that run unless its row
-names another. CI passed on the release commit in 22.3 minutes
-(`runs/ci-dbf5c91.rst`). Against release 1.1 (commit 5f721d9) it changes how
-the flow keeps design rules: the clock-tree and global-route stages repair
-slew, capacitance and fanout after their timing repairs with 33% of each
-limit in hand, the kit update's ECO repairs them on the updated extraction
-before its timing repair and stops if a pin is left over a limit, and the
-top's repairs time its drive-code outputs and `trap_ready` from flat
-timing's reference. The RTL, the testbench and the lane's layouts on both
-kits are release 1.1's, which are release 1.0's.
+Release 1.3 is commit 4f36e5e. `make signoff handoff handoff-kit
+handoff-1500` ran whole on a clean clone of it with an empty `build/`
+(`runs/release-1.3.rst`): both levels to GDS on the installed kit, the kit
+update's ECO of both, and both levels of the 1.5 GHz grade on the updated
+kit, each with its whole sign-off and the project's own checks (flat
+timing, the four-state and scan-shift simulations, the floorplan,
+banned-cell and routed-figure checks and the design-rule headroom), and the
+hand-off views of all three. Every figure below comes from that run unless
+its row names another. CI passed on a clean clone of the release commit in
+27.4 minutes.
 
-| Level | Installed kit | Updated kit (ECO) |
-|---|---|---|
-| `rast_lane` | **SIGNOFF PASS**, signed off | **SIGNOFF PASS**, signed off |
-| `lorcha_rast` | **SIGNOFF OPEN**, 28 checks pass, open on mutants alone, not signed off | **SIGNOFF OPEN**, 29 checks pass, open on mutants alone, not signed off |
+Release 1.3 adds the 1.5 GHz grade and leaves the 1.4 GHz block as it was:
+its RTL (frozen at commit 12191cb), its testbench and the final layouts of
+both levels on both kits are byte for byte release 1.2's (commit dbf5c91,
+`runs/release-1.2.rst`). The grade is the same RTL and testbench at a `clk`
+period of 666 ps, built on the updated kit from synthesis on with no banned
+cell, with the 1.4 GHz design's outline, ports, pin shapes, pin order and
+macro placements, so it takes the same place in the chip's floorplan.
 
-The design as a whole is **not signed off**: the top's mutant check catches
-24 of 30 mutants where 26 are needed, on both kits. No survivor changes an
-output of the top in any cycle of the testbench, five of the six are proved
-unreachable under the specification's input rules (`make formal`), and the
-pair left reaches only a lane output while its valid is low
+| Level | 1.4 GHz, installed kit | 1.4 GHz, updated kit (ECO) | 1.5 GHz grade, updated kit |
+|---|---|---|---|
+| `rast_lane` | **SIGNOFF PASS**, signed off | **SIGNOFF PASS**, signed off | **SIGNOFF PASS** (`rast_lane_1500`), signed off |
+| `lorcha_rast` | **SIGNOFF OPEN**, 28 checks pass, open on mutants alone, not signed off | **SIGNOFF OPEN**, 29 checks pass, open on mutants alone, not signed off | **SIGNOFF OPEN** (`lorcha_rast_1500`), 29 checks pass, open on mutants alone, not signed off |
+
+The design as a whole is **not signed off** at either grade: the top's
+mutant check catches 24 of 30 mutants where 26 are needed, in all three
+configurations, which share the RTL and the testbench. No survivor changes
+an output of the top in any cycle of the testbench, five of the six are
+proved unreachable under the specification's input rules (`make formal`),
+and the pair left reaches only a lane output while its valid is low
 (`runs/mutants.rst`). The sign-off command does not count those proofs, so
-the item stays in `signoff/pending`. Release 1.1's failure on the updated
-top, lane 2's `scan_out[17]` net at 331.9 ps of slew against 320 ps, is gone:
-the tree stage's timing repair had taken out the slew buffer that placement
-put on that net, and no later stage repaired design rules. The worst
-signal net of the updated top now stands at 231.7 ps. The RTL is frozen at
-commit 12191cb (`runs/rtl-freeze.rst`).
+the items stay in `signoff/pending`.
 
-## 1.5 GHz grade
+At 16 spots a cycle the block renders **22.4 G spots a second at 1.4 GHz
+and 24.0 G at 1.5 GHz**.
 
-The 1.5 GHz grade builds both levels again at a `clk` period of 666 ps, from
-the same frozen RTL and testbench, on the updated kit from synthesis on and
-with no banned cell, in `build/g1500` (`make grade-flow`). Its outline, pins,
-pin shapes and pin order and its macro placements are the 1.4 GHz design's,
-so it takes the same place in the chip's floorplan. The period is set once,
-in `constraints/grades.toml`, and the budgets that follow are in the
-specification's timing plan. At 16 spots a cycle the block renders 22.4 G
-spots a second at 1.4 GHz and 24.0 G at 1.5 GHz.
+## Targets and results, 1.4 GHz
 
-The grade's levels were signed off whole on the layouts of commit 86fb6dd
-(`runs/grade-1500.rst`, recorded in `runs/signoff.csv`). A release that
-builds and signs off all three configurations from one commit on a clean
-clone (release 1.3) has not been run yet.
+Timing and power that touch the SRAMs rest on their typical views and are
+estimates.
 
-| Level | 1.5 GHz grade, commit 86fb6dd |
-|---|---|
-| `rast_lane_1500` | **SIGNOFF PASS**, signed off |
-| `lorcha_rast_1500` | **SIGNOFF OPEN**, 29 checks pass, open on mutants alone (24 of 30, the same six survivors as `lorcha_rast`), not signed off |
+| Target | Specification | Measured (release 1.3, commit 4f36e5e) |
+|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 714 ps, setup slack >= 0 | lane +85.0 ps, top +60.6 ps |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | lane +9.0 ps, top +13.0 ps |
+| Both modes, `func` and `shift` | met | met at both levels |
+| Flat timing across both levels, both modes | >= 0 | setup +54.7 ps at SS, hold +11.4 ps at FF |
+| Setup reserve for the late kit update | lane 65 ps, top 30 ps at SS | lane +85.0 ps, top +60.6 ps |
+| Spots per cycle | >= 15.8 | 16.0 (bench `workload`) |
+| Spots per second | | 22.4 G |
+| Standard cells | about 290,000 | 287,266 synthesized (4 x 65,660 + 24,626); 325,363 placed and routed (4 x 72,357 + 35,935), 346,749 with tap and end cells |
+| SRAMs | 40 | 40 (9 a lane, 4 at the top) |
+| Utilization at the floorplan | 62% at both levels | lane 62.0%, top 61.9% (synthesis of commit 12191cb, `runs/rtl-freeze.rst`) |
+| Die area (frozen outline) | lane <= 26,170 um2, top <= 186,923 um2 | 26,169.6 and 186,922.7 um2 |
+| Aspect ratio | about 2.5:1 | 671.5 x 278.4 um, 2.41:1 |
+| Channels between lanes | <= 12 um | 10.01 to 10.06 um |
+| Monitor keep-out, 20 x 20 um | no cell, macro or signal wire | held |
+| Routing layers | lane M1 to M6, top to M7, M8 and M9 supply | held |
+| SLVT share | <= 25% per level | lane 6.5%, top 5.3% (route stage) |
+| Clock-pin slew at TT | <= 60 ps | lane 36.8 ps, top 33.3 ps |
+| Scan chains | <= 1,000 flops, one domain | 84 chains, longest 915, shift passes in all |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.45%, top 2.14% (estimates) |
+| Power at TT on the workload | | lane 105.6 mW, block 475.7 mW (estimates) |
+| DRC and LVS | no error beyond a stock block's | both levels pass |
+| Equivalence of the final netlists | proved | both levels proved |
+| Late kit update | no banned cell, targets met on the new extraction, outline, pins and macros unchanged | lane 1,088 and top 12 cells swapped, 0 left; updated lane setup +55.0 ps, hold +10.6 ps; updated top setup +55.1 ps, hold +13.4 ps; flat setup +48.8 ps and hold +11.6 ps; frozen check passes; worst signal-net slew of the updated top 231.7 ps, 27.6% under the limit |
+| Mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 19 of 20; top 24 of 30 (open) and 18 of 20 |
+| Coverage | 90% of lines and branches | lane 99.8% and 99.3%, top 99.5% and 98.5% |
 
-| Target | Specification | Measured (grade, commit 86fb6dd) |
+The placed and routed counts are sign-off's, without tap, end and fill
+cells. Of the cells added after synthesis at the top, hold buffers are
+1,901, the clock tree 979 and repeaters and slew buffers 7,861; a lane
+keeps 1,854, 560 and 4,501. Every sign-off figure of the release run at
+1.4 GHz equals release 1.2's, since the layouts are the same files;
+`runs/release-1.2.rst` gives how release 1.2 changed the top against
+release 1.1 and why.
+
+## Targets and results, 1.5 GHz grade
+
+The grade's period is set once, in `constraints/grades.toml`, and the
+budgets that follow from it are in the specification's timing plan
+(`make grade-flow` builds it in `build/g1500`). Timing and power that touch
+the SRAMs are estimates, as above, and the SRAMs' powers in the grade's
+limits are the 1.4 GHz figures scaled by frequency.
+
+| Target | Specification | Measured (release 1.3, commit 4f36e5e) |
 |---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 666 ps, setup slack >= 0 | lane +34.5 ps, top +10.9 ps |
 | Hold at SS and FF, 8 ps uncertainty | >= 0 | lane +10.4 ps, top +12.1 ps |
 | Both modes, `func` and `shift` | met | met at both levels |
-| Flat timing across both levels, both modes | >= 0 | setup +12.2 ps at SS, hold +9.6 ps at FF |
-| Drive codes from the mean clock arrival | 666 - 355 - 20 = 291 ps | met (flat and top alone) |
+| Flat timing across both levels, both modes | >= 0 | setup +12.2 ps at SS, hold +9.6 ps at FF (shift: setup +261.2 ps, hold +9.6 ps) |
+| Drive codes from the mean clock arrival | 666 - 355 - 20 = 291 ps | met, flat and at the top alone |
+| Spots per cycle | >= 15.8 | 16.0 (bench `workload` at 666 ps) |
+| Spots per second | | 24.0 G |
 | Banned cells of the updated kit | none | 0 at either level |
 | Outline, ports, pin shapes, pin order | as the 1.4 GHz design | frozen check passes at both levels |
+| Macro placements | as the 1.4 GHz design | unchanged, none moved |
+| Standard cells | | 67,428 and 24,681 synthesized; 74,754 and 36,926 placed and routed |
+| Die area | lane <= 26,170 um2, top <= 186,923 um2 | 26,169.6 and 186,922.7 um2 |
 | SLVT share | <= 25% per level | lane 4.8%, top 5.2% (route stage) |
 | Clock-pin slew at TT | <= 60 ps | lane 32.7 ps, top 36.9 ps |
+| Port skew at the top | <= 30 ps | 27.2 ps |
 | Static IR drop | 0.5% lane, 2.5% top | lane 0.484%, top 2.29% (estimates) |
-| Power at TT on the workload | | lane 112.9 mW, block 509.6 mW (estimates) |
-| Standard cells | | 67,428 and 24,681 synthesized; 74,754 and 36,926 placed and routed |
-| Spots per cycle | >= 15.8 | 16.0 (bench `workload` at 666 ps) |
+| Power at TT on the workload | | lane 112.9 mW, block 509.5 mW (estimates) |
 | DRC, LVS, equivalence | as for the 1.4 GHz design | pass at both levels |
+| Scan chains | as the 1.4 GHz design | 84 chains, shift passes in all |
+| Mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 19 of 20; top 24 of 30 (open) and 18 of 20 (the 1.4 GHz RTL and bench) |
+| Coverage | 90% of lines and branches | lane 99.8% and 99.3%, top 99.5% and 98.5% |
+
+Against the 1.4 GHz block on the updated kit in the same run, the grade
+gives up 20.5 ps of setup in the lane, 44.2 ps at the top alone and 36.6 ps
+flat, places 1,309 more cells in a lane and 979 more at the top, and draws
+about 7% more power, as its SRAM powers are scaled by frequency
+(`runs/release-1.3.rst`). Its nearest figures to a limit are the top's port
+skew, 27.2 of 30 ps, and its setup alone, +10.9 ps. A probe with the
+coupling capacitance counted 1.5 times finds the grade's top short by
+6.6 ps on the trapezoid inputs, where the 1.4 GHz top keeps 28.8 ps;
+crosstalk is not analysed by the sign-off (the specification's timing plan).
 
 The grade's clock tree needed one change from the 1.4 GHz flow: on the
 updated kit's wires 131 of the top's clock pins came out over the flow's
@@ -93,50 +140,6 @@ buffer halfway along its wire instead, and each SRAM's clock pin a strong
 one at the pin. The top's setup repair on the global routes also goes on to
 the ends within reach when the drive-code outputs, timed from flat timing's
 reference on estimated wires, look out of reach.
-
-## Targets and results
-
-Timing and power that touch the SRAMs rest on their typical views and are
-estimates.
-
-| Target | Specification | Measured (release 1.2, commit dbf5c91) |
-|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 714 ps, setup slack >= 0 | lane +85.0 ps, top +60.6 ps |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | lane +9.0 ps, top +13.0 ps |
-| Both modes, `func` and `shift` | met | met at both levels |
-| Flat timing across both levels, both modes | >= 0 | setup +54.7 ps at SS, hold +11.4 ps at FF |
-| Setup reserve for the late kit update | lane 65 ps, top 30 ps at SS | lane +85.0 ps, top +60.6 ps |
-| Spots per cycle | >= 15.8 | 16.0 (bench `workload`) |
-| Standard cells | about 290,000 | 287,266 synthesized (4 x 65,660 + 24,626); 325,363 placed and routed (4 x 72,357 + 35,935), 346,749 with tap and end cells |
-| SRAMs | 40 | 40 (9 a lane, 4 at the top) |
-| Utilization at the floorplan | 62% at both levels | lane 62.0%, top 61.9% (synthesis of commit 12191cb, `runs/rtl-freeze.rst`) |
-| Die area (frozen outline) | lane <= 26,170 um2, top <= 186,923 um2 | 26,169.6 and 186,922.7 um2 |
-| Aspect ratio | about 2.5:1 | 671.5 x 278.4 um, 2.41:1 |
-| Channels between lanes | <= 12 um | 10.01 to 10.06 um |
-| Monitor keep-out, 20 x 20 um | no cell, macro or signal wire | held |
-| Routing layers | lane M1 to M6, top to M7, M8 and M9 supply | held |
-| SLVT share | <= 25% per level | lane 6.5%, top 5.3% (the release's route stage) |
-| Clock-pin slew at TT | <= 60 ps | lane 36.8 ps, top 33.3 ps |
-| Scan chains | <= 1,000 flops, one domain | 84 chains, longest 915, shift passes in all |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.45%, top 2.14% (estimates) |
-| DRC and LVS | no error beyond a stock block's | both levels pass |
-| Equivalence of the final netlists | proved | both levels proved |
-| Late kit update | no banned cell, targets met on the new extraction, outline, pins and macros unchanged | lane 1,088 and top 12 cells swapped, 0 left; updated lane setup +55.0 ps, hold +10.6 ps; updated top setup +55.1 ps, hold +13.4 ps; flat setup +48.8 ps and hold +11.6 ps; frozen check passes; worst signal-net slew of the updated top 231.7 ps, 27.6% under the limit |
-| Mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 19 of 20; top 24 of 30 (open) and 18 of 20 |
-| Coverage | 90% of lines and branches | lane 99.8% and 99.3%, top 99.5% and 98.5% |
-
-The placed and routed counts are sign-off's, without tap, end and fill
-cells. Of the cells added after synthesis at the top, hold buffers are
-1,901 (1,835 in release 1.1), the clock tree 979 (979) and repeaters and
-slew buffers 7,861 (7,708); a lane keeps 1,854, 560 and 4,501. Against
-release 1.1 flat setup rose from +51.4 to +54.7 ps (+44.5 to +48.8 ps on the
-updated kit) and global route overflow fell from 34 to 32 edges. Placed
-cells rose from 35,704 to 35,935, cell area from 5,924.0 to 5,941.0 um2,
-and the top's own setup slack fell from +61.1 to +60.6 ps, on an input-stage
-carry chain that now ends in a hold buffer, while its hold rose from +12.9
-to +13.0 ps. On the updated kit the top's setup fell from +57.1 to +55.1 ps
-on the same chain, and its hold rose from +13.3 to +13.4 ps;
-`runs/release-1.2.rst` gives the whole comparison and the causes.
 
 ## Building
 
@@ -157,8 +160,9 @@ kits. `.ci/run` installs what it needs and calls it. A clean clone of
 commit 86fb6dd passed in 28.2 minutes with CI's own PATH and an empty home
 folder, at low priority beside the grade's sign-off, and a clean clone of
 commit da09a55 in 27.5 minutes on an otherwise idle machine
-(`runs/ci-86fb6dd.rst`). A clean clone of the release 1.2 commit dbf5c91
-passed in 22.3 minutes, before the grade was added (`runs/ci-dbf5c91.rst`).
+(`runs/ci-86fb6dd.rst`), and CI passed on the release 1.3 commit 4f36e5e
+in 27.4 minutes. A clean clone of the release 1.2 commit dbf5c91 passed in
+22.3 minutes, before the grade was added (`runs/ci-dbf5c91.rst`).
 `make signoff` rebuilds both levels to GDS and runs the whole sign-off of
 the lane, then of the top, the project's own checks, the design-rule
 headroom reports, the whole sign-off of both updated levels, and then the
