@@ -956,8 +956,84 @@ def build_reset_ring():
     case.ring_read(model.TOP_NODE, model.TOP_WORDS_ACCEPTED, case.words_since_reset & 0xFFFF)
     case.ring_read(model.lane_node(2), model.LANE_BANDS_DECIDED, case.bands_since_reset)
     case.ring_wait()
+
+    # Lane 0's switch to C falls in the core cycle after the first one in which the top could take N,
+    # the second cycle of the pending table's two-cycle path to the drive maps. N writes C's table and
+    # N + 1 changes profiles only, so that a table loaded too early cannot end the run here, before the
+    # next part checks the tables.
+    cut_commit_part(case, rng, CUT_TIMED_COLUMN, same_table=True)
+
+    # every lane's switch to C about 200 core cycles after the top could take N
+    cut_commit_part(case, rng, CUT_EARLY_COLUMN, same_table=False)
     case.finish()
     return case
+
+
+# A ring reset cuts commit C after every node has copied it. The stream keeps every lane busy, so each
+# lane still holds C in its pending bank when the reset ends. N enters in the first ring cycle that
+# ring_in_ready allows, with the lane staging at its defaults, and N + 1 right after N returns. Every
+# lane must switch to C at band CUT_BAND with C's table, and to N and then N + 1 in later bands, each
+# with its own table. The columns at which C is committed were set in simulation for the ring clock
+# that the testbench derives for this run.
+CUT_BAND = 13
+CUT_BANDS = 18
+CUT_RESET_AFTER = 22
+CUT_EARLY_COLUMN = 60
+CUT_TIMED_COLUMN = 302
+
+
+def cut_commit_part(case, rng, column, same_table):
+    case.new_part()
+    case.write_config([random_config(rng) for _ in range(model.LANES)])
+    case.commit()
+    bands = [random_band(rng, 500, 600) for _ in range(CUT_BANDS)]
+    case.send(frame(bands))
+
+    # N's two table entries, on the defaults that the ring reset leaves
+    table_n = list(model.default_table())
+    for q in rng.sample(range(6, model.GRAY_LEVELS), 2):
+        table_n[q] = (table_n[q] + rng.randrange(40, 200)) % 256
+    configs_c = [random_config(rng) for _ in range(model.LANES)]
+    if same_table:
+        configs_c = [model.Config(c.profile, c.norm, c.split, table_n) for c in configs_c]
+    case.write_config(configs_c)
+    case.ring_wait()
+
+    case.wait_out(CUT_BAND - 1, column)
+    case.commit(CUT_BAND - 1, CUT_BAND + 1, wait=False)
+    # the wait for the entry ends one ring cycle after it
+    case.op(OP_WAIT_RING_TAKEN)
+    case.wait_ring(CUT_RESET_AFTER - 1)
+    case.ring_reset_on(rng.randrange(2000, RING_PS - 2000))
+    case.wait_ring_periods(RING_RESET_MIN)
+    case.ring_reset_off()
+
+    # held at the ring input until ring_in_ready rises
+    case.write_top(model.Config(table=table_n))
+    case.commit(CUT_BAND, CUT_BAND + 2, after=True)
+
+    if same_table:
+        for lane in range(model.LANES):
+            profile = list(model.default_profile())
+            profile[12] = 5 + lane
+            if lane < 2:
+                profile[7] = 1
+            case.write_lane(lane, model.Config(profile=profile))
+    else:
+        table = list(table_n)
+        for q in range(6):
+            table[q] = (table[q] + 1 + rng.randrange(255)) % 256
+        case.write_top(model.Config(table=table))
+    case.commit(CUT_BAND + 1, CUT_BAND + 3, after=True, wait=False)
+    case.ring_wait()
+    case.done()
+    case.read_staged()
+
+    # The first part's cut commit may have been applied or not in each lane, and every later one was.
+    for lane in range(model.LANES):
+        case.ring_read(model.lane_node(lane), model.LANE_COMMITS_APPLIED, case.commits_since_reset - 1,
+                       case.commits_since_reset)
+    case.ring_wait()
 
 
 def build_reset_both():
