@@ -292,9 +292,11 @@ for both together, from any state.
 Words already on the ring when a core reset begins continue and return, but
 a commit on the ring during a core reset is applied in no node. After a core
 reset the host needs only a commit, since the staged values are kept. After
-a ring reset the host writes the configuration again and commits it. That
-commit also brings the lanes' tables back in step with their profiles when
-the ring reset cut a commit.
+a ring reset the host writes the configuration again and commits it. When
+the ring reset cut a commit, a lane that had copied it still activates it at
+its next band start, with the table of the same commit, and the host's next
+commit stays on the ring until every such lane has done so. The trapezoid
+stream must therefore keep running for that commit to return.
 
 Scan
 ----

@@ -74,6 +74,8 @@ Port                   Dir  Width       Clock           Meaning
 ``lvl_band_start``     out  1           ``clk``         the column is column 0 of a band
 ``lvl_switch``         out  1           ``clk``         a newly activated configuration starts here, also
                                                         with ``lvl_valid`` = 0 as a token
+``lvl_pending``        out  1           ``clk``         the lane holds a configuration whose ``lvl_switch``
+                                                        has not yet left it
 ``lvl_level``          out  6R (24)     ``clk``         row *i*'s level at [6i+5:6i]
 ``ring_in_valid``      in   1           ``ring_clk``    a word from the previous node
 ``ring_in_data``       in   32          ``ring_clk``    ring word from the previous node
@@ -196,7 +198,7 @@ Output                  Level              Value while its valid is 0
 ======================  =================  ====================================================
 
 ``trap_ready``, ``ring_in_ready``, ``dc_valid``, ``ring_out_valid`` and the
-lane's ``lvl_valid`` and ``lvl_switch`` are flags with a value in every cycle,
+lane's ``lvl_valid``, ``lvl_switch`` and ``lvl_pending`` are flags with a value in every cycle,
 given in the handshakes above and in the resets below.
 
 Register map
@@ -361,10 +363,10 @@ commit on the ring during a core reset     every node in reset forwards it witho
                                            nowhere, and the pending banks hold the defaults after the reset
 commit on the ring during a ring reset     discarded. Each node's pending bank holds its earlier value, that
                                            commit's staged values, or the defaults, and the activation
-                                           counters show which lanes activated a configuration. The top
-                                           stops waiting for the drive maps, so a lane that copied the
-                                           commit may map its levels with a table that does not match its
-                                           profile until the next commit that it applies
+                                           counters show which lanes activated a configuration. A lane
+                                           that copied the commit activates it at its next band start with
+                                           the table that the top copied for it, and the next commit waits
+                                           at the top's node until every such lane has done so
 first cycle after a reset                  ``ring_in_ready`` is still 0, and a word offered then is ignored.
                                            The first word taken after ``ring_in_ready`` rises executes
                                            normally

@@ -671,9 +671,10 @@ ring cycle.
 A node's core side accepts the request only when its pending bank is free. A
 lane's pending bank is free when no earlier pending configuration waits to
 become active and no switch flag is still in the lane, that is, once the
-previous ``lvl_switch`` has left the lane. The top's pending bank, in
-``rast_calib``, is free once every drive map has loaded the previous pending
-table and the input has loaded the previous lane enables. Because the top's
+previous ``lvl_switch`` has left the lane, and the lane shows it busy on
+``lvl_pending``. The top's pending bank, in ``rast_calib``, is free once every
+drive map has loaded the previous pending table, no lane's ``lvl_pending`` is
+high and the input has loaded the previous lane enables. Because the top's
 node is first on the ring and forwards only after its own copy, the top's
 pending bank holds the new table before any lane copies its part of the same
 commit. A commit's trip takes 26 ring cycles in simulation when every pending
@@ -784,11 +785,12 @@ again and commits it.
 ``rast_calib`` also takes the ring reset. A lane that had not copied a commit
 when the ring reset cut it will never switch to it, so the ring reset ends the
 top's wait for every drive map to load the previous table. A lane that had
-copied the cut commit still switches at its next band start, and its drive
-map then loads the table that the top's pending bank holds at that moment,
-which may already belong to a later commit. After a ring reset that cut a
-commit, a lane may therefore map its levels with a table that does not match
-its profile until the next commit that it applies.
+copied the cut commit still switches at its next band start. Its
+``lvl_pending`` output is high until that switch has left the lane, and the
+top accepts no commit while any lane's ``lvl_pending`` is high, so its drive
+map loads the table that the top copied for the same commit. The next commit
+waits at the top's node until then, which needs the trapezoid stream to reach
+that lane's next band start or to leave the lane idle.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -1125,16 +1127,16 @@ The pending calibration table in ``rast_calib`` reaches the active tables of
 the four drive maps along the south strip, about 500 um. That path is timed
 as a two-cycle multicycle path. The pending table changes only in the cycle
 after a commit is accepted at the top, and no drive map loads it within the
-two cycles after that. Every drive map has applied the previous table before
-a commit is accepted, and a lane switches to the new table only after the
-commit word has travelled the ring to that lane and the lane has copied it,
-tens of core cycles later. The one exception follows a ring reset that cut a
-commit, which ends the wait for the drive maps (see the section on resets). A
-lane that copied the cut commit may then switch within two cycles of a later
-commit's acceptance, and its drive map may load a table that mixes the two.
-That is one more case of a table that does not match the lane's profile until
-the next commit. An assertion in ``rast_calib`` checks in every simulation
-that no drive map loads the pending table in the cycle after it changes.
+two cycles after that. A drive map loads the table one cycle after its lane's
+``lvl_switch``, and the lane's ``lvl_pending`` is high until that
+``lvl_switch`` has left the lane. ``lvl_pending`` reaches the acceptance in
+``rast_calib`` through the drive map's register and one more, so the last
+load for an earlier commit comes at least three cycles before the table
+changes, with or without a ring reset. The load for the new commit follows
+only after the commit word has travelled the ring to that lane and the lane
+has copied it, tens of core cycles later. An assertion in ``rast_calib``
+checks in every simulation that no drive map loads the pending table in the
+cycle after it changes.
 
 At most 25% of the cells at each level are SLVT. The base design stays a few
 points below that, about 20%, so that the late kit update can still upsize.

@@ -71,7 +71,7 @@ place_pin_row [ports_in_order {ring_clk ring_rst_n ring_in_valid ring_in_data* r
 place_pin_row [ports_in_order {rst_n trap_valid trap_data* trap_ready}] \
   $lane_pin_layer south [lane_x 0.30] [lane_x 0.57] $pitch $offset
 place_pin_row [ports_in_order {clk}] $lane_pin_layer south [lane_x 0.585] [lane_x 0.585] $pitch $offset
-place_pin_row [ports_in_order {lvl_valid lvl_band_start lvl_switch lvl_level*}] \
+place_pin_row [ports_in_order {lvl_valid lvl_band_start lvl_switch lvl_pending lvl_level*}] \
   $lane_pin_layer south [lane_x 0.72] [lane_x 0.85] $pitch $offset
 place_pin_row [ports_in_order {scan_en test_mode scan_in* scan_out*}] \
   $lane_pin_layer south [lane_x 0.87] [lane_x 0.99] $pitch $offset

@@ -23,7 +23,8 @@ endmodule
 """
 TOP_PORTS = [("trap_ready", None), ("dc_valid", None), ("dc_band_start", None), ("ring_in_ready", None),
              ("ring_out_valid", None), ("ring_out_data", "ring_out_valid"), ("scan_out", None)]
-LANE_PORTS = [("lvl_valid", None), ("lvl_band_start", None), ("lvl_switch", None), ("lvl_level", "lvl_valid"),
+LANE_PORTS = [("lvl_valid", None), ("lvl_band_start", None), ("lvl_switch", None), ("lvl_pending", None),
+              ("lvl_level", "lvl_valid"),
               ("trap_ready", None), ("ring_out_valid", None), ("ring_out_data", "ring_out_valid"),
               ("ring_in_ready", None)]
 

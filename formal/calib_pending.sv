@@ -8,6 +8,7 @@ module calib_pending #(
   input logic         commit_request,
   input logic [515:0] staged,
   input logic [3:0]   table_applied,
+  input logic [3:0]   lane_pending,
   input logic         enable_loaded
 );
 
@@ -20,14 +21,16 @@ module calib_pending #(
   rast_calib original (
     .clk (clk), .rst_n (rst_n), .ring_rst_n (ring_rst_n), .test_enable (test_enable),
     .commit_request (commit_request), .commit_accept (commit_accept[0]), .staged (staged),
-    .table_applied (table_applied), .enable_loaded (enable_loaded), .pending_table (pending_table[0]),
+    .table_applied (table_applied), .lane_pending (lane_pending), .enable_loaded (enable_loaded),
+    .pending_table (pending_table[0]),
     .lane_enable (lane_enable[0]), .enable_update (enable_update[0]), .commits_applied (commits_applied[0])
   );
 
   rast_calib_mutant mutant (
     .clk (clk), .rst_n (rst_n), .ring_rst_n (ring_rst_n), .test_enable (test_enable),
     .commit_request (commit_request), .commit_accept (commit_accept[1]), .staged (staged),
-    .table_applied (table_applied), .enable_loaded (enable_loaded), .pending_table (pending_table[1]),
+    .table_applied (table_applied), .lane_pending (lane_pending), .enable_loaded (enable_loaded),
+    .pending_table (pending_table[1]),
     .lane_enable (lane_enable[1]), .enable_update (enable_update[1]), .commits_applied (commits_applied[1])
   );
 

@@ -27,6 +27,7 @@ module lane_ctrl #(
   input  logic         commit_request,
   output logic         commit_accept,
   input  logic         level_switch,
+  output logic         config_pending,
   output logic [199:0] cfg_profile,
   output logic [3:0]   cfg_norm,
   output logic [2:0]   cfg_split,
@@ -131,6 +132,7 @@ module lane_ctrl #(
   logic        frame_open;
 
   assign idle = !band_active && !lead_active && previous_last;
+  assign config_pending = pending_waiting || switch_travelling;
   assign send_switch = pending_waiting && ((band_active && column == 10'd0) || idle);
 
   always_ff @(posedge clk) begin

@@ -93,6 +93,7 @@ module lorcha_rast
   logic                       commit_accept;
   logic [TOP_STAGED_BITS-1:0] staged;
   logic [LANES-1:0]           table_applied;
+  logic [LANES-1:0]           lane_pending;
   logic [64*8-1:0]            pending_table;
   logic [15:0]                commits_applied;
 
@@ -124,6 +125,7 @@ module lorcha_rast
     .commit_accept   (commit_accept),
     .staged          (staged),
     .table_applied   (table_applied),
+    .lane_pending    (lane_pending),
     .enable_loaded   (enable_loaded),
     .pending_table   (pending_table),
     .lane_enable     (lane_enable),
@@ -138,6 +140,7 @@ module lorcha_rast
   logic [LANES-1:0]                     lvl_valid;
   logic [LANES-1:0]                     lvl_band_start;
   logic [LANES-1:0]                     lvl_switch;
+  logic [LANES-1:0]                     lvl_pending;
   logic [LANES-1:0][6*R-1:0]            lvl_level;
 
   for (genvar l = 0; l < LANES; l++) begin : g_column
@@ -175,9 +178,11 @@ module lorcha_rast
       .lvl_valid      (lvl_valid[l]),
       .lvl_band_start (lvl_band_start[l]),
       .lvl_switch     (lvl_switch[l]),
+      .lvl_pending    (lvl_pending[l]),
       .lvl_level      (lvl_level[l]),
       .pending_table  (pending_table),
       .table_applied  (table_applied[l]),
+      .lane_pending   (lane_pending[l]),
       .dc_valid       (dc_valid[l]),
       .dc_band_start  (dc_band_start[l]),
       .dc_code        (dc_code[8*R*l +: 8*R])
@@ -203,6 +208,7 @@ module lorcha_rast
     .lvl_valid      (lvl_valid[0]),
     .lvl_band_start (lvl_band_start[0]),
     .lvl_switch     (lvl_switch[0]),
+    .lvl_pending    (lvl_pending[0]),
     .lvl_level      (lvl_level[0]),
     .ring_in_valid  (ring_valid[0]),
     .ring_in_data   (ring_data[0]),
@@ -226,6 +232,7 @@ module lorcha_rast
     .lvl_valid      (lvl_valid[1]),
     .lvl_band_start (lvl_band_start[1]),
     .lvl_switch     (lvl_switch[1]),
+    .lvl_pending    (lvl_pending[1]),
     .lvl_level      (lvl_level[1]),
     .ring_in_valid  (ring_valid[1]),
     .ring_in_data   (ring_data[1]),
@@ -249,6 +256,7 @@ module lorcha_rast
     .lvl_valid      (lvl_valid[2]),
     .lvl_band_start (lvl_band_start[2]),
     .lvl_switch     (lvl_switch[2]),
+    .lvl_pending    (lvl_pending[2]),
     .lvl_level      (lvl_level[2]),
     .ring_in_valid  (ring_valid[2]),
     .ring_in_data   (ring_data[2]),
@@ -272,6 +280,7 @@ module lorcha_rast
     .lvl_valid      (lvl_valid[3]),
     .lvl_band_start (lvl_band_start[3]),
     .lvl_switch     (lvl_switch[3]),
+    .lvl_pending    (lvl_pending[3]),
     .lvl_level      (lvl_level[3]),
     .ring_in_valid  (ring_valid[3]),
     .ring_in_data   (ring_data[3]),

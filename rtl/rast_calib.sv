@@ -10,6 +10,7 @@ module rast_calib
   output logic                       commit_accept,
   input  logic [TOP_STAGED_BITS-1:0] staged,
   input  logic [LANES-1:0]           table_applied,
+  input  logic [LANES-1:0]           lane_pending,
   input  logic                       enable_loaded,
 
   output logic [64*8-1:0]            pending_table,
@@ -20,6 +21,8 @@ module rast_calib
 
   // A ring reset can drop a commit word before every lane has taken it, and
   // those lanes will never switch, so the wait for them ends with the ring reset.
+  // A lane that did take it still holds it as pending, and that wait is kept
+  // through lane_pending below.
   logic ring_rst_n_core;
 
   rast_sync u_sync_ring_reset (
@@ -28,11 +31,21 @@ module rast_calib
     .q   (ring_rst_n_core)
   );
 
-  // a new commit waits until every drive map has loaded the previous table
-  // and the input has loaded the previous lane enables
+  // a new commit waits until every drive map has loaded the previous table,
+  // no lane holds a configuration still to switch, and the input has loaded
+  // the previous lane enables
   logic [LANES-1:0] waiting;
+  logic [LANES-1:0] lanes_pending;
 
-  assign commit_accept = commit_request && waiting == '0 && !enable_update;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lanes_pending <= '0;
+    end else begin
+      lanes_pending <= lane_pending;
+    end
+  end
+
+  assign commit_accept = commit_request && waiting == '0 && lanes_pending == '0 && !enable_update;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !ring_rst_n_core) begin
@@ -109,7 +122,10 @@ module rast_calib
 
   // The pending table reaches the drive maps as a two-cycle path. It changes
   // only on the edge after an acceptance, and no drive map loads it in the
-  // cycle that follows, because every map has loaded the previous table first.
+  // cycle that follows. A lane's lvl_pending falls only in the cycle after its
+  // lvl_switch has left it and reaches the acceptance through two more
+  // registers, so a drive map's load comes at least three cycles before the
+  // next change, with or without a ring reset.
   logic pending_changed;
 
   always_ff @(posedge clk) begin

@@ -10,9 +10,11 @@ module rast_drive_map
   input  logic             lvl_valid,
   input  logic             lvl_band_start,
   input  logic             lvl_switch,
+  input  logic             lvl_pending,
   input  logic [6*R-1:0]   lvl_level,
   input  logic [64*8-1:0]  pending_table,
   output logic             table_applied,
+  output logic             lane_pending,
 
   output logic             dc_valid,
   output logic             dc_band_start,
@@ -29,9 +31,11 @@ module rast_drive_map
     if (!rst_n) begin
       lane_valid <= 1'b0;
       lane_switch <= 1'b0;
+      lane_pending <= 1'b0;
     end else begin
       lane_valid <= lvl_valid;
       lane_switch <= lvl_switch;
+      lane_pending <= lvl_pending;
     end
   end
 

@@ -15,6 +15,7 @@ module rast_lane
   output logic                        lvl_valid,
   output logic                        lvl_band_start,
   output logic                        lvl_switch,
+  output logic                        lvl_pending,
   output logic [6*R-1:0]              lvl_level,
 
   input  logic                        ring_in_valid,
@@ -65,16 +66,19 @@ module rast_lane
   logic                 quant_band_start;
   logic                 quant_switch;
   logic [6*R-1:0]       quant_level;
+  logic                 config_pending;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       lvl_valid <= 1'b0;
       lvl_band_start <= 1'b0;
       lvl_switch <= 1'b0;
+      lvl_pending <= 1'b0;
     end else begin
       lvl_valid <= quant_valid;
       lvl_band_start <= quant_band_start;
       lvl_switch <= quant_switch;
+      lvl_pending <= config_pending;
     end
   end
 
@@ -187,6 +191,7 @@ module rast_lane
     .commit_request   (commit_request),
     .commit_accept    (commit_accept),
     .level_switch     (lvl_switch),
+    .config_pending   (config_pending),
     .cfg_profile      (cfg_profile),
     .cfg_norm         (cfg_norm),
     .cfg_split        (cfg_split),
