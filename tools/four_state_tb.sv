@@ -76,6 +76,7 @@ module four_state_tb;
   logic [LANES-1:0] lane_lvl_valid;
   logic [LANES-1:0] lane_lvl_band_start;
   logic [LANES-1:0] lane_lvl_switch;
+  logic [LANES-1:0] lane_lvl_pending;
   logic [LANES-1:0] lane_trap_ready;
   logic [LANES-1:0] lane_ring_in_ready;
   logic [LANES-1:0] lane_ring_out_valid;
@@ -84,6 +85,8 @@ module four_state_tb;
   assign lane_lvl_band_start = {dut.u_lane3.lvl_band_start, dut.u_lane2.lvl_band_start,
                                 dut.u_lane1.lvl_band_start, dut.u_lane0.lvl_band_start};
   assign lane_lvl_switch = {dut.u_lane3.lvl_switch, dut.u_lane2.lvl_switch, dut.u_lane1.lvl_switch, dut.u_lane0.lvl_switch};
+  assign lane_lvl_pending = {dut.u_lane3.lvl_pending, dut.u_lane2.lvl_pending, dut.u_lane1.lvl_pending,
+                             dut.u_lane0.lvl_pending};
   assign lane_trap_ready = {dut.u_lane3.trap_ready, dut.u_lane2.trap_ready, dut.u_lane1.trap_ready, dut.u_lane0.trap_ready};
   assign lane_ring_in_ready = {dut.u_lane3.ring_in_ready, dut.u_lane2.ring_in_ready,
                                dut.u_lane1.ring_in_ready, dut.u_lane0.ring_in_ready};
@@ -123,6 +126,7 @@ module four_state_tb;
       check_known("u_laneN.lvl_valid", lane_lvl_valid, LANES);
       check_known("u_laneN.lvl_band_start", lane_lvl_band_start, LANES);
       check_known("u_laneN.lvl_switch", lane_lvl_switch, LANES);
+      check_known("u_laneN.lvl_pending", lane_lvl_pending, LANES);
       check_known("u_laneN.trap_ready", lane_trap_ready, LANES);
     end
   end
@@ -366,7 +370,7 @@ module four_state_tb;
     ring_offset = $urandom_range(0, (CORE_RESET_CYCLES - RING_RESET_CYCLES) * 10000);
     #(core_offset * 1ps);
     start_unknown = $countbits({trap_ready, dc_valid, dc_band_start, ring_in_ready, ring_out_valid, lane_lvl_valid,
-                                lane_lvl_band_start, lane_lvl_switch, lane_trap_ready, lane_ring_in_ready,
+                                lane_lvl_band_start, lane_lvl_switch, lane_lvl_pending, lane_trap_ready, lane_ring_in_ready,
                                 lane_ring_out_valid}, 'x);
     if (start_unknown == 0) begin
       fail("every control output was known before the first reset, so the start was not unknown");

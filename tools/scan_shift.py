@@ -20,7 +20,8 @@ HELD_INPUTS = {
           ("ring_in_valid", 1, 0), ("ring_in_data", 32, 0)],
 }
 OUTPUTS = {
-    LANE: [("trap_ready", 1), ("lvl_valid", 1), ("lvl_band_start", 1), ("lvl_switch", 1), ("lvl_level", 24),
+    LANE: [("trap_ready", 1), ("lvl_valid", 1), ("lvl_band_start", 1), ("lvl_switch", 1), ("lvl_pending", 1),
+           ("lvl_level", 24),
            ("ring_in_ready", 1), ("ring_out_valid", 1), ("ring_out_data", 32)],
     TOP: [("trap_ready", 1), ("dc_valid", 4), ("dc_band_start", 4), ("dc_code", 128), ("ring_in_ready", 1),
           ("ring_out_valid", 1), ("ring_out_data", 32)],
