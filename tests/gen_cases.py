@@ -963,7 +963,7 @@ def build_reset_ring():
     # next part checks the tables.
     cut_commit_part(case, rng, CUT_TIMED_COLUMN, same_table=True)
 
-    # every lane's switch to C about 200 core cycles after the top could take N
+    # every lane's switch to C more than 200 core cycles after the top could first take N
     cut_commit_part(case, rng, CUT_EARLY_COLUMN, same_table=False)
     case.finish()
     return case
