@@ -74,12 +74,8 @@ set chains [stitch_scan_chains $reports_dir/scan_chains.txt]
 puts "scan chains: $chains"
 # The tree stage restitches the chains and finds their scan-out buffers by
 # name, so repair must not take them out. The hold is lifted after repair,
-# since the restitch connects them anew. The lane, whose repair keeps them,
-# goes without it and keeps its signed-off layout; a speed grade's lane,
-# whose repair took one out, holds them too.
-if {$level eq "lorcha_rast" || $grade ne ""} {
-  set_dont_touch [get_cells scan_out_buffer_*]
-}
+# since the restitch connects them anew.
+set_dont_touch [get_cells scan_out_buffer_*]
 
 # The pins are placed, so this pass goes without -skip_io, which would turn
 # the timing and routability aims off.
@@ -109,9 +105,7 @@ limit_threshold_share $slvt_share_target
 set_dont_use {*_ASAP7_75t_SL}
 repair_timing -setup -setup_margin $setup_aim
 
-if {$level eq "lorcha_rast" || $grade ne ""} {
-  unset_dont_touch [get_cells scan_out_buffer_*]
-}
+unset_dont_touch [get_cells scan_out_buffer_*]
 
 detailed_placement
 optimize_mirroring
