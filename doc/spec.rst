@@ -1360,7 +1360,10 @@ Run              Content
                  and within frames, checked band by band
 ``reset_core``   ``rst_n`` alone in mid-traffic, then a frame checked
 ``reset_ring``   ``ring_rst_n`` alone in mid-traffic and during a commit, an access in the first
-                 cycle after each reset
+                 cycle after each reset, and twice a ring reset 22 ring cycles after a commit
+                 that every busy lane copied, with the next commits sent at once and one lane's
+                 switch to the cut commit timed to the cycle after the top could first take the
+                 next, checked band by band
 ``reset_both``   both resets at their minimum length from a random start and in each cycle of a
                  transfer between the clocks
 ``reset_sweep``  error splits changed between bands and frames, a core reset of exactly its
