@@ -311,14 +311,15 @@ returns.
 
 A second commit is accepted only after the first has returned. Its copy into
 the top's pending bank waits until every drive map has loaded the first
-commit's table and the input has loaded its lane enables, and a lane's copy
-waits until the first commit's switch has left that lane. The input loads new
+commit's table, no lane holds a configuration whose switch has yet to leave
+it, and the input has loaded its lane enables, and a lane's copy waits until
+the first commit's switch has left that lane. The input loads new
 lane enables at once when they equal the active ones or when the last word it
 accepted was a control word, and otherwise at the next control word. When the
 first commit changed the lane enables in mid-band, the second commit therefore
 waits at the top's node, with ``ring_in_ready`` 0, until the input stream
 reaches a band edge. A commit never changes a table or profile that an
-earlier band has yet to use, except after a ring reset that cut a commit (see
+earlier band has yet to use, also after a ring reset that cut a commit (see
 below).
 
 Writes against a commit
