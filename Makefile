@@ -345,7 +345,7 @@ GRADE_TOP_VIEWS := $(addprefix $(GRADE_BUILD)/$(TOP)/,$(TOP).lef $(TOP)_ss.lib $
 	check-route-$(GRADE) check-banned-$(GRADE) headroom-$(GRADE) four-state-$(GRADE) scan-shift-$(GRADE) signoff-early-$(GRADE) \
 	handoff-$(GRADE) signoff-$(GRADE) \
 	$(foreach level,$(LEVELS),$(foreach step,synth floorplan place cts route final check check-route signoff-early signoff,$(step)-$(level)_$(GRADE))) \
-	eco-$(TOP)_$(GRADE)
+	$(foreach level,$(LEVELS),eco-$(level)_$(GRADE))
 
 # the grade's design descriptions must be as scripts/grade_designs.py writes them
 grade-designs:
@@ -374,12 +374,12 @@ synth-$(TOP)_$(GRADE): $(GRADE_BUILD)/$(TOP)/rtl.f abstract-$(GRADE) grade-desig
 	$(PYTHON) scripts/cell_counts.py $(GRADE_BUILD)/$(TOP)/synth.v --level $(TOP) --block $(LANE)=$$(awk '/^standard cells:/ {print $$3}' $(GRADE_BUILD)/$(LANE)/unit_cells.rpt) \
 		| tee $(GRADE_BUILD)/$(TOP)/unit_cells.rpt
 
-# $(call grade_stage,LEVEL,NAME,INPUT STAGE,OUTPUT STAGE,SCRIPTS,EXTRA INPUTS,EXTRA OUTPUTS)
+# $(call grade_stage,LEVEL,NAME,INPUT STAGE,OUTPUT STAGE,SCRIPTS,EXTRA INPUTS,EXTRA OUTPUTS[,ENVIRONMENT])
 define grade_stage
 	$$(STAMP) $(GRADE_BUILD)/$(1)/$(2).stamp --out $(GRADE_BUILD)/$(4).odb --out $(GRADE_BUILD)/$(4).def $(7) \
 		--in $(GRADE_BUILD)/$(3) --in constraints/$(1).sdc --in rtl/rast_pkg.sv $$(addprefix --in ,$(5) $$(GRADE_INPUTS)) \
 		$(if $(filter $(TOP),$(1)),$$(addprefix --in ,$$(GRADE_LANE_VIEWS))) $(6) \
-		-- $$(call grade_route,$(1),flow/$(2).tcl)
+		-- $(if $(8),env $(8)) $$(call grade_route,$(1),flow/$(2).tcl)
 endef
 
 define grade_steps
@@ -395,15 +395,16 @@ $(call grade_stage,$(1),cts,$(1)/3_place.odb,$(1)/4_cts,$$(CTS_SCRIPTS))
 route-$(1)_$(GRADE): cts-$(1)_$(GRADE)
 $(call grade_stage,$(1),route,$(1)/4_cts.odb,$(1)/5_route,$$(ROUTE_SCRIPTS),,--out $(GRADE_BUILD)/$(1)/5_route.spef)
 
-final-$(1)_$(GRADE): $(if $(filter $(TOP),$(1)),eco-$(1)_$(GRADE),route-$(1)_$(GRADE))
-$(call grade_stage,$(1),final,$(1)/$(if $(filter $(TOP),$(1)),5_eco,5_route).odb,$(1)/6_final,$$(FINAL_SCRIPTS),$(if $(filter $(TOP),$(1)),--in $(GRADE_BUILD)/$(LANE)/6_final.gds),--out $(GRADE_BUILD)/$(1)/6_final.gds --out $(GRADE_BUILD)/$(1)/6_final.v)
+# Both of the grade's levels end with the ECO stage, so the final stage is
+# given its database by name.
+final-$(1)_$(GRADE): eco-$(1)_$(GRADE)
+$(call grade_stage,$(1),final,$(1)/5_eco.odb,$(1)/6_final,$$(FINAL_SCRIPTS),$(if $(filter $(TOP),$(1)),--in $(GRADE_BUILD)/$(LANE)/6_final.gds),--out $(GRADE_BUILD)/$(1)/6_final.gds --out $(GRADE_BUILD)/$(1)/6_final.v,FINAL_SOURCE=$(GRADE_BUILD)/$(1)/5_eco.odb)
 
 check-$(1)_$(GRADE):
 	env LEVEL=$(1) BUILD_DIR=$(GRADE_BUILD)/$(1) FLOW_HOME=$(KIT_HOME) $$(PYTHON) scripts/check_floorplan.py
 
 check-route-$(1)_$(GRADE):
-	$$(PYTHON) scripts/check_route.py $(1)_$(GRADE) $(GRADE_BUILD)/$(1)/reports/route.txt signoff/pending
-	$(if $(filter $(TOP),$(1)),$$(PYTHON) scripts/check_route.py $(1)_$(GRADE) $(GRADE_BUILD)/$(1)/reports/eco.txt signoff/pending --stage eco)
+	$$(PYTHON) scripts/check_route.py $(1)_$(GRADE) $(GRADE_BUILD)/$(1)/reports/eco.txt signoff/pending --stage eco
 
 signoff-early-$(1)_$(GRADE):
 	target=$$$$(test -f $(GRADE_BUILD)/$(1)/3_place.def && echo $(GRADE_BUILD)/$(1)/3_place.def || echo $(GRADE_BUILD)/$(1)/synth.v); \
@@ -415,11 +416,12 @@ signoff-$(1)_$(GRADE): final-$(1)_$(GRADE) final-$(1) $(if $(filter $(LANE),$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call grade_steps,$(level))))
 
+# The grade's lane takes the input ports' ECO too (flow/eco_ports.tcl).
 define grade_eco_step
-eco-$(TOP)_$(GRADE): route-$(TOP)_$(GRADE)
-$(call grade_stage,$(TOP),eco_ports,$(TOP)/5_route.odb,$(TOP)/5_eco,$$(ECO_SCRIPTS),--in $(GRADE_BUILD)/$(TOP)/5_route.spef,--out $(GRADE_BUILD)/$(TOP)/5_eco.spef)
+eco-$(1)_$(GRADE): route-$(1)_$(GRADE)
+$(call grade_stage,$(1),eco_ports,$(1)/5_route.odb,$(1)/5_eco,$$(ECO_SCRIPTS),--in $(GRADE_BUILD)/$(1)/5_route.spef,--out $(GRADE_BUILD)/$(1)/5_eco.spef)
 endef
-$(eval $(call grade_eco_step))
+$(foreach level,$(LEVELS),$(eval $(call grade_eco_step,$(level))))
 
 # the grade's lane views, and the top's, one session a corner
 abstract-$(GRADE): final-$(LANE)_$(GRADE)
@@ -532,7 +534,7 @@ CI_CHECK_STEPS = bench coverage mutants model-test
 CI_FLOW_STEPS = $(FLOW_STEPS) equiv-$(TOP) equiv-$(LANE) check-route headroom flat four-state scan-shift formal signoff-early check handoff kit-eco headroom-kit
 # The grade has the 1.4 GHz design's RTL and bench, so the source checks above
 # serve it too; its flow runs as a third list beside the other two.
-GRADE_FLOW_STEPS = $(foreach level,$(LEVELS),$(addsuffix -$(level)_$(GRADE),synth floorplan place cts route $(if $(filter $(TOP),$(level)),eco) final) $(if $(filter $(LANE),$(level)),abstract-$(GRADE)))
+GRADE_FLOW_STEPS = $(foreach level,$(LEVELS),$(addsuffix -$(level)_$(GRADE),synth floorplan place cts route eco final) $(if $(filter $(LANE),$(level)),abstract-$(GRADE)))
 CI_GRADE_STEPS = grade-designs $(GRADE_FLOW_STEPS) equiv-$(GRADE) check-route-$(GRADE) check-banned-$(GRADE) flat-$(GRADE) signoff-early-$(GRADE) check-$(GRADE)
 
 # The source checks, mutants the longest, run beside the flow on cores of

@@ -2,7 +2,7 @@ source [file dirname [info script]]/settings.tcl
 source $repository/flow/outline.tcl
 source $repository/flow/cells.tcl
 
-# ECO on the routed top: hold margin on the input ports
+# ECO on the routed level: hold margin on the input ports
 #
 # The top's port budgets count from the mean clock arrival over the registers
 # that the top's session sees, and the lanes' registers are hidden in their
@@ -10,15 +10,21 @@ source $repository/flow/cells.tcl
 # the lanes' too, which arrive earlier, so every input's minimum delay starts
 # earlier there and its hold is smaller by that much. This stage pads each
 # input path that holds less than port_hold_margin at any scene with delay
-# buffers at its register, and routes only the nets that it changed.
+# buffers at its register, and routes only the nets that it changed. The
+# 1.5 GHz grade's lane takes it too: detailed routing left a scan input into
+# the first flop of its chain 2.6 ps short of hold at FF, where the global
+# routes had held every path.
 
-# Input paths hold at least port_hold_margin at every scene after this stage:
-# the top's repair margin of 14 ps, and the 3.3 ps by which flat timing counted
-# the inputs' reference arrival earlier at FF than the top alone (clk; none
-# for ring_clk), measured on the layouts of commit c33cba1 (eco_ports.txt and
-# flat timing's input_reference figures). The rounds insert up to
-# port_hold_headroom above the margin, since the new nets have no wire yet.
-set port_hold_margin 18
+# Input paths hold at least port_hold_margin at every scene after this stage.
+# At the top that is its repair margin of 14 ps, and the 3.3 ps by which flat
+# timing counted the inputs' reference arrival earlier at FF than the top
+# alone (clk; none for ring_clk), measured on the layouts of commit c33cba1
+# (eco_ports.txt and flat timing's input_reference figures). A lane keeps its
+# own repair margin. The rounds insert up to port_hold_headroom above the
+# margin, since the new nets have no wire yet.
+set port_hold_margin_of(lorcha_rast) 18
+set port_hold_margin_of(rast_lane) $hold_margin_of(rast_lane)
+set port_hold_margin $port_hold_margin_of($level)
 set port_hold_headroom 3
 set port_hold_rounds 4
 set port_hold_buffer BUFx2_ASAP7_75t_L
@@ -102,7 +108,11 @@ dict for {pin slack} [lsort -stride 2 -index 0 $before] {
   puts $out [format "  %s %.1f" $pin $slack]
 }
 
-set signal_layers $top_signal_layers
+if {$level eq "rast_lane"} {
+  set signal_layers $lane_signal_layers
+} else {
+  set signal_layers $top_signal_layers
+}
 set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
 set places_before [cell_places]
 set pins_before [net_pins]
