@@ -5,6 +5,8 @@ import re
 import sys
 from pathlib import Path
 
+import scan_chains
+
 REPOSITORY = Path(__file__).resolve().parent.parent
 METALS = [f"M{i}" for i in range(1, 10)]
 MACRO_TURNED = {"E", "W", "FE", "FW"}
@@ -42,10 +44,15 @@ class Lef:
         self.size = {}
         self.block = set()
         self.pins = {}
+        self.widths = {}
+        self.vias = {}
 
     def read(self, path):
         macro = None
         pin = None
+        layer = None
+        via = None
+        via_layer = None
         for raw in Path(path).read_text().splitlines():
             words = raw.split()
             if not words:
@@ -63,24 +70,69 @@ class Lef:
                 pin = words[1]
             elif macro and pin and words[0] == "DIRECTION":
                 self.pins[macro][pin] = words[1]
+            elif macro:
+                continue
+            elif words[0] == "LAYER" and via is None and len(words) == 2:
+                layer = words[1]
+            elif words[0] == "END" and len(words) > 1 and words[1] == layer:
+                layer = None
+            elif layer and words[0] == "WIDTH" and layer not in self.widths:
+                self.widths[layer] = float(words[1])
+            elif words[0] == "VIA" and len(words) >= 2:
+                via = words[1]
+                self.vias[via] = {}
+            elif via and words[0] == "END" and len(words) > 1 and words[1] == via:
+                via = None
+            elif via and words[0] == "LAYER":
+                via_layer = words[1]
+            elif via and words[0] == "RECT":
+                box = tuple(float(w) for w in words[1:5])
+                self.vias[via][via_layer] = merge_box(self.vias[via].get(via_layer), box)
+
+
+def merge_box(a, b):
+    if a is None:
+        return b
+    return (min(a[0], b[0]), min(a[1], b[1]), max(a[2], b[2]), max(a[3], b[3]))
 
 
 class Def:
-    def __init__(self, path):
+    """A DEF's outline, rows, components, pins, nets and blockages. Each net
+    keeps its connections, the metal layers of its wires and vias, and the
+    shapes that overlap the box that watch() gives once the components are
+    read. A word that the parser does not know stops it."""
+
+    NET_OPTIONS = {"USE": 1, "SOURCE": 1, "WEIGHT": 1, "NONDEFAULTRULE": 1, "ORIGINAL": 1, "PATTERN": 1, "ESTCAP": 1,
+                   "FIXEDBUMP": 0}
+
+    def __init__(self, path, lef, watch=None):
+        self.path = Path(path)
+        self.lef = lef
+        self.watch = watch
+        self.watch_box = None
         self.units = 1000.0
         self.die = None
         self.rows = []
         self.components = {}
         self.pins = {}
         self.nets = {}
+        self.net_layers = {}
+        self.watched_shapes = {}
+        self.routed_nets = 0
         self.special_layers = {}
         self.blockages = []
-        self.parse(Path(path).read_text())
+        self.vias = {}
+        self.rules = {}
+        with open(self.path) as source:
+            self.parse(source)
 
-    def parse(self, text):
+    def error(self, message):
+        raise ValueError(f"{self.path}: {message}")
+
+    def parse(self, lines):
         section = None
         statement = []
-        for line in text.splitlines():
+        for line in lines:
             words = line.split()
             if not words:
                 continue
@@ -92,19 +144,70 @@ class Def:
                     self.die = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
                 elif words[0] == "ROW":
                     self.rows.append((float(words[3]), float(words[4]), int(words[7]), float(words[11])))
-                elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"):
+                elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES", "VIAS", "NONDEFAULTRULES"):
                     section = words[0]
+                    if section == "NETS" and self.watch:
+                        self.watch_box = self.watch(self)
                 continue
             if words[0] == "END" and len(words) > 1 and words[1] == section:
+                if statement:
+                    self.error(f"{section} ends inside a statement")
                 section = None
                 continue
             statement.extend(words)
             if words[-1] == ";":
                 getattr(self, "statement_" + section.lower())(statement)
                 statement = []
+        if self.die is None:
+            self.error("no DIEAREA")
 
     def point(self, words, index):
         return float(words[index]) / self.units, float(words[index + 1]) / self.units
+
+    def statement_vias(self, words):
+        name = words[1]
+        shapes = {}
+        options = {}
+        index = 2
+        while index < len(words) and words[index] != ";":
+            if words[index] != "+":
+                self.error(f"via {name}: unread word {words[index]}")
+            key = words[index + 1]
+            if key == "RECT":
+                layer = words[index + 2]
+                low = self.point(words, index + 4)
+                high = self.point(words, index + 8)
+                shapes[layer] = merge_box(shapes.get(layer), (low[0], low[1], high[0], high[1]))
+                index += 11
+            elif key in ("VIARULE", "CUTSIZE", "LAYERS", "CUTSPACING", "ENCLOSURE", "ROWCOL"):
+                count = {"VIARULE": 1, "CUTSIZE": 2, "LAYERS": 3, "CUTSPACING": 2, "ENCLOSURE": 4, "ROWCOL": 2}[key]
+                options[key] = words[index + 2:index + 2 + count]
+                index += 2 + count
+            else:
+                self.error(f"via {name}: unread option {key}")
+        if "LAYERS" in options:
+            for needed in ("CUTSIZE", "ROWCOL"):
+                if needed not in options:
+                    self.error(f"via {name} has no {needed}")
+            width, height = (float(v) / self.units for v in options["CUTSIZE"])
+            rows, columns = (int(v) for v in options["ROWCOL"])
+            space_x, space_y = (float(v) / self.units for v in options.get("CUTSPACING", ["0", "0"]))
+            enclosure = [float(v) / self.units for v in options.get("ENCLOSURE", ["0"] * 4)]
+            cut_x = columns * width + (columns - 1) * space_x
+            cut_y = rows * height + (rows - 1) * space_y
+            bottom, _, top = options["LAYERS"]
+            shapes[bottom] = (-cut_x / 2 - enclosure[0], -cut_y / 2 - enclosure[1], cut_x / 2 + enclosure[0], cut_y / 2 + enclosure[1])
+            shapes[top] = (-cut_x / 2 - enclosure[2], -cut_y / 2 - enclosure[3], cut_x / 2 + enclosure[2], cut_y / 2 + enclosure[3])
+        if not shapes:
+            self.error(f"via {name} has no shape")
+        self.vias[name] = shapes
+
+    def statement_nondefaultrules(self, words):
+        widths = {}
+        for index, word in enumerate(words):
+            if word == "LAYER" and words[index + 2] == "WIDTH":
+                widths[words[index + 1]] = float(words[index + 3]) / self.units
+        self.rules[words[1]] = widths
 
     def statement_components(self, words):
         name, master = words[1], words[2]
@@ -131,39 +234,119 @@ class Def:
                 pin["location"] = self.point(words, index + 2)
         self.pins[name] = pin
 
+    def via_shapes(self, name):
+        if name in self.vias:
+            return self.vias[name]
+        if name in self.lef.vias:
+            return self.lef.vias[name]
+        return None
+
     def statement_nets(self, words):
         name = words[1]
         connections = []
-        wires = []
         index = 2
-        layer = None
-        last = None
-        while index < len(words):
-            word = words[index]
-            if word == "(" and layer is None and index + 3 < len(words) and words[index + 3] == ")":
-                connections.append((words[index + 1], words[index + 2]))
+        while index < len(words) and words[index] == "(":
+            end = words.index(")", index)
+            if end < index + 3:
+                self.error(f"net {name}: unread connection")
+            connections.append((words[index + 1], words[index + 2]))
+            index = end + 1
+        rule = {}
+        if "NONDEFAULTRULE" in words:
+            rule_name = words[words.index("NONDEFAULTRULE") + 1]
+            if rule_name not in self.rules:
+                self.error(f"net {name}: unknown rule {rule_name}")
+            rule = self.rules[rule_name]
+        layers = set()
+        shapes = []
+        routed = False
+        while index < len(words) and words[index] != ";":
+            if words[index] != "+":
+                self.error(f"net {name}: unread word {words[index]}")
+            key = words[index + 1]
+            if key in ("ROUTED", "FIXED", "COVER", "NOSHIELD"):
+                routed = True
+                index = self.wiring(name, words, index + 2, rule, layers, shapes)
+            elif key in self.NET_OPTIONS:
+                index += 2 + self.NET_OPTIONS[key]
+            elif key == "PROPERTY":
                 index += 4
-                continue
-            if word in ("ROUTED", "NEW", "FIXED", "COVER"):
-                layer = words[index + 1]
-                last = None
-                index += 2
-                continue
-            if word == "(" and layer is not None:
-                x = words[index + 1]
-                y = words[index + 2]
-                x = last[0] if x == "*" else float(x) / self.units
-                y = last[1] if y == "*" else float(y) / self.units
-                if last is not None:
-                    wires.append((layer, last, (x, y)))
-                else:
-                    wires.append((layer, (x, y), (x, y)))
-                last = (x, y)
-                index += 3
-                while index < len(words) and words[index] != ")":
-                    index += 1
+            else:
+                self.error(f"net {name}: unread option {key}")
+        self.nets[name] = (connections, [])
+        self.net_layers[name] = layers
+        if routed:
+            self.routed_nets += 1
+        if shapes:
+            self.watched_shapes[name] = shapes
+
+    def keep(self, shapes, layer, box):
+        if self.watch_box is not None and overlaps(box, self.watch_box):
+            shapes.append((layer, box))
+
+    # one wiring statement and its NEW parts; returns the index after them
+    def wiring(self, name, words, index, rule, layers, shapes):
+        while True:
+            layer = words[index]
             index += 1
-        self.nets[name] = (connections, wires)
+            if layer not in METALS:
+                self.error(f"net {name}: wire on {layer}")
+            layers.add(layer)
+            half = max(rule.get(layer, 0.0), self.lef.widths.get(layer, 0.0)) / 2
+            if half == 0:
+                self.error(f"net {name}: no width for {layer}")
+            last = None
+            while index < len(words):
+                word = words[index]
+                if word in ("TAPER",):
+                    index += 1
+                elif word in ("TAPERRULE", "STYLE", "MASK"):
+                    index += 2
+                elif word == "(":
+                    close = words.index(")", index)
+                    x = words[index + 1]
+                    y = words[index + 2]
+                    x = last[0] if x == "*" else float(x) / self.units
+                    y = last[1] if y == "*" else float(y) / self.units
+                    extension = float(words[index + 3]) / self.units if close == index + 4 else half
+                    start = last if last is not None else (x, y)
+                    box = (min(start[0], x) - extension, min(start[1], y) - extension,
+                           max(start[0], x) + extension, max(start[1], y) + extension)
+                    if last is not None and start[0] != x and start[1] != y:
+                        self.error(f"net {name}: diagonal wire")
+                    self.keep(shapes, layer, box)
+                    last = (x, y)
+                    index = close + 1
+                elif word == "RECT":
+                    if last is None or words[index + 1] != "(" or words[index + 6] != ")":
+                        self.error(f"net {name}: unread RECT")
+                    low = self.point(words, index + 2)
+                    high = self.point(words, index + 4)
+                    self.keep(shapes, layer, (last[0] + low[0], last[1] + low[1], last[0] + high[0], last[1] + high[1]))
+                    index += 7
+                elif word == "VIRTUAL":
+                    last = self.point(words, index + 2)
+                    index += 5
+                elif word in ("NEW", "+", ";"):
+                    break
+                else:
+                    via = self.via_shapes(word)
+                    if via is None or last is None:
+                        self.error(f"net {name}: unread word {word}")
+                    metals = [m for m in via if m in METALS]
+                    for metal, box in via.items():
+                        if metal in METALS:
+                            layers.add(metal)
+                            self.keep(shapes, metal, (last[0] + box[0], last[1] + box[1], last[0] + box[2], last[1] + box[3]))
+                    others = [m for m in metals if m != layer]
+                    if others:
+                        layer = others[0]
+                        half = max(rule.get(layer, 0.0), self.lef.widths.get(layer, 0.0)) / 2
+                    index += 1
+            if index < len(words) and words[index] == "NEW":
+                index += 1
+                continue
+            return index
 
     def statement_specialnets(self, words):
         layers = set()
@@ -215,20 +398,21 @@ class Checker:
             self.lef.read(platform / name)
         if self.level == "lorcha_rast":
             self.lef.read(args.lane_lef)
-        self.design = Def(args.def_file)
+        watch = (lambda design: self.keepout_box(design)) if self.level == "lorcha_rast" else None
+        self.design = Def(args.def_file, self.lef, watch)
 
     def fail(self, message):
         self.violations.append(message)
 
-    def box(self, name):
-        master, location, orient = self.design.components[name]
+    def box(self, name, design=None):
+        master, location, orient = (design or self.design).components[name]
         width, height = self.lef.size[master]
         if orient in MACRO_TURNED:
             width, height = height, width
         return (location[0], location[1], location[0] + width, location[1] + height)
 
-    def instances_of(self, master):
-        names = [n for n, c in self.design.components.items() if c[0] == master]
+    def instances_of(self, master, design=None):
+        names = [n for n, c in (design or self.design).components.items() if c[0] == master]
         return sorted(names, key=lambda n: [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", n)])
 
     def core(self):
@@ -343,24 +527,32 @@ class Checker:
         if len(lanes) != self.package["LANES"]:
             self.fail(f"{len(lanes)} lanes placed, {self.package['LANES']} planned")
 
-    def keepout_box(self):
-        lanes = self.instances_of("rast_lane")
-        lane = self.box(lanes[int(self.settings["keepout_lane"])])
+    def keepout_box(self, design=None):
+        design = design or self.design
+        lanes = self.instances_of("rast_lane", design)
+        lane = self.box(lanes[int(self.settings["keepout_lane"])], design)
         size = float(self.settings["keepout_size"])
         centre = (lane[0] + lane[2]) / 2
-        bottom = self.design.die[1]
+        bottom = design.die[1]
         return (centre - size / 2, bottom, centre + size / 2, bottom + size)
 
     def check_keepout(self, keepout):
+        self.figures["keepout_um"] = " ".join(f"{v:.3f}" for v in keepout)
+        cells = 0
         for name, (master, location, orient) in self.design.components.items():
             if location is not None and overlaps(self.box(name), keepout):
+                cells += 1
                 self.fail(f"{unescape(name)} ({master}) lies in the keep-out")
-        for net, (_, wires) in self.design.nets.items():
-            for layer, start, end in wires:
-                wire = (min(start[0], end[0]), min(start[1], end[1]), max(start[0], end[0]) + 1e-3, max(start[1], end[1]) + 1e-3)
-                if overlaps(wire, keepout):
-                    self.fail(f"net {unescape(net)} is routed in the keep-out on {layer}")
-                    break
+        wires = 0
+        for net, shapes in sorted(self.design.watched_shapes.items()):
+            inside = [(layer, box) for layer, box in shapes if overlaps(box, keepout)]
+            if inside:
+                wires += 1
+                layer, box = inside[0]
+                self.fail(f"net {unescape(net)} is routed in the keep-out on {layer} at "
+                          f"({box[0]:.3f}, {box[1]:.3f}) to ({box[2]:.3f}, {box[3]:.3f}), {len(inside)} shapes")
+        self.figures["keepout_cells"] = str(cells)
+        self.figures["keepout_nets"] = str(wires)
         if not any(kind == "PLACEMENT" and covers(box, keepout) for kind, _, box in self.design.blockages):
             self.fail("no placement blockage covers the keep-out")
         for layer in layers_up_to(self.settings["top_signal_layers"]):
@@ -384,175 +576,44 @@ class Checker:
                     self.fail(f"supply pin {name} on {pin['layer']}")
             elif pin["layer"] not in signal:
                 self.fail(f"pin {unescape(name)} on {pin['layer']}, outside {signal[0]}-{signal[-1]}")
-        for net, (_, wires) in self.design.nets.items():
-            for layer, _, _ in wires:
+        used = set()
+        for net, layers in self.design.net_layers.items():
+            used |= layers
+            for layer in sorted(layers):
                 if layer in METALS and layer not in signal:
                     self.fail(f"net {unescape(net)} is routed on {layer}")
                     break
+        self.figures["signal_layers"] = " ".join(m for m in METALS if m in used) or "none"
+        self.figures["routed_nets"] = str(self.design.routed_nets)
         for net, layers in self.design.special_layers.items():
             for layer in layers:
                 if layer in METALS and layer not in supply:
                     self.fail(f"supply net {net} on {layer}")
-        if self.level == "lorcha_rast":
-            for net, (_, wires) in self.design.nets.items():
-                if any(layer in ("M8", "M9") for layer, _, _ in wires):
-                    self.fail(f"signal net {unescape(net)} on M8 or M9")
 
     def check_chains(self):
-        pins_of = {}
-        for net, (connections, _) in self.design.nets.items():
-            for instance, pin in connections:
-                pins_of[(instance, pin)] = net
-        components = self.design.components
-        flops = {n for n, c in components.items() if c[0].startswith("SDFH")}
-        unscanned = [n for n, c in components.items() if re.match(r"(DFF|DHL|DLL|ASYNC)", c[0])]
-        if unscanned:
-            self.fail(f"{len(unscanned)} flops are not scan flops, such as {unescape(unscanned[0])}")
-
-        def driver(net):
-            for instance, pin in self.design.nets[net][0]:
-                if instance == "PIN":
-                    if self.design.pins.get(pin, {}).get("direction") == "INPUT":
-                        return ("PIN", pin)
-                    continue
-                if self.lef.pins.get(components[instance][0], {}).get(pin) == "OUTPUT":
-                    return (instance, pin)
-            return None
-
-        def trace_clock(instance):
-            net = pins_of.get((instance, "CLK"))
-            for _ in range(64):
-                if net is None:
-                    return None
-                source = driver(net)
-                if source is None:
-                    return None
-                if source[0] == "PIN":
-                    return unescape(source[1])
-                master = components[source[0]][0]
-                if master.startswith("ICG"):
-                    net = pins_of.get((source[0], "CLK"))
-                    continue
-                inputs = [p for p, d in self.lef.pins.get(master, {}).items() if d == "INPUT"]
-                if len(inputs) != 1:
-                    return None
-                net = pins_of.get((source[0], inputs[0]))
-            return None
-
-        domain = {flop: trace_clock(flop) for flop in flops}
-        asynchronous = {"rst_n", "ring_rst_n"} if self.level == "lorcha_rast" else set()
-
-        def first_stage(flop):
-            net = pins_of.get((flop, "D"))
-            for _ in range(8):
-                if net is None:
-                    return False
-                source = driver(net)
-                if source is None:
-                    return False
-                if source[0] == "PIN":
-                    return unescape(source[1]) in asynchronous
-                if source[0] in flops:
-                    return domain[source[0]] != domain[flop]
-                master = components[source[0]][0]
-                inputs = [p for p, d in self.lef.pins.get(master, {}).items() if d == "INPUT"]
-                if len(inputs) != 1:
-                    return False
-                net = pins_of.get((source[0], inputs[0]))
-            return False
-
-        loads_of = {}
+        connectivity = scan_chains.Connectivity(self.lef.pins, self.lef.block)
+        for name, (master, _, _) in self.design.components.items():
+            connectivity.add_instance(unescape(name), master)
+        for name, pin in self.design.pins.items():
+            connectivity.ports[unescape(name)] = pin["direction"]
         for net, (connections, _) in self.design.nets.items():
             for instance, pin in connections:
                 if instance == "PIN":
-                    if self.design.pins.get(pin, {}).get("direction") == "OUTPUT":
-                        loads_of.setdefault(net, []).append(("PIN", unescape(pin)))
-                elif self.lef.pins.get(components[instance][0], {}).get(pin) == "INPUT":
-                    loads_of.setdefault(net, []).append((instance, pin))
-
-        def output_net(instance):
-            for pin, direction in self.lef.pins.get(components[instance][0], {}).items():
-                if direction == "OUTPUT":
-                    return pins_of.get((instance, pin))
-            return None
-
-        # scan inputs and ports that a net reaches through buffers and inverters
-        def reach(net):
-            inputs, ports = [], []
-            pending, visited = [net], set()
-            while pending:
-                current = pending.pop()
-                if current is None or current in visited:
-                    continue
-                visited.add(current)
-                for instance, pin in loads_of.get(current, []):
-                    if instance == "PIN":
-                        ports.append(pin)
-                    elif instance in flops:
-                        if pin == "SI":
-                            inputs.append(instance)
-                    elif len([d for d in self.lef.pins.get(components[instance][0], {}).values() if d == "INPUT"]) == 1:
-                        pending.append(output_net(instance))
-            return inputs, ports
-
-        if self.level == "rast_lane":
-            expected = {"clk": self.package["LANE_CLK_CHAINS"], "ring_clk": self.package["LANE_RING_CHAINS"]}
-        else:
-            expected = {"clk": self.package["TOP_CLK_CHAINS"], "ring_clk": self.package["TOP_RING_CHAINS"]}
-        chains = sum(expected.values())
-        port_net = {}
-        for net, (connections, _) in self.design.nets.items():
-            for instance, pin in connections:
-                if instance == "PIN":
-                    port_net[unescape(pin)] = net
-
-        seen = set()
-        counts = {"clk": 0, "ring_clk": 0}
-        longest = 0
-        for chain in range(chains):
-            members = []
-            inputs, ports = reach(port_net.get(f"scan_in[{chain}]"))
-            ended = False
-            while True:
-                if len(inputs) > 1:
-                    self.fail(f"scan chain {chain} forks after {len(members)} flops")
-                    break
-                if not inputs:
-                    ended = f"scan_out[{chain}]" in ports
-                    break
-                flop = inputs[0]
-                if flop in seen:
-                    self.fail(f"scan chain {chain} loops at {unescape(flop)}")
-                    break
-                seen.add(flop)
-                members.append(flop)
-                inputs, ports = reach(pins_of.get((flop, "QN")))
-            if not members or not ended:
-                self.fail(f"scan chain {chain} does not run from scan_in[{chain}] to scan_out[{chain}]")
-                continue
-            domains = {domain[f] for f in members}
-            if len(domains) != 1:
-                self.fail(f"scan chain {chain} mixes clock domains {sorted(str(d) for d in domains)}")
-            chain_domain = domains.pop()
-            if chain_domain in counts:
-                counts[chain_domain] += 1
-            if len(members) > 1000:
-                self.fail(f"scan chain {chain} holds {len(members)} flops, at most 1000")
-            longest = max(longest, len(members))
-            if first_stage(members[-1]):
-                self.fail(f"scan chain {chain} ends on a synchronizer's first stage {unescape(members[-1])}")
-        for name, count in expected.items():
-            if counts[name] != count:
-                self.fail(f"{counts[name]} scan chains on {name}, {count} planned")
-        missing = sorted(flops - seen)
-        if missing:
-            self.fail(f"{len(missing)} scan flops are on no scan chain, such as {unescape(missing[0])}")
-        self.figures["scan_flops"] = str(len(flops))
-        self.figures["scan_chains"] = str(chains)
-        self.figures["longest_chain"] = str(longest)
+                    connectivity.connect("PIN", unescape(pin), unescape(net))
+                else:
+                    connectivity.connect(unescape(instance), unescape(pin), unescape(net))
+        tracer = scan_chains.ChainTracer(connectivity, self.level, self.package).trace()
+        for violation in tracer.violations:
+            self.fail(violation)
+        self.figures.update(tracer.figures)
 
     def run(self):
-        self.check_utilization()
+        # Utilization is a target of the floorplan, which the placed check
+        # holds; the final layout adds cells of the tree, repair and fill.
+        if self.args.stage == "place":
+            self.check_utilization()
+        elif self.design.routed_nets == 0:
+            self.fail(f"{self.args.def_file} has no routed net")
         self.check_macros()
         self.check_layers()
         if self.level == "rast_lane":
@@ -567,28 +628,39 @@ class Checker:
             print(f"{name:18s} {value}")
         for violation in self.violations:
             print(f"VIOLATION {violation}")
-        print(f"{self.level}: {'FAIL' if self.violations else 'PASS'} ({len(self.violations)} violations)")
+        print(f"{self.level} {self.args.stage}: {'FAIL' if self.violations else 'PASS'} ({len(self.violations)} violations, "
+              f"{self.args.def_file})")
         return 1 if self.violations else 0
 
 
 def main():
-    parser = argparse.ArgumentParser(description="checks a placed level against the floorplan and scan targets")
+    parser = argparse.ArgumentParser(description="checks a placed or final level against the floorplan and scan targets")
     parser.add_argument("level", nargs="?", default=os.environ.get("LEVEL"), choices=["rast_lane", "lorcha_rast"],
                         help="default the environment's LEVEL")
     parser.add_argument("--build-dir", default=os.environ.get("BUILD_DIR"), help="default BUILD_DIR, else build/LEVEL")
-    parser.add_argument("--def", dest="def_file", help="default BUILD_DIR/3_place.def")
-    parser.add_argument("--netlist", help="default BUILD_DIR/synth.v")
+    parser.add_argument("--stage", choices=["place", "final"], default="place",
+                        help="the placed layout (3_place.def, with utilization) or the final one (6_final.def)")
+    parser.add_argument("--def", dest="def_file", help="default the stage's DEF in the build folder")
+    parser.add_argument("--netlist", help="default BUILD_DIR/synth.v, for utilization")
     parser.add_argument("--lane-lef", help="default the lane build folder's rast_lane.lef")
     args = parser.parse_args()
     build = Path(args.build_dir or REPOSITORY / "build" / args.level)
-    args.def_file = args.def_file or build / "3_place.def"
+    args.def_file = args.def_file or build / ("3_place.def" if args.stage == "place" else "6_final.def")
     args.netlist = args.netlist or build / "synth.v"
     args.lane_lef = args.lane_lef or build.parent / "rast_lane" / "rast_lane.lef"
-    for path in (args.def_file, args.netlist):
-        if not Path(path).exists():
+    inputs = [args.def_file] + ([args.netlist] if args.stage == "place" else [])
+    inputs += [args.lane_lef] if args.level == "lorcha_rast" else []
+    for path in inputs:
+        if not Path(path).is_file():
             print(f"missing input {path}")
+            print(f"{args.level} {args.stage}: FAIL (cannot check)")
             return 1
-    return Checker(args).run()
+    try:
+        return Checker(args).run()
+    except (ValueError, KeyError, IndexError, OSError) as error:
+        print(f"cannot check: {type(error).__name__}: {error}")
+        print(f"{args.level} {args.stage}: FAIL (cannot check)")
+        return 1
 
 
 if __name__ == "__main__":
