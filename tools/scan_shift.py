@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import os
-import re
 import shutil
 import subprocess
 import sys
@@ -9,45 +9,22 @@ import time
 from pathlib import Path
 
 REPOSITORY = Path(__file__).resolve().parent.parent
-LANE = "rast_lane"
-TOP = "lorcha_rast"
+sys.path.insert(0, str(REPOSITORY / "scripts"))
+import scan_chains  # noqa: E402
 
-# ports held in shift mode, other than clocks and scan ports
-HELD_INPUTS = {
-    LANE: [("rst_n", 1, 1), ("ring_rst_n", 1, 1), ("trap_valid", 1, 0), ("trap_data", 96, 0),
-           ("ring_in_valid", 1, 0), ("ring_in_data", 32, 0)],
-    TOP: [("rst_n", 1, 1), ("ring_rst_n", 1, 1), ("trap_valid", 1, 0), ("trap_data", 128, 0),
-          ("ring_in_valid", 1, 0), ("ring_in_data", 32, 0)],
-}
-OUTPUTS = {
-    LANE: [("trap_ready", 1), ("lvl_valid", 1), ("lvl_band_start", 1), ("lvl_switch", 1), ("lvl_level", 24),
-           ("ring_in_ready", 1), ("ring_out_valid", 1), ("ring_out_data", 32)],
-    TOP: [("trap_ready", 1), ("dc_valid", 4), ("dc_band_start", 4), ("dc_code", 128), ("ring_in_ready", 1),
-          ("ring_out_valid", 1), ("ring_out_data", 32)],
-}
+LANE = scan_chains.LANE
+TOP = scan_chains.TOP
+DATABASES = {"place": "3_place.odb", "final": "6_final.odb"}
+MACROS = ("fakeram_256x64", "fakeram7_128x64", "fakeram_256x128")
+CELL_LEFS = ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef")
 
 
-def package_constant(name):
-    text = (REPOSITORY / "rtl/rast_pkg.sv").read_text()
-    match = re.search(rf"localparam\s+int\s+{name}\s*=\s*([^;]+);", text)
-    if not match:
-        sys.exit(f"rast_pkg.sv has no integer constant {name}")
-    expression = re.sub(r"[A-Z][A-Z0-9_]*", lambda m: str(package_constant(m.group(0))), match.group(1))
-    return int(eval(expression, {"__builtins__": {}}))
-
-
-def read_chains(report, expected):
-    chains = {}
-    for line in Path(report).read_text().splitlines()[1:]:
-        fields = line.split()
-        if len(fields) >= 3 and fields[0].isdigit():
-            chains[int(fields[0])] = (fields[1], int(fields[2]))
-    if sorted(chains) != list(range(expected)):
-        sys.exit(f"{report} lists chains {sorted(chains)}, the package gives {expected}")
-    for chain, (domain, length) in chains.items():
-        if length < 1:
-            sys.exit(f"{report}: chain {chain} is empty")
-    return chains
+def sha256(path):
+    total = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            total.update(block)
+    return total.hexdigest()
 
 
 def write_netlist(database, netlist, log):
@@ -58,38 +35,104 @@ def write_netlist(database, netlist, log):
     environment = dict(os.environ, SCAN_DB=str(database), SCAN_NETLIST=str(netlist))
     result = subprocess.run(command, env=environment, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
     if result.returncode != 0 or not Path(netlist).is_file():
-        sys.exit(f"the netlist of {database} was not written, see {log}")
+        sys.exit(f"scan_shift.py: FAIL, the netlist of {database} was not written, see {log}")
 
 
-def testbench(level, lengths, cycles):
-    scan_width = len(lengths)
-    longest = max(lengths)
+# The database is copied before its netlist is written, so that a flow run in
+# the same build folder cannot change it meanwhile. A netlist already written
+# from a database of the same content is used again.
+def netlist_of(level, stage, build, out):
+    database = build / level / DATABASES[stage]
+    if not database.is_file():
+        sys.exit(f"scan_shift.py: FAIL, no {database}")
+    copy = out / f"{level}_{DATABASES[stage]}"
+    shutil.copy(database, copy)
+    netlist = out / f"{level}_{Path(DATABASES[stage]).stem}.v"
+    digest_file = netlist.with_suffix(".sha256")
+    digest = sha256(copy)
+    if not (netlist.is_file() and digest_file.is_file() and digest_file.read_text().strip() == digest):
+        netlist.unlink(missing_ok=True)
+        write_netlist(copy, netlist, out / f"{level}_netlist.log")
+        digest_file.write_text(digest + "\n")
+    copy.unlink()
+    print(f"scan_shift.py: {level} netlist written from {database} (sha256 {digest[:12]})")
+    return netlist
+
+
+def lef_files(level, build):
+    platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lef"
+    files = [platform / name for name in CELL_LEFS] + [platform / f"{name}.lef" for name in MACROS]
+    if level == TOP:
+        files.append(build / LANE / f"{LANE}.lef")
+    for path in files:
+        if not path.is_file():
+            sys.exit(f"scan_shift.py: FAIL, no {path}")
+    return files
+
+
+def trace(level, netlist, build, report, lane_chains=None):
+    directions, blocks = scan_chains.pin_directions(lef_files(level, build))
+    try:
+        parsed = scan_chains.VerilogNetlist(netlist, directions, blocks)
+    except ValueError as error:
+        sys.exit(f"scan_shift.py: FAIL, {error}")
+    tracer = scan_chains.ChainTracer(parsed.connectivity, level, lane_chains=lane_chains).trace()
+    tracer.write_report(report)
+    print(f"scan_shift.py: {level} chains traced from scan_in to scan_out, report {report}")
+    for name, value in tracer.figures.items():
+        print(f"  {name:16s} {value}")
+    for violation in tracer.violations:
+        print(f"VIOLATION {violation}")
+    return parsed, tracer
+
+
+# Every port of the level is driven or read, as the netlist declares it:
+# clocks from the shift clock, resets held inactive, scan_en and test_mode
+# high, scan_in from the pattern, other inputs low.
+def testbench(level, netlist, chains, cycles):
+    lengths = [record["flops"] for record in chains]
+    inversions = [record["inversions"] % 2 for record in chains]
+    clocks = scan_chains.level_clocks(level)
+    resets = {reset["port"]: 0 if reset["active"] == "high" else 1 for reset in scan_chains.level_resets(level)}
+    held = {"scan_en": 1, "test_mode": 1}
     lines = ["`timescale 1ns/1ps", "", "module scan_shift_tb;", ""]
-    lines.append(f"  localparam int CHAINS = {scan_width};")
+    lines.append(f"  localparam int CHAINS = {len(chains)};")
     lines.append(f"  localparam int CYCLES = {cycles};")
-    lines.append(f"  localparam int LONGEST = {longest};")
+    lines.append(f"  localparam int LONGEST = {max(lengths)};")
     lines.append(f"  localparam int SHORTEST = {min(lengths)};")
     lines.append("  localparam int REPORT_LIMIT = 20;")
     lines.append("  localparam int LENGTH [CHAINS] = '{" + ", ".join(str(n) for n in lengths) + "};")
+    lines.append("  localparam bit INVERTS [CHAINS] = '{" + ", ".join(str(n) for n in inversions) + "};")
     lines.append("")
     lines.append("  logic clk = 1'b0;")
-    lines.append("  logic scan_en = 1'b1;")
-    lines.append("  logic test_mode = 1'b1;")
-    # scan_in starts unknown, so a chain shorter than its report reads known too early
+    # scan_in starts unknown, so a chain shorter than its trace reads known too early
     lines.append("  logic [CHAINS-1:0] scan_in = 'x;")
     lines.append("  logic [CHAINS-1:0] scan_out;")
-    for name, width, value in HELD_INPUTS[level]:
-        lines.append(f"  logic [{width - 1}:0] {name} = {width}'d{value};")
-    for name, width in OUTPUTS[level]:
-        lines.append(f"  logic [{width - 1}:0] {name};")
-    lines.append("")
-    ports = ["clk", "ring_clk"] + [name for name, _, _ in HELD_INPUTS[level]] + [name for name, _ in OUTPUTS[level]]
-    ports += ["scan_en", "test_mode", "scan_in", "scan_out"]
-    lines.append(f"  {level} dut (")
     connections = []
-    for port in ports:
-        signal = "clk" if port == "ring_clk" else port
-        connections.append(f"    .{port} ({signal})")
+    for port in netlist.port_order:
+        span = netlist.port_ranges.get(port)
+        width = abs(span[0] - span[1]) + 1 if span else 1
+        direction = netlist.port_directions.get(port)
+        if port in ("scan_in", "scan_out"):
+            if width != len(chains):
+                sys.exit(f"scan_shift.py: FAIL, {port} has {width} bits and {len(chains)} chains were traced")
+            connections.append(f"    .{port} ({port})")
+        elif port in clocks:
+            connections.append(f"    .{port} (clk)")
+        elif direction == "INPUT":
+            value = resets.get(port, held.get(port, 0))
+            lines.append(f"  logic [{width - 1}:0] {port} = {width}'d{value};")
+            connections.append(f"    .{port} ({port})")
+        elif direction == "OUTPUT":
+            lines.append(f"  logic [{width - 1}:0] {port};")
+            connections.append(f"    .{port} ({port})")
+        else:
+            sys.exit(f"scan_shift.py: FAIL, port {port} has no direction in the netlist")
+    for port in clocks + list(resets) + list(held):
+        if port not in netlist.port_order:
+            sys.exit(f"scan_shift.py: FAIL, the netlist has no port {port}")
+    lines.append("")
+    lines.append(f"  {level} dut (")
     lines.append(",\n".join(connections))
     lines.append("  );")
     lines.append("")
@@ -118,15 +161,15 @@ def testbench(level, lengths, cycles):
       @(negedge clk);
       if (t > 0) begin
         for (int c = 0; c < CHAINS; c++) begin
-          // after t shifts the last flop holds the bit driven before shift t - LENGTH + 1,
-          // inverted once a flop
+          // after t shifts the last flop holds the bit driven before shift
+          // t - LENGTH + 1, inverted as often as the trace counts
           if (t >= LENGTH[c]) begin
-            if (scan_out[c] !== (pattern[t - LENGTH[c]][c] ^ LENGTH[c][0])) begin
+            if (scan_out[c] !== (pattern[t - LENGTH[c]][c] ^ INVERTS[c])) begin
               mismatches[c]++;
               if (reports < REPORT_LIMIT) begin
                 reports++;
                 $display("scan: chain %0d shift %0d reads %b, expected %b", c, t, scan_out[c],
-                         pattern[t - LENGTH[c]][c] ^ LENGTH[c][0]);
+                         pattern[t - LENGTH[c]][c] ^ INVERTS[c]);
               end
             end
           end else if (!$isunknown(scan_out[c])) begin
@@ -161,69 +204,53 @@ endmodule""")
 
 
 def parse_arguments():
-    parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a level's netlist.")
+    parser = argparse.ArgumentParser(
+        description="Trace every scan chain of a level's database from scan_in to scan_out, and shift a pattern through them.")
     parser.add_argument("level", choices=[LANE, TOP])
-    parser.add_argument("--netlist", type=Path, help="stitched netlist; default: written from the placed database")
-    parser.add_argument("--lane-netlist", type=Path, help="the lane's stitched netlist, for the top")
-    parser.add_argument("--build", type=Path, default=REPOSITORY / "build")
+    parser.add_argument("--stage", choices=sorted(DATABASES), default="place",
+                        help="the placed database (3_place.odb) or the final one (6_final.odb)")
+    parser.add_argument("--netlist", type=Path, help="a netlist in place of the one written from the database")
+    parser.add_argument("--lane-netlist", type=Path, help="the lane's netlist in place of its database's, for the top")
+    parser.add_argument("--build", type=Path, default=REPOSITORY / "build",
+                        help="folder that holds a folder for each level")
     parser.add_argument("--out", type=Path)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--margin", type=int, default=200, help="shifts beyond the longest chain")
     return parser.parse_args()
 
 
-def prepare_netlist(level, build, out):
-    # The report and the database are copied together, so that a flow run
-    # in the same build folder cannot pair one run's chains with another's.
-    database = build / level / "3_place.odb"
-    report = build / level / "reports/scan_chains.txt"
-    for path in (database, report):
-        if not path.is_file():
-            sys.exit(f"no {path}")
-    shutil.copy(report, out / f"{level}_scan_chains.txt")
-    shutil.copy(database, out / f"{level}_3_place.odb")
-    netlist = out / f"{level}_3_place.v"
-    write_netlist(out / f"{level}_3_place.odb", netlist, out / f"{level}_netlist.log")
-    return netlist, out / f"{level}_scan_chains.txt"
-
-
 def main():
     arguments = parse_arguments()
     level = arguments.level
-    out = arguments.out or arguments.build / "checks/scan" / level
+    build = arguments.build
+    out = arguments.out or build / "checks" / f"scan_{arguments.stage}" / level
     out.mkdir(parents=True, exist_ok=True)
 
-    lane_chains = package_constant("LANE_SCAN_CHAINS")
-    top_chains = package_constant("TOP_SCAN_CHAINS")
-    lanes = package_constant("LANES")
-
-    if arguments.netlist:
-        netlist = arguments.netlist
-        report = arguments.build / level / "reports/scan_chains.txt"
-    else:
-        netlist, report = prepare_netlist(level, arguments.build, out)
-    files = [netlist]
-    if level == LANE:
-        lengths = [length for _, length in (read_chains(report, lane_chains)[c] for c in range(lane_chains))]
-    else:
-        # lane l's chains have the top's scan ports from top_chains + lane_chains * l
-        top = read_chains(report, top_chains)
-        if arguments.lane_netlist:
-            lane_netlist = arguments.lane_netlist
-            lane_report = arguments.build / LANE / "reports/scan_chains.txt"
-        else:
-            lane_netlist, lane_report = prepare_netlist(LANE, arguments.build, out)
-        lane = read_chains(lane_report, lane_chains)
-        lengths = [top[c][1] for c in range(top_chains)]
-        for _ in range(lanes):
-            lengths += [lane[c][1] for c in range(lane_chains)]
+    files = []
+    lane_chains = None
+    failed = False
+    if level == TOP:
+        lane_netlist = arguments.lane_netlist or netlist_of(LANE, arguments.stage, build, out)
+        _, lane_tracer = trace(LANE, lane_netlist, build, out / f"{LANE}_scan_chains.txt")
+        failed |= bool(lane_tracer.violations)
+        lane_chains = {record["chain"]: record for record in lane_tracer.chains}
         files.append(lane_netlist)
+    netlist_file = arguments.netlist or netlist_of(level, arguments.stage, build, out)
+    netlist, tracer = trace(level, netlist_file, build, out / f"{level}_scan_chains.txt", lane_chains)
+    failed |= bool(tracer.violations)
+    files.insert(0, netlist_file)
 
-    cycles = max(lengths) + arguments.margin
-    (out / "scan_shift_tb.sv").write_text(testbench(level, lengths, cycles))
+    unknown = [record["chain"] for record in tracer.chains if not record["flops"]]
+    if unknown:
+        print(f"scan_shift.py: chains {unknown} could not be traced, so nothing is simulated")
+        print("scan_shift.py: FAIL")
+        sys.exit(1)
+
+    cycles = max(record["flops"] for record in tracer.chains) + arguments.margin
+    (out / "scan_shift_tb.sv").write_text(testbench(level, netlist, tracer.chains, cycles))
 
     subprocess.run([sys.executable, str(REPOSITORY / "scripts/cell_models.py"), str(out / "cells.v")], check=True)
-    files += [REPOSITORY / "tb/models" / name for name in ("fakeram_256x64.sv", "fakeram7_128x64.sv", "fakeram_256x128.sv")]
+    files += [REPOSITORY / "tb/models" / f"{name}.sv" for name in MACROS]
     files += [out / "cells.v", out / "scan_shift_tb.sv"]
     (out / "files.f").write_text("".join(f"{path}\n" for path in files))
 
@@ -235,14 +262,18 @@ def main():
     with open(out / "run.log", "w") as log:
         result = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT)
     text = (out / "run.log").read_text()
-    print(f"scan_shift.py: {level}, {len(lengths)} chains, {time.time() - start:.0f} s, log {out / 'run.log'}")
+    print(f"scan_shift.py: {level} {arguments.stage}, {len(tracer.chains)} chains, {time.time() - start:.0f} s, "
+          f"log {out / 'run.log'}")
     for line in text.splitlines():
         if line.startswith("scan:"):
             print(line)
     if result.returncode != 0 or "scan: PASS" not in text:
         print("\n".join(line for line in text.splitlines() if not line.startswith("scan:"))[-2000:])
+        failed = True
+    if failed:
         print("scan_shift.py: FAIL")
         sys.exit(1)
+    print("scan_shift.py: PASS")
 
 
 if __name__ == "__main__":
