@@ -31,7 +31,8 @@ LANE_SYNTH_VIEW := build/$(LANE)/synth_view.lib
 
 .PHONY: all ci ci-steps synth floorplan place cts route final abstract flat congestion check check-route bench coverage mutants signoff-early signoff \
 	four-state scan-shift images headroom headroom-kit kit equiv equiv-$(LANE) equiv-$(TOP) kit-eco kit-eco-$(LANE) kit-eco-$(TOP) kit-eco-views kit-eco-top-views flat-kit signoff-kit-eco top-abstract handoff handoff-kit model-test clean lane-synth-view counts check-bumps bumps \
-	$(foreach level,$(LEVELS),$(foreach step,synth floorplan place cts route final check check-route signoff-early signoff,$(step)-$(level))) eco-$(TOP)
+	$(foreach level,$(LEVELS),$(foreach step,synth floorplan place cts route final check check-final check-route signoff-early signoff,$(step)-$(level))) eco-$(TOP) \
+	check-final scan-shift-final check-final-kit scan-shift-final-kit test-final-checks
 
 all: final
 
@@ -112,6 +113,9 @@ $(call stage,$(1),final,$(1)/$(if $(filter $(TOP),$(1)),5_eco,5_route).odb,$(1)/
 
 check-$(1):
 	env LEVEL=$(1) BUILD_DIR=build/$(1) $$(PYTHON) scripts/check_floorplan.py
+
+check-final-$(1):
+	env LEVEL=$(1) BUILD_DIR=build/$(1) $$(PYTHON) scripts/check_floorplan.py --stage final
 
 check-route-$(1):
 	$$(PYTHON) scripts/check_route.py $(1) build/$(1)/reports/route.txt signoff/pending
@@ -219,6 +223,21 @@ headroom-kit: kit-eco kit-eco-top-views
 # checks
 check: $(foreach level,$(LEVELS),check-$(level)) check-bumps
 check-route: $(foreach level,$(LEVELS),check-route-$(level))
+
+# The final layouts are held to the same floorplan and scan targets as the
+# placed ones: their routed wires to the keep-out and the layers, and the
+# chains as the second stitch, repair, routing and the ECOs left them.
+# Both levels are checked before either failure stops the step.
+# $(call check_final,BUILD,FLOW_HOME)
+check_final = status=0; for level in $(LEVELS); do \
+		env LEVEL=$$level BUILD_DIR=$(1)/$$level FLOW_HOME=$(2) $(PYTHON) scripts/check_floorplan.py --stage final || status=1; \
+	done; exit $$status
+
+check-final:
+	$(call check_final,build,$(FLOW_HOME))
+
+check-final-kit:
+	$(call check_final,build/eco,$(KIT_HOME))
 
 # The top's supply sources stand under the bumps on its M9 straps. The list in
 # signoff/ must follow the placed die, and make bumps writes it anew.
@@ -343,7 +362,7 @@ GRADE_TOP_VIEWS := $(addprefix $(GRADE_BUILD)/$(TOP)/,$(TOP).lef $(TOP)_ss.lib $
 
 .PHONY: grade-designs grade-flow images-$(GRADE) abstract-$(GRADE) top-abstract-$(GRADE) flat-$(GRADE) equiv-$(GRADE) check-$(GRADE) \
 	check-route-$(GRADE) check-banned-$(GRADE) headroom-$(GRADE) four-state-$(GRADE) scan-shift-$(GRADE) signoff-early-$(GRADE) \
-	handoff-$(GRADE) signoff-$(GRADE) \
+	handoff-$(GRADE) signoff-$(GRADE) check-final-$(GRADE) scan-shift-final-$(GRADE) test-final-checks-$(GRADE) \
 	$(foreach level,$(LEVELS),$(foreach step,synth floorplan place cts route final check check-route signoff-early signoff,$(step)-$(level)_$(GRADE))) \
 	eco-$(TOP)_$(GRADE)
 
@@ -456,6 +475,9 @@ check-$(GRADE): check-$(LANE)_$(GRADE) check-$(TOP)_$(GRADE)
 
 check-route-$(GRADE): check-route-$(LANE)_$(GRADE) check-route-$(TOP)_$(GRADE)
 
+check-final-$(GRADE):
+	$(call check_final,$(GRADE_BUILD),$(KIT_HOME))
+
 signoff-early-$(GRADE): signoff-early-$(LANE)_$(GRADE) signoff-early-$(TOP)_$(GRADE)
 
 headroom-$(GRADE): top-abstract-$(GRADE)
@@ -473,12 +495,18 @@ scan-shift-$(GRADE): grade-flow
 	env SIMULATOR=$(SIMULATOR) ROUTER=$(ROUTER) THREADS=3 FLOW_HOME=$(KIT_HOME) $(PYTHON) tools/scan_shift.py $(LANE) --build $(GRADE_BUILD)
 	env SIMULATOR=$(SIMULATOR) ROUTER=$(ROUTER) THREADS=3 FLOW_HOME=$(KIT_HOME) $(PYTHON) tools/scan_shift.py $(TOP) --build $(GRADE_BUILD)
 
+scan-shift-final-$(GRADE):
+	$(call scan_shift_final,$(GRADE_BUILD),$(KIT_HOME))
+
+test-final-checks-$(GRADE):
+	env SIMULATOR=$(SIMULATOR) ROUTER=$(ROUTER) THREADS=3 FLOW_HOME=$(KIT_HOME) $(PYTHON) tests/final_faults.py --build $(GRADE_BUILD)
+
 handoff-$(GRADE): top-abstract-$(GRADE)
 	$(call collect_views,$(GRADE_BUILD),build/handoff_$(GRADE),$(KIT_HOME),$(GRADE))
 
 # the grade's whole sign-off, lane first, and the project's own checks
 signoff-$(GRADE): signoff-$(LANE)_$(GRADE) signoff-$(TOP)_$(GRADE) flat-$(GRADE) check-banned-$(GRADE) four-state-$(GRADE) \
-	scan-shift-$(GRADE) check-$(GRADE) check-route-$(GRADE) headroom-$(GRADE)
+	scan-shift-$(GRADE) scan-shift-final-$(GRADE) check-$(GRADE) check-final-$(GRADE) check-route-$(GRADE) headroom-$(GRADE)
 
 # pictures of the final layouts, small enough for the run records
 images:
@@ -513,14 +541,35 @@ scan-shift:
 	env SIMULATOR=$(SIMULATOR) ROUTER=$(ROUTER) THREADS=3 $(PYTHON) tools/scan_shift.py $(LANE)
 	env SIMULATOR=$(SIMULATOR) ROUTER=$(ROUTER) THREADS=3 $(PYTHON) tools/scan_shift.py $(TOP)
 
+# the shift through every chain of each final database, traced from it
+# $(call scan_shift_final,BUILD,FLOW_HOME)
+scan_shift_final = status=0; for level in $(LEVELS); do \
+		env SIMULATOR=$(SIMULATOR) ROUTER=$(ROUTER) THREADS=3 FLOW_HOME=$(2) $(PYTHON) tools/scan_shift.py $$level --stage final \
+			--build $(1) || status=1; \
+	done; exit $$status
+
+scan-shift-final:
+	$(call scan_shift_final,build,$(FLOW_HOME))
+
+scan-shift-final-kit:
+	$(call scan_shift_final,build/eco,$(KIT_HOME))
+
+# Faults planted in copies of the final DEFs and the lane's final netlist: a
+# chain cut, a chain ended on a synchronizer's first stage, a wire, a patch
+# and a cell in the keep-out, wires above the level's layers, a flop that does
+# not shift, a word that cannot be read and a missing file. Each must fail
+# the final check or the scan shift.
+test-final-checks:
+	env SIMULATOR=$(SIMULATOR) ROUTER=$(ROUTER) THREADS=3 $(PYTHON) tests/final_faults.py --build build
+
 signoff-early: $(foreach level,$(LEVELS),signoff-early-$(level))
 
 # the whole sign-off of both levels, lane first, the project's own checks and
 # design-rule headroom, the whole sign-off of both levels after the kit
-# update, and then the 1.5 GHz grade's; SIGNOFF_RECORD=--record adds each
-# verdict to runs/signoff.csv
-signoff: signoff-$(LANE) signoff-$(TOP) flat four-state scan-shift check check-route headroom headroom-kit signoff-kit-eco \
-	signoff-$(GRADE)
+# update and the project's checks of their final layouts, and then the 1.5 GHz
+# grade's; SIGNOFF_RECORD=--record adds each verdict to runs/signoff.csv
+signoff: signoff-$(LANE) signoff-$(TOP) flat four-state scan-shift scan-shift-final check check-final check-route headroom \
+	headroom-kit signoff-kit-eco check-final-kit scan-shift-final-kit test-final-checks signoff-$(GRADE)
 
 # continuous integration
 # Every step runs and is timed, and a failure in any of them fails the whole.
@@ -529,11 +578,13 @@ signoff: signoff-$(LANE) signoff-$(TOP) flat four-state scan-shift check check-r
 # which needs the routed lane, are skipped and counted as failed.
 FLOW_STEPS = $(foreach level,$(LEVELS),$(addsuffix -$(level),synth floorplan place cts route $(if $(filter $(TOP),$(level)),eco) final) $(if $(filter $(LANE),$(level)),abstract))
 CI_CHECK_STEPS = bench coverage mutants model-test
-CI_FLOW_STEPS = $(FLOW_STEPS) equiv-$(TOP) equiv-$(LANE) check-route headroom flat four-state scan-shift formal signoff-early check handoff kit-eco headroom-kit
+CI_FLOW_STEPS = $(FLOW_STEPS) equiv-$(TOP) equiv-$(LANE) check-route headroom flat four-state scan-shift scan-shift-final formal \
+	signoff-early check check-final handoff kit-eco headroom-kit check-final-kit scan-shift-final-kit
 # The grade has the 1.4 GHz design's RTL and bench, so the source checks above
 # serve it too; its flow runs as a third list beside the other two.
 GRADE_FLOW_STEPS = $(foreach level,$(LEVELS),$(addsuffix -$(level)_$(GRADE),synth floorplan place cts route $(if $(filter $(TOP),$(level)),eco) final) $(if $(filter $(LANE),$(level)),abstract-$(GRADE)))
-CI_GRADE_STEPS = grade-designs $(GRADE_FLOW_STEPS) equiv-$(GRADE) check-route-$(GRADE) check-banned-$(GRADE) flat-$(GRADE) signoff-early-$(GRADE) check-$(GRADE)
+CI_GRADE_STEPS = grade-designs $(GRADE_FLOW_STEPS) equiv-$(GRADE) check-route-$(GRADE) check-banned-$(GRADE) flat-$(GRADE) \
+	signoff-early-$(GRADE) check-$(GRADE) check-final-$(GRADE) scan-shift-final-$(GRADE) test-final-checks-$(GRADE)
 
 # The source checks, mutants the longest, run beside the flow on cores of
 # their own. Each list runs step by step, and writes its own record.
