@@ -227,11 +227,17 @@ check-route: $(foreach level,$(LEVELS),check-route-$(level))
 # The final layouts are held to the same floorplan and scan targets as the
 # placed ones: their routed wires to the keep-out and the layers, and the
 # chains as the second stitch, repair, routing and the ECOs left them.
-# Both levels are checked before either failure stops the step.
+# Both levels are checked side by side, each into its reports folder, and
+# either failure fails the step.
 # $(call check_final,BUILD,FLOW_HOME)
-check_final = status=0; for level in $(LEVELS); do \
-		env LEVEL=$$level BUILD_DIR=$(1)/$$level FLOW_HOME=$(2) $(PYTHON) scripts/check_floorplan.py --stage final || status=1; \
-	done; exit $$status
+check_final = status=0; jobs=; \
+	for level in $(LEVELS); do \
+		mkdir -p $(1)/$$level/reports; \
+		env LEVEL=$$level BUILD_DIR=$(1)/$$level FLOW_HOME=$(2) $(PYTHON) scripts/check_floorplan.py --stage final \
+			> $(1)/$$level/reports/check_final.txt 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	cat $(foreach level,$(LEVELS),$(1)/$(level)/reports/check_final.txt); exit $$status
 
 check-final:
 	$(call check_final,build,$(FLOW_HOME))
@@ -541,12 +547,17 @@ scan-shift:
 	env SIMULATOR=$(SIMULATOR) ROUTER=$(ROUTER) THREADS=3 $(PYTHON) tools/scan_shift.py $(LANE)
 	env SIMULATOR=$(SIMULATOR) ROUTER=$(ROUTER) THREADS=3 $(PYTHON) tools/scan_shift.py $(TOP)
 
-# the shift through every chain of each final database, traced from it
+# the shift through every chain of each final database, traced from it, both
+# levels side by side
 # $(call scan_shift_final,BUILD,FLOW_HOME)
-scan_shift_final = status=0; for level in $(LEVELS); do \
+scan_shift_final = status=0; jobs=; \
+	for level in $(LEVELS); do \
+		mkdir -p $(1)/checks/scan_final/$$level; \
 		env SIMULATOR=$(SIMULATOR) ROUTER=$(ROUTER) THREADS=3 FLOW_HOME=$(2) $(PYTHON) tools/scan_shift.py $$level --stage final \
-			--build $(1) || status=1; \
-	done; exit $$status
+			--build $(1) > $(1)/checks/scan_final/$$level/scan_shift.txt 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	cat $(foreach level,$(LEVELS),$(1)/checks/scan_final/$(level)/scan_shift.txt); exit $$status
 
 scan-shift-final:
 	$(call scan_shift_final,build,$(FLOW_HOME))
