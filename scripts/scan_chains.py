@@ -74,11 +74,13 @@ class Connectivity:
         self.net_pins = {}
         self.ports = {}
         self.port_nets = {}
+        self.drivers = {}
 
     def add_instance(self, name, master):
         self.masters[name] = master
 
     def connect(self, instance, pin, net):
+        self.drivers.pop(net, None)
         if instance == "PIN":
             self.port_nets[pin] = net
         else:
@@ -100,13 +102,17 @@ class Connectivity:
 
     # an input port or an instance output; a net driven by none is constant or open
     def driver(self, net):
-        for instance, pin in self.net_pins.get(net, []):
-            if instance == "PIN":
-                if self.ports.get(pin) == "INPUT":
-                    return (instance, pin)
-            elif self.direction(instance, pin) == "OUTPUT":
-                return (instance, pin)
-        return None
+        if net not in self.drivers:
+            self.drivers[net] = None
+            for instance, pin in self.net_pins.get(net, []):
+                if instance == "PIN":
+                    if self.ports.get(pin) == "INPUT":
+                        self.drivers[net] = (instance, pin)
+                        break
+                elif self.direction(instance, pin) == "OUTPUT":
+                    self.drivers[net] = (instance, pin)
+                    break
+        return self.drivers[net]
 
     def loads(self, net):
         result = []
