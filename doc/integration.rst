@@ -124,8 +124,13 @@ A keep-out of 20 x 20 um on the south edge, below the centre of lane 1, at
 x = 248.1 to 268.1 um and y = 0 to 20 um, is left free for the chip's
 process and thermal monitor. It holds no row, cell, macro or signal wire,
 and M1 to M7 are blocked there. Only the M8 and M9 supply straps cross it
-(final layout of commit 5f721d9). The floorplan check in CI holds the
-keep-out, the pin sides and the routing layers.
+(final layout of commit 5f721d9). The floorplan check holds the keep-out,
+the pin sides and the routing layers on the placed layout and on each final
+layout, before and after the kit update and in the 1.5 GHz grade, in CI and
+in ``make signoff``. On the final layouts it reads every routed wire, patch
+and via of the signal nets with its extent, so a shape that reaches into
+the keep-out or above the level's layers fails it. The final layouts of
+release 1.3 have none in all six configurations.
 
 Power
 -----
@@ -302,8 +307,9 @@ Scan
 All flip-flops are on the scan chains, and there are 84 chains
 (``scan_in[83:0]``, ``scan_out[83:0]``). Each chain stays in one clock
 domain, holds at most 1,000 flip-flops and does not end on a synchronizer's
-first stage. The lengths below are read from the chain reports of the
-layouts of commit 5f721d9.
+first stage. The lengths below are traced from ``scan_in`` to ``scan_out``
+in the final databases of release 1.3, and are the same on both kits and in
+the 1.5 GHz grade.
 
 =============================  ============  ============  ========================
 Chains                         Level         Domain        Flip-flops per chain
@@ -333,10 +339,24 @@ tree is built each chain is stitched again in the order of the tree, with
 the flip-flops of one leaf buffer in a row and the leaves of one branch next
 to each other. Lengths and ports are unchanged by the second stitch, which
 picks each chain's last flip-flop again, off any synchronizer's first stage.
-The order of each chain is in the final netlist, and
-``build/LEVEL/reports/scan_chains.txt`` gives the first and last flip-flop
-of each chain. In the release 1.3 run the scan shift simulation passed through
-all 84 chains, and timing was met in both modes.
+The order of each chain is in the final netlist.
+``build/LEVEL/reports/scan_chains.txt`` is written by the tree stage, before
+repair, routing and the ECOs. ``make scan-shift-final`` traces every chain
+in the final database itself and writes its own report
+(``build/checks/scan_final/LEVEL/LEVEL_scan_chains.txt``) with each chain's
+domain, length, inversion and first and last flip-flop, and the final
+floorplan check traces them again in the final DEF. A chain ends on a
+synchronizer's first stage, for these checks, where its last flip-flop is
+the first register of a ``rast_sync``, or where the inputs of its D pin come
+from an asynchronous reset pin of the level (the reset tree's first
+registers in ``u_reset``, which take ``rst_n`` or ``ring_rst_n`` directly in
+``test_mode``) or from the other clock domain alone. The top holds 23 such
+registers and each lane 6.
+
+The release 1.3 run met timing in both modes, and shifted the chains of the
+placed databases only. The shift through the final databases passes in all
+84 chains on both kits and in the 1.5 GHz grade, and their chains equal the
+tree stage's reports in length and in first and last flip-flop.
 
 Programming the configuration ring
 ----------------------------------

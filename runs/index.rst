@@ -166,6 +166,9 @@ Records
   group, the runs that decided something, the whole ``make signoff`` on a
   clean clone, the final layouts against release 1.2's and the grade
   against release 1.2's updated kit.
+* ``final-checks.rst``: the floorplan check and the scan shift on the final
+  layouts of both kits and the grade, with each chain traced in the final
+  database, the faults that they must catch, and their time in CI.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded in the
 whole runs of release 1.2 (commit dbf5c91), for ``rast_lane``,

@@ -69,11 +69,11 @@ estimates.
 | Die area (frozen outline) | lane <= 26,170 um2, top <= 186,923 um2 | 26,169.6 and 186,922.7 um2 |
 | Aspect ratio | about 2.5:1 | 671.5 x 278.4 um, 2.41:1 |
 | Channels between lanes | <= 12 um | 10.01 to 10.06 um |
-| Monitor keep-out, 20 x 20 um | no cell, macro or signal wire | held |
-| Routing layers | lane M1 to M6, top to M7, M8 and M9 supply | held |
+| Monitor keep-out, 20 x 20 um | no cell, macro or signal wire | held on the final layouts of both kits: no cell, macro, signal wire or via in it (`runs/final-checks.rst`) |
+| Routing layers | lane M1 to M6, top to M7, M8 and M9 supply | held on the final layouts of both kits: signal wires and vias on M1 to M6 in the lane and M1 to M7 at the top |
 | SLVT share | <= 25% per level | lane 6.5%, top 5.3% (route stage) |
 | Clock-pin slew at TT | <= 60 ps | lane 36.8 ps, top 33.3 ps |
-| Scan chains | <= 1,000 flops, one domain | 84 chains, longest 915, shift passes in all |
+| Scan chains | <= 1,000 flops, one domain, no end on a synchronizer's first stage | 84 chains traced in the final databases of both kits, 12 at the top (800 to 805 and 343 to 344 flops) and 18 in each lane (909 to 915 and 166), longest 915, each in one domain, none ending on a first stage; shift passes in all (`runs/final-checks.rst`) |
 | Static IR drop | 0.5% lane, 2.5% top | lane 0.45%, top 2.14% (estimates) |
 | Power at TT on the workload | | lane 105.6 mW, block 475.7 mW (estimates) |
 | DRC and LVS | no error beyond a stock block's | both levels pass |
@@ -118,7 +118,7 @@ limits are the 1.4 GHz figures scaled by frequency.
 | Static IR drop | 0.5% lane, 2.5% top | lane 0.484%, top 2.29% (estimates) |
 | Power at TT on the workload | | lane 112.9 mW, block 509.5 mW (estimates) |
 | DRC, LVS, equivalence | as for the 1.4 GHz design | pass at both levels |
-| Scan chains | as the 1.4 GHz design | 84 chains, shift passes in all |
+| Scan chains, keep-out, routing layers | as the 1.4 GHz design | the same 84 chains traced in the final databases, shift passes in all; keep-out and layers held on the final layouts (`runs/final-checks.rst`) |
 | Mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 19 of 20; top 24 of 30 (open) and 18 of 20 (the 1.4 GHz RTL and bench) |
 | Coverage | 90% of lines and branches | lane 99.8% and 99.3%, top 99.5% and 98.5% |
 
@@ -148,25 +148,34 @@ source checks (bench, coverage, mutants and the model's own test) run on six
 cores, and serve both grades, which share the RTL and testbench. Beside them,
 on eight threads each, run the 1.5 GHz grade's flow of both levels through
 detailed routing with its equivalence proofs, routed-figure, banned-cell and
-floorplan checks, flat timing and early sign-off, and the flow of both levels through
+floorplan checks, flat timing, early sign-off, the floorplan check and the
+scan shift on its final layouts and the fault test of those two checks, and
+the flow of both levels through
 detailed routing, the top's ECO stage and GDS, the equivalence proof of both
 final netlists, the routed-figure check (slack in both modes and the setup
 reserve), flat timing in both modes, the four-state reset simulation, the
-scan shift simulation, the mutant proofs, early sign-off on each placed
-layout, the floorplan check, the hand-off views, and the kit update's ECO of
-both levels with its banned-cell check, routed-figure check, equivalence
-proofs and flat timing, and the design-rule headroom of both levels on both
+scan shift simulation on the placed and on the final databases, the mutant
+proofs, early sign-off on each placed layout, the floorplan check of the
+placed and of the final layouts, the hand-off views, and the kit update's
+ECO of both levels with its banned-cell check, routed-figure check,
+equivalence proofs, flat timing, floorplan check and scan shift of the
+updated final layouts, and the design-rule headroom of both levels on both
 kits. `.ci/run` installs what it needs and calls it. A clean clone of
 commit 86fb6dd passed in 28.2 minutes with CI's own PATH and an empty home
 folder, at low priority beside the grade's sign-off, and a clean clone of
 commit da09a55 in 27.5 minutes on an otherwise idle machine
 (`runs/ci-86fb6dd.rst`), and CI passed on the release 1.3 commit 4f36e5e
 in 27.4 minutes. A clean clone of the release 1.2 commit dbf5c91 passed in
-22.3 minutes, before the grade was added (`runs/ci-dbf5c91.rst`).
+22.3 minutes, before the grade was added (`runs/ci-dbf5c91.rst`). The
+checks of the final layouts add about 80 s to the 1.4 GHz flow list, which
+sets CI's time, and about 120 s to the grade's, which stays the shorter
+(`runs/final-checks.rst`; measured step by step, not in a whole CI run).
 `make signoff` rebuilds both levels to GDS and runs the whole sign-off of
-the lane, then of the top, the project's own checks, the design-rule
-headroom reports, the whole sign-off of both updated levels, and then the
-1.5 GHz grade's whole sign-off and checks; with `SIGNOFF_RECORD=--record` it
+the lane, then of the top, the project's own checks (on the placed and on
+the final layouts), the design-rule headroom reports, the whole sign-off of
+both updated levels and the checks of their final layouts, the fault test
+of the final-layout checks, and then the 1.5 GHz grade's whole sign-off and
+checks; with `SIGNOFF_RECORD=--record` it
 writes each verdict's figures to `runs/signoff.csv`.
 
 | Target | What it does |
@@ -179,7 +188,8 @@ writes each verdict's figures to `runs/signoff.csv`.
 | `make flat` | flat timing of the top with its four lanes, both modes |
 | `make headroom`, `make headroom-kit` | the nets nearest their slew, capacitance and fanout limits at SS in both modes, on each level's final layout, before and after the kit update (`build/*/reports/headroom.txt`) |
 | `make congestion` | the top's global route at the tree stage by layer, region and class of net, and a picture of its overflowed edges |
-| `make four-state`, `make scan-shift` | the four-state reset simulation and the shift through every chain |
+| `make four-state`, `make scan-shift` | the four-state reset simulation, and the shift through every chain of both placed levels |
+| `make scan-shift-final`, `make scan-shift-final-kit` | the shift through every chain of both final databases, before and after the kit update, with each chain traced from `scan_in` to `scan_out` in the database itself (`build/checks/scan_final/LEVEL/`, `build/eco/checks/scan_final/LEVEL/`) |
 | `make kit`, `make kit-eco` | the updated kit, and the late kit update as an ECO on both closed levels in `build/eco`, with the banned-cell check, the routed-figure check and the equivalence proof |
 | `make signoff-kit-eco` | the whole sign-off of both levels after the kit update (`eco/`) |
 | `make handoff-kit` | the hand-off views of both levels after the kit update in `build/handoff_kit` |
@@ -187,6 +197,8 @@ writes each verdict's figures to `runs/signoff.csv`.
 | `make equiv` | the equivalence proof of each level's final netlist with its RTL |
 | `make abstract` | the lane's LEF and its SS, TT and FF timing views |
 | `make check` | the floorplan and scan targets of both placed levels |
+| `make check-final`, `make check-final-kit` | the same targets on both final layouts, before and after the kit update: the chains as routed, no cell, macro, signal wire or via in the keep-out, signal wires and vias within each level's layers (`build/*/reports/check_final.txt`) |
+| `make test-final-checks` | faults planted in copies of the final DEFs and the lane's final netlist, each of which the final check or the scan shift must fail (`tests/final_faults.py`) |
 | `make bench`, `make coverage`, `make mutants` | the testbench, coverage and the mutant check through `signoff` |
 | `make model-test` | the reference model's own test |
 | `make formal` | the proofs that five of the top's surviving mutants change no output |
@@ -195,6 +207,7 @@ writes each verdict's figures to `runs/signoff.csv`.
 | `make grade-flow` | the 1.5 GHz grade's lane and top to GDS on the updated kit in `build/g1500` |
 | `make signoff-1500`, `make handoff-1500` | the grade's whole sign-off and project checks, and its hand-off views in `build/handoff_1500` |
 | `make flat-1500`, `make equiv-1500`, `make check-banned-1500`, `make headroom-1500`, `make images-1500` | the grade's flat timing, equivalence proofs, banned-cell check, design-rule headroom and pictures |
+| `make check-final-1500`, `make scan-shift-final-1500`, `make test-final-checks-1500` | the grade's final-layout check, the shift through its final databases, and the fault test on its final layouts |
 | `make grade-designs` | checks that the grade's design descriptions follow `constraints/grades.toml` (`scripts/grade_designs.py` writes them) |
 
 Stages are redone when the content of their inputs changes. `THREADS`
@@ -213,10 +226,10 @@ OpenROAD, KLayout and the ASAP7 kit under `$FLOW_HOME/platforms/asap7`.
 | `rtl/` | SystemVerilog, one module per file; `rast_pkg.sv` holds `ROWS_PER_BAND` and the scan chain counts |
 | `tb/` | the self-checking testbench and the SRAM simulation models |
 | `model/` | the bit-exact reference model and its test |
-| `tests/` | the case generator and the cases it writes |
+| `tests/` | the case generator and the cases it writes, and the fault test of the final-layout checks |
 | `constraints/` | SDC of each level, modes `func` and `shift` |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO, final and abstract stages |
-| `scripts/` | the floorplan check, flat timing, design-rule headroom, lane-port OCV, congestion report and map, cell counts, added cells and hold buffers by path group, hold losses, bump sources, stamps |
+| `scripts/` | the floorplan check and the scan chain trace that it shares with the scan shift, flat timing, design-rule headroom, lane-port OCV, congestion report and map, cell counts, added cells and hold buffers by path group, hold losses, bump sources, stamps |
 | `formal/` | the mutant proofs and the simulation of each survivor beside the RTL |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
