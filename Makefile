@@ -30,7 +30,7 @@ LANE_VIEWS := build/$(LANE)/$(LANE).lef build/$(LANE)/$(LANE)_ss.lib build/$(LAN
 LANE_SYNTH_VIEW := build/$(LANE)/synth_view.lib
 
 .PHONY: all ci ci-steps synth floorplan place cts route final abstract flat congestion check check-route bench coverage mutants signoff-early signoff \
-	four-state scan-shift images headroom headroom-kit kit equiv equiv-$(LANE) equiv-$(TOP) kit-eco kit-eco-$(LANE) kit-eco-$(TOP) kit-eco-views kit-eco-top-views flat-kit signoff-kit-eco top-abstract handoff handoff-kit model-test clean lane-synth-view counts check-bumps bumps \
+	four-state scan-shift images headroom headroom-kit kit equiv equiv-$(LANE) equiv-$(TOP) kit-eco kit-eco-$(LANE) kit-eco-$(TOP) kit-eco-views kit-eco-top-views flat-kit signoff-kit-eco top-abstract handoff handoff-kit model-test render-probe clean lane-synth-view counts check-bumps bumps \
 	$(foreach level,$(LEVELS),$(foreach step,synth floorplan place cts route final check check-route signoff-early signoff,$(step)-$(level))) eco-$(TOP)
 
 all: final
@@ -245,6 +245,12 @@ coverage:
 
 model-test:
 	$(PYTHON) -m pytest -q model/
+
+# Bands of one lane, or of every lane, near the render budget at each sizing
+# parameter, through the top's testbench; each set's summary.txt under
+# build/probes lists the decider's wait cycles of every probe.
+render-probe:
+	env SIMULATOR=$(SIMULATOR) THREADS=4 tools/render_probe.sh queue budget2 budget3 budget4 lanes4
 
 # Miters of the top's surviving mutants against the RTL under the input rules
 # of the specification. An undecided proof or a missing tool fails.

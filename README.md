@@ -189,6 +189,7 @@ writes each verdict's figures to `runs/signoff.csv`.
 | `make check` | the floorplan and scan targets of both placed levels |
 | `make bench`, `make coverage`, `make mutants` | the testbench, coverage and the mutant check through `signoff` |
 | `make model-test` | the reference model's own test |
+| `make render-probe` | bands near the render budget at R = 2, 3 and 4 through the testbench, with the decider's wait cycles in `build/probes/*/summary.txt` |
 | `make formal` | the proofs that five of the top's surviving mutants change no output |
 | `make signoff-early` | `signoff run --early` on each placed level |
 | `make signoff` | the whole sign-off of both levels on both kits, and of the 1.5 GHz grade |
