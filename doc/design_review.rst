@@ -90,7 +90,7 @@ result, and the run records give the results.
      - serious
      - The renderer walks word columns down the trapezoid's rows, one word a
        cycle, on changing SRAMs. The specification states the render budget,
-       700 words per band at *R* = 4 and 738 at *R* = 2 and 3, and the
+       700 words per band at *R* = 4 and 720 at *R* = 2 and 3, and the
        workload stays within it.
      - bench runs ``workload`` (``FIGURE spots_per_cycle`` >= 15.8) and
        ``dense``
@@ -145,8 +145,7 @@ result, and the run records give the results.
      - minor
      - The word-column walk and the buffer mapping spread a row's words over
        all eight SRAMs. The render budget counts one word of a one-row
-       trapezoid as one cycle and, at *R* = 4, is set from their rate in
-       simulation.
+       trapezoid as one cycle and is set from simulation.
      - bench run ``dense``
    * - DR-16
      - The plan said that fakeram7_128x64 had no model, while the kit ships

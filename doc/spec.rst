@@ -337,8 +337,10 @@ With F = 13 a room flag requires at most 258 - 13 = 245 words in use and at
 most 6 - ceil(13 / 3) = 1 word waiting in the write FIFO, because the FIFO
 grows by at most one word in three cycles. A full queue stops the whole input
 stream. With these rules no word is lost or duplicated. A run of words for one
-swath at one word a cycle passes at full rate while its lane pops a word
-every cycle, because every word then takes the bypass. After a core reset a
+swath at one word a cycle passes at full rate while its lane pops a word every
+cycle, because every word then takes the bypass. A queue passes one word a
+cycle only while its SRAM holds none. Once words wait there, it passes at most
+one word every two cycles while words keep arriving. After a core reset a
 queue's room flag also waits for its lane's first ``trap_ready``, which comes
 when the lane's buffer clear has finished.
 
@@ -415,7 +417,7 @@ Render budget
 
 The render budget is the number of words that the trapezoids of one band may
 cost in one lane, counted as above, without making the decider wait. It is
-700 words at *R* = 4 and 738 words at *R* = 2 and 3.
+700 words at *R* = 4 and 720 words at *R* = 2 and 3.
 
 The decider needs 1,024 cycles for a band. The renderer may begin band
 *m* when the decider begins band *m* - 2, so it has one band time to render a
@@ -427,35 +429,60 @@ at one word sit in distinct SRAMs and each needs a new word every eight
 columns, and at most one clear, for the same reason. Because a word's write
 comes exactly 8 cycles after its read, the window and the clear block the
 same phase of the walk at both slots, so at most 2 of every 8 cycles are lost
-to them.
+to them:
 
 .. code-block:: text
 
-   budget = (1024 - 40) x 6 / 8 = 738 words per band and lane
+   (1024 - 40) x 6 / 8 = 738 words per band and lane
 
-This is the budget at *R* = 2 and 3. At *R* = 4 the window reads all eight
-SRAMs in one cycle, so the walk cannot issue in that cycle at all, and the
-wait that keeps a read off an SRAM written in the same cycle comes on top. A
-trapezoid one pixel row high steps to the next SRAM with every word and meets
-that wait once in every eight words issued without a stop. The budget at
-*R* = 4 is therefore set from simulation of the RTL:
+That count leaves out the wait that keeps a read off an SRAM that the word
+issued 8 cycles earlier writes in the same cycle. Trapezoids on random words
+meet it about once in eight words at every *R*, and a trapezoid one pixel row
+high, which steps to the next SRAM with every word, once in every eight words
+issued without a stop. At *R* = 4 the window also reads all eight SRAMs in one
+cycle, so the walk cannot issue in that cycle at all. The budgets are
+therefore set from simulation of the RTL.
 
-=========================================  ==========================  =============
-Band content, every lane                   Words per band              Decider
-=========================================  ==========================  =============
-trapezoids one pixel row high              704                         never waits
-trapezoids one pixel row high              733                         waits
-full-height trapezoids                     up to 709                   never waits
-=========================================  ==========================  =============
+The renderer also needs the words in time. Once words wait in its SRAM, a
+queue passes at most one word every two cycles (see Queue), so a trapezoid of
+one word then takes about two cycles. A lane loaded alone whose bands each
+count at most the budget, with every trapezoid of one word counted twice,
+never makes its decider wait. That count holds a lane's input words to half
+the budget, 350 a band at *R* = 4. The runs of ``make render-probe`` load one
+lane with 32 bands of one shape on random rows and words, four runs a figure,
+and give the largest count that never made the decider wait, with the smallest
+that did in parentheses (``build/probes/SET/summary.txt``):
 
-The budget at *R* = 4 is 700 words, just below the 704 words that one-row
-trapezoids rendered without a wait. A
-lane whose bands each count at most the budget never makes its decider wait,
-provided its queue holds the band's words when the renderer needs them. A
-denser band makes the decider stop at the band boundary, and ``lvl_valid``
-falls until the band is rendered. The input takes one word a cycle for all
-four lanes, so the input words of a band, every kind counted once, must also
-stay within 1,024 on average. The sustained workload keeps within both.
+==========================================  ============  ============  ============
+Band content in one lane, count with        *R* = 2       *R* = 3       *R* = 4
+one-word trapezoids counted twice
+==========================================  ============  ============  ============
+trapezoids two words long                   741 (761)     731 (741)     701 (721)
+trapezoids 2 to 24 words long and 1 to      761           761           701 (741)
+*R* rows high
+one trapezoid *R* rows high and about       717           718           697 (796)
+100 to 300 one-word trapezoids
+one-word trapezoids alone                                               871 (879)
+==========================================  ============  ============  ============
+
+Two-word trapezoids made the decider wait at the lowest counts. The budgets
+lie just below them, 700 at *R* = 4, and 720 at *R* = 2 and 3, below the 731
+of *R* = 3. At *R* = 4 the last two rows show the queue at work: a band that
+counts 700 with 96 one-word trapezoids makes the decider wait, and one-word
+trapezoids alone make it wait from 440 a band, and about 520 cycles a band at
+700. A denser band makes the decider stop at the band boundary, and
+``lvl_valid`` falls until the band is rendered.
+
+The input takes one word a cycle for all four lanes, so the input words of a
+band, every kind counted once, must also stay within 1,024 on average. A full
+queue stops the input for every lane, so with several lanes loaded, a lane
+busy with a large trapezoid holds back the words of the others. Bands that
+gave every lane a 300-word trapezoid and 197 one-word trapezoids, 797 input
+words, made the deciders wait up to about one cycle a band in each lane,
+while 199 one-word trapezoids in every lane, or a 400-word trapezoid and 147
+one-word ones, never did (set ``lanes4``). The sustained workload, up to 253
+input words a band in a lane and 901 in all, keeps within the budget counted
+as above and makes no decider wait after its first bands.
 
 Decision order and window
 -------------------------
@@ -1310,7 +1337,7 @@ lane *l*'s slice ``dc_code[8R(l+1)-1:8Rl]``, and ``lane_code_stream`` lists a
 lane's valid output cycles as pairs of band start and that value.
 ``count_input_words`` gives the expected words-accepted and words-dropped
 counters, ``render_budget_counts`` the render count of every band in every
-lane, to be held to the render budget (``RENDER_BUDGET_WORDS`` holds 738, the
+lane, to be held to the render budget (``RENDER_BUDGET_WORDS`` holds 720, the
 budget at *R* = 2 and 3), and ``configuration_words`` and ``ring_write``,
 ``ring_read`` and ``ring_commit`` the ring words of a configuration.
 

@@ -44,13 +44,9 @@ TOP_WORDS_ACCEPTED = 0x100
 TOP_WORDS_DROPPED = 0x101
 TOP_COMMITS_APPLIED = 0x102
 
-RENDER_BAND_CYCLES = 1024
-RENDER_EDGE_CYCLES = 40
-RENDER_FREE_SLOTS = 6
-RENDER_BUDGET_WORDS = (RENDER_BAND_CYCLES - RENDER_EDGE_CYCLES) * RENDER_FREE_SLOTS // 8
-
-# At four rows the window takes all eight SRAMs in one cycle of every eight, so the
-# budget comes from simulation of the RTL and not from the formula above.
+# Both budgets come from simulation of the RTL (make render-probe), because the walk also waits
+# for SRAMs that the slot count of the window and the clear leaves out.
+RENDER_BUDGET_WORDS = 720
 RENDER_BUDGET_WORDS_FOUR_ROWS = 700
 
 

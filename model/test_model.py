@@ -260,9 +260,9 @@ def test_render_cost():
     assert model.render_cost(outside, 0) == 1
     words = [rectangle(0, 8 * R, -2, 4095), model.end_of_band_word()]
     assert model.render_budget_counts(words, R) == [[R * 130 + 1] * 3 + [R * 129 + 1]]
-    assert model.RENDER_BUDGET_WORDS == 738
-    assert model.render_budget(2) == 738
-    assert model.render_budget(3) == 738
+    assert model.RENDER_BUDGET_WORDS == 720
+    assert model.render_budget(2) == 720
+    assert model.render_budget(3) == 720
     assert model.render_budget(4) == 700
 
 
