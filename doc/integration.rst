@@ -286,8 +286,9 @@ for both together, from any state.
      - the staging registers to their defaults, the status holding
        registers, and every word on the ring. Pending and active
        configurations, trapezoid traffic and codes are not affected.
-     - ``ring_in_ready`` and ``ring_out_valid`` are 0 while it is asserted.
-       After release ``ring_in_ready`` rises within 8 ``ring_clk`` cycles.
+     - ``ring_in_ready`` and ``ring_out_valid`` are 0 within six ``ring_clk``
+       cycles of ``ring_rst_n`` falling. After release ``ring_in_ready``
+       rises within 8 ``ring_clk`` cycles.
 
 Words already on the ring when a core reset begins continue and return, but
 a commit on the ring during a core reset is applied in no node. After a core
@@ -370,21 +371,21 @@ lane              0x100-0x102     activations, bands decided, decider wait
 
 Widths, access and defaults are in the register map of the LORCHA-RAST
 interfaces document. Each word returns at ``ring_out`` in the order of
-entry, a read, write or no-operation word 10 ring cycles after it entered.
+entry, a read, write or no-operation word 11 ring cycles after it entered.
 Executed words return with hop 0, and a read returns the register's value in
 its data field. ``ring_out`` has no ready, so the host must take each
 returning word.
 
 Writes land in staging registers and change nothing until a commit. A commit
 (op 2, hop and address ignored) passes all five nodes, and each copies its
-staged values into its pending bank. ``ring_in_ready`` is 0 from the cycle in
-which the commit enters until the cycle after it leaves at ``ring_out``. Its
-trip takes 26 ring cycles when every pending bank is free, and a bank still
-busy with the previous commit holds it longer, possibly more than a band
-time. Each lane then switches its profile, normalization, split and table at
-one band start, between the band in progress when the commit entered and the
-first band that starts after it returned. The lane enables switch at one
-band of the input stream for all four lanes.
+staged values into its pending bank. ``ring_in_ready`` falls at the edge at
+which a commit enters and is 1 again in the cycle after the one in which the
+commit is at ``ring_out``. Its trip takes 26 ring cycles when every pending
+bank is free, and a bank still busy with the previous commit holds it longer,
+possibly more than a band time. Each lane then switches its profile,
+normalization, split and table at one band start, between the band in progress
+when the commit entered and the first band that starts after it returned. The
+lane enables switch at one band of the input stream for all four lanes.
 
 The sequence below sets the drive code of level 63, sets lane 0's centre
 coefficient and normalization, commits them and reads lane 0's activation
@@ -403,7 +404,8 @@ Word in       op      hop  addr     data      Word out      Effect
 The other lanes take the same writes with hops 3 to 5. The read enters only
 after the commit has returned, because ``ring_in_ready`` stays 0 until then.
 The activation counter advances when the lane's new configuration becomes
-active, and a status read returns a copy a few ring cycles old.
+active, and a status read returns counts captured at most five ring cycles
+before it enters the lane's node.
 
 Timing model
 ------------

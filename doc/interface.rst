@@ -6,7 +6,9 @@ This document gives everything that is seen at the ports and registers of
 ``lorcha_rast`` and at the ports of its partition ``rast_lane``: the port
 tables, the handshakes, the register map, and the outcome wherever two
 requests meet on one address or resource. The behaviour behind the ports is
-specified in the LORCHA-RAST specification.
+specified in the LORCHA-RAST specification. A figure of N cycles after an
+event at a clock edge means that the new value is first sampled at the N-th
+edge after it.
 
 ``lorcha_rast`` ports
 ---------------------
@@ -78,8 +80,11 @@ Port                   Dir  Width       Clock           Meaning
 ``ring_in_valid``      in   1           ``ring_clk``    a word from the previous node
 ``ring_in_data``       in   32          ``ring_clk``    ring word from the previous node
 ``ring_in_ready``      out  1           ``ring_clk``    the node is out of ring reset, its core is not in reset
-                                                        as seen in the ring domain, and its handshake clears
-                                                        have ended
+                                                        as seen in the ring domain, its handshake clears have
+                                                        ended, and no commit handshake is open in it (0 from
+                                                        the cycle after its commit request until the cycle
+                                                        after the acknowledge returns, about two cycles as a
+                                                        commit passes)
 ``ring_out_valid``     out  1           ``ring_clk``    a word to the next node
 ``ring_out_data``      out  32          ``ring_clk``    ring word to the next node
 ``scan_en``            in   1           static          scan shift enable
@@ -141,7 +146,7 @@ A word enters at a rising edge of ``ring_clk`` at which ``ring_in_valid`` and
 ``ring_in_ready`` are both 1. A word offered while ``ring_in_ready`` is 0 is
 ignored. Every word that enters comes back at ``ring_out`` with
 ``ring_out_valid`` = 1, for one cycle, in the order of entry. A read, write or
-no-operation word returns 10 cycles after it entered, and a commit later.
+no-operation word returns 11 cycles after it entered, and a commit later.
 ``ring_out`` has no ready, and the host must take every returning word.
 Executed words return with hop 0. A read returns with the register's value in
 its data field, and every other word returns with the data it entered with. A
@@ -154,19 +159,25 @@ The fields are op [31:30] (0 read, 1 write, 2 commit, 3 no operation), hop
 
 ``ring_in_ready`` is 0:
 
-* while the ring reset is active, and until its release has reached every
-  node, at most 8 cycles after ``ring_rst_n`` rises (7 after the first
-  ``ring_clk`` edge that samples the release)
-* while the core reset is active as seen in the ring domain, and until every
-  node has cleared its ring end of the handshakes, at most 8 cycles after
-  ``rst_n`` rises
-* from the cycle in which a commit enters until the cycle after it leaves at
-  ``ring_out``
+* within six cycles of ``ring_rst_n`` falling, while the ring reset is
+  active, and until its release has reached every node, at most 8 cycles
+  after ``ring_rst_n`` rises (7 after the first ``ring_clk`` edge that
+  samples the release)
+* within five cycles of ``rst_n`` falling, while the core reset is active as
+  seen in the ring domain, and until every node has cleared its ring end of
+  the handshakes, at most 8 cycles after ``rst_n`` rises
+
+``ring_in_ready`` falls at the edge at which a commit enters and is 1 again in
+the cycle after the one in which the commit is at ``ring_out``.
 
 A commit passes every node and makes each copy its staged registers into its
 pending bank. A node whose pending bank is still busy with the previous
 commit holds the commit word until it is free, so the return of a commit can
-take longer than a band time. When the commit returns, every node has copied.
+take longer than a band time. While a lane's frame is open (the last band it
+started not the last of its frame), a commit after the first returns only
+after that lane's next band start, so a host must not wait for that return
+before sending the band's trapezoids. When the commit returns, every node has
+copied.
 
 Outputs while their valid is 0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -341,7 +352,8 @@ Status read against a counter update
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A status read returns the holding register, the counters as they were at the
-last completed status handshake, a few ring cycles before the read. Counters
+last completed status handshake, captured at most five ring cycles before the
+read enters its node. Counters
 that change in the same cycle are captured together, so the three values of
 one node always come from one core cycle. After traffic stops, the values read
 settle within 8 ring cycles to the final counts.
@@ -353,8 +365,9 @@ Ring words during a reset
 Case                                       Outcome
 =========================================  ===================================================================
 word offered during either reset           ignored, because ``ring_in_ready`` is 0
-words on the ring at a ring reset          discarded when the reset reaches their node, none returns, and
-                                           ``ring_out_valid`` is 0 during the reset
+words on the ring at a ring reset          discarded when the reset reaches their node. ``ring_out_valid`` and
+                                           ``ring_in_ready`` are 0 within six cycles of ``ring_rst_n`` falling, and
+                                           a word that reaches ``ring_out`` before then returns normally
 words on the ring during a core reset      continue and return. Reads return the holding registers, and writes
                                            reach the staging registers
 commit on the ring during a core reset     every node in reset forwards it without copying, so it is applied
@@ -381,9 +394,9 @@ Resets at the ports
 Reset           Minimum length             Ports held while it is active
 ==============  =========================  ==================================================================
 ``rst_n``       32 ``ring_clk`` periods,   ``trap_ready`` = 0 and ``dc_valid`` = 0 within six core cycles of
-                320 ns                     ``rst_n`` falling, ``ring_in_ready`` = 0
-``ring_rst_n``  16 ``ring_clk`` periods,   ``ring_in_ready`` = 0, ``ring_out_valid`` = 0
-                160 ns
+                320 ns                     ``rst_n`` falling, ``ring_in_ready`` = 0 within five ring cycles
+``ring_rst_n``  16 ``ring_clk`` periods,   ``ring_in_ready`` = 0 and ``ring_out_valid`` = 0 within six ring
+                160 ns                     cycles of ``ring_rst_n`` falling
 ==============  =========================  ==================================================================
 
 Both clocks run while either reset is asserted. The minimum lengths hold for

@@ -658,14 +658,15 @@ data      [15:0]    write data, or the read result on return
 ========  ========  ===============================================================
 
 Each node registers a word at its input and at its output, two ring cycles a
-node. A node that receives a read, write or no-operation word with hop 1
+node, and the top registers it once more after lane 3, before ``ring_out``.
+A node that receives a read, write or no-operation word with hop 1
 executes it and forwards it with hop 0. A read replaces the data field with
 the register's value. A node forwards a word with a hop above 1 with the hop
 decremented, and a word with hop 0 unchanged. Hop 1 therefore selects the
 top's node and hops 2 to 5 select lanes 0 to 3, so the four lanes need no
 strap. A word with hop 6 or 7 selects no node and returns with hop 1 or 2.
 Words come back at ``ring_out`` in the order in which they entered, at most
-one a cycle. A read, write or no-operation word reaches ``ring_out_valid`` 10
+one a cycle. A read, write or no-operation word reaches ``ring_out_valid`` 11
 ring cycles after it enters, and a commit takes longer. Neither ``ring_out``
 nor the links between nodes have a ready.
 
@@ -673,7 +674,10 @@ A word enters at a rising edge of ``ring_clk`` with ``ring_in_valid`` and
 ``ring_in_ready`` both high, and a word offered while ``ring_in_ready`` is low
 is ignored. Each lane drives a ``ring_in_ready`` output that is high when its
 node is out of ring reset, its core is not in reset as seen in the ring
-domain, and its ring side has cleared its end of the handshakes. The top's
+domain, its ring side has cleared its end of the handshakes, and no commit
+handshake is open in the node. The last holds it low from the cycle after the
+node's commit request until the cycle after the acknowledge returns, about
+two ring cycles as a commit passes a free pending bank. The top's
 ``ring_in_ready`` is the AND of the four lanes' outputs and the same
 conditions of its own node, and is also low while a commit is on the ring.
 
@@ -686,14 +690,12 @@ Each node that receives it toggles a request into its core domain through a
 ``rast_sync`` synchronizer. The core side copies the node's staged values
 into its pending bank in the cycle in which it accepts the request, and toggles
 an acknowledge back. The node forwards the commit word only after the
-acknowledge has arrived, and ``ring_in_ready`` stays low from the cycle the
-commit is accepted until the commit word leaves at ``ring_out``. At most one
-commit is on the ring, no word follows it, and every write that entered
-before it has been executed in every node before the commit copies there.
-Staged values cannot change while they are copied. The copy is a qualified
-crossing, because the staged values are stable from the request toggle on and
-the core side copies within four core cycles of seeing it, far less than one
-ring cycle.
+acknowledge has arrived. ``ring_in_ready`` falls at the edge at which a commit
+enters and is 1 again in the cycle after the one in which the commit is at
+``ring_out``. At most one commit is on the ring, and every write that entered
+before it has been executed in every node before the commit copies there. No
+word follows a commit, so the staged values stay still while it is on the
+ring, and the copy is a qualified crossing.
 
 A node's core side accepts the request only when its pending bank is free. A
 lane's pending bank is free when no earlier pending configuration waits to
@@ -704,7 +706,10 @@ table and the input has loaded the previous lane enables. Because the top's
 node is first on the ring and forwards only after its own copy, the top's
 pending bank holds the new table before any lane copies its part of the same
 commit. A commit's trip takes 26 ring cycles in simulation when every pending
-bank is free, and longer when a bank is still busy.
+bank is free, and longer when a bank is still busy. While a lane's frame is
+open (the last band it started not the last of its frame), a commit after the
+first returns only after that lane's next band start, so a host must not wait
+for that return before sending the band's trapezoids.
 
 The input loads new lane enables at once when they equal the active ones or
 when it is between bands, and otherwise at its next control word. A commit
@@ -743,8 +748,12 @@ copy in a holding register and refreshes it through a toggle handshake. The
 core side captures the counters into a snapshot register and toggles a
 request, the ring side loads the holding register from the snapshot and
 toggles an acknowledge back, and the core side then takes the next snapshot.
-A read returns the latest completed copy, a few ring cycles old. The
-handshake runs continuously.
+The ring side takes a snapshot's toggle through two synchronizer stages and
+loads the holding register at the next edge, at most three ring cycles after
+the capture with the alignment of the edge. The acknowledge returns through
+two core stages well within a ring cycle, so a new copy arrives every three
+ring cycles, and a read returns counts captured at most five ring cycles
+before it enters its node. The handshake runs continuously.
 
 Address map and defaults
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -784,9 +793,12 @@ the next band is band 0 and the first band of a frame.
 
 After release each lane clears its buffer for 256 cycles. ``trap_ready`` rises
 once every lane has finished, at most 270 core cycles after ``rst_n`` rises
-(268 in simulation). ``ring_in_ready`` is low while the core reset is active
-as seen in the ring domain and until every node's ring side has cleared its
-end of the handshakes, at most 8 ring cycles after ``rst_n`` rises. Ring words
+(268 in simulation). ``ring_in_ready`` is low within five ring cycles of
+``rst_n`` falling: the core synchronizer and tree, well inside one ring cycle,
+the alignment of the edge, the node's two-stage synchronizer and the ready
+register. It stays low while the core reset is active as seen in the ring
+domain and until every node's ring side has cleared its end of the
+handshakes, at most 8 ring cycles after ``rst_n`` rises. Ring words
 already on the ring continue: reads return the holding registers and writes
 reach the staging registers. A commit that meets a node in reset passes it
 without a copy, and because the minimum core reset is longer than a commit's
@@ -798,8 +810,11 @@ Ring reset alone
 
 A ring reset returns the staging registers to their defaults, clears the
 status holding registers and discards every word on the ring.
-``ring_in_ready`` and ``ring_out_valid`` are low while it is active, and
-``ring_in_ready`` rises once the release has reached every node, 7 ring
+``ring_out_valid`` and ``ring_in_ready`` are 0 within six ring cycles of
+``ring_rst_n`` falling (two synchronizer stages and the alignment of the edge,
+two tree stages and the register), and a word that reaches ``ring_out``
+before then returns normally. ``ring_in_ready`` rises once the release has
+reached every node, 7 ring
 cycles after the first ``ring_clk`` edge that samples the release and at most
 8 ring cycles after ``ring_rst_n`` rises. Pending and active configurations,
 trapezoid traffic and codes are not affected. A commit interrupted by a ring
