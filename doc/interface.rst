@@ -95,7 +95,9 @@ Port                   Dir  Width       Clock           Meaning
 
 The lane's ``ring_in_ready`` is not a flow control. The links between nodes
 have no ready, and the top ANDs the four lanes' ``ring_in_ready`` into its
-own.
+own. The lane's ``rst_n`` and ``ring_rst_n`` need the top's minimum lengths at
+its pins, and its outputs take their reset values within three cycles of
+their own clock.
 
 Handshakes
 ----------

@@ -161,6 +161,7 @@ walk issue to SRAM write                   10         read request, coverage (4)
                                                       saturate, history (3), SRAM port register
 lane pin to buffer write                   16         the two rows above
 closing control word to band rendered      10         from the walk, as the write pipeline
+band rendered to decision, idle decider    1          count of rendered bands
 decision to column 0, idle decider         9          lead-in group that reads and clears word 0
                                                       (8), first column
 decider column to ``win_*``                18         column register, request delay (11), SRAM
@@ -175,13 +176,15 @@ quantizer output to ``lvl_*``              1          lane output register
 =========================================  =========  ==============================================
 
 The write of a read-modify-write comes 8 cycles after its read, so the
-window's use of an SRAM falls on the same phase of the walk for both. From
-the decider taking column 0 of a band to ``lvl_band_start`` is 2R + 30
-cycles, 38 at *R* = 4, and ``dc_band_start`` follows three cycles later. From
-the decision to start an idle band to ``win_band_start`` is 27 cycles. The
-latency from column 0 to ``dc_band_start`` must stay below 256 cycles, a
-quarter of a band, which the verification rule for configuration switches
-relies on.
+window's use of an SRAM falls on the same phase of the walk for both. From the
+decider taking column 0 of a band to ``lvl_band_start`` is 2R + 30 cycles, 38
+at *R* = 4, and ``dc_band_start`` follows three cycles later. From the
+decision to start an idle band to ``win_band_start`` is 27 cycles. An end of
+frame sent to an idle block reaches ``lvl_band_start`` 2R + 56 cycles after it
+passes the lane pin and ``dc_band_start`` 2R + 68 cycles after the port takes
+it, 76 at *R* = 4. The latency from column 0 to ``dc_band_start`` must stay
+below 256 cycles, a quarter of a band, which the verification rule for
+configuration switches relies on.
 
 Trapezoid word
 --------------
@@ -289,8 +292,9 @@ slope_right      [95:76]   as at the input
 coordinates the lane holds pixels -2 to 1,025. Pixels -2, -1, 1,024 and
 1,025 are the halo. The halo pixels of lane 0 and lane 3 that lie outside the
 field are rendered by the same rule as any other pixel and read by the window
-as stored. The 20-bit x fields reach pixel 4,095, so a trapezoid reaches the
-halo beyond the field only through its slopes.
+as stored. The 20-bit x fields are signed, so a negative x reaches lane 0's
+pixels -2 and -1 directly. Their largest value lies in pixel 4,095, so a
+trapezoid reaches lane 3's pixels 1,024 and 1,025 only through its slopes.
 
 Queue
 -----
@@ -573,9 +577,10 @@ of every band. ``lvl_switch`` is 1 on the band-start column of the first band
 decided with a newly activated configuration. A lane that activates a
 configuration while it is idle, with no band in progress and the last band it
 started the last of its frame (or none started since the core reset), sends
-``lvl_switch`` with ``lvl_valid`` low, as a token through its pipeline. A band
-and its frame flags travel together, so each band is decided with exactly one
-configuration.
+``lvl_switch`` with ``lvl_valid`` low, as a token through its pipeline. The
+band after an idle token carries no ``lvl_switch`` for the same
+configuration. A band and its frame flags travel together, so each band is
+decided with exactly one configuration.
 
 Each drive map captures its lane's outputs, looks every level up in its active
 table and drives ``dc_valid[l]``, ``dc_band_start[l]`` and lane *l*'s
