@@ -803,8 +803,8 @@ once every lane has finished, at most 270 core cycles after ``rst_n`` rises
 the alignment of the edge, the node's two-stage synchronizer and the ready
 register. It stays low while the core reset is active as seen in the ring
 domain and until every node's ring side has cleared its end of the
-handshakes, at most 8 ring cycles after ``rst_n`` rises. Ring words
-already on the ring continue: reads return the holding registers and writes
+handshakes, at most 8 ring cycles after ``rst_n`` rises. Ring words already
+on the ring continue: reads return the holding registers and writes
 reach the staging registers. A commit that meets a node in reset passes it
 without a copy, and because the minimum core reset is longer than a commit's
 trip, a commit on the ring during a core reset is applied in no node. To use
@@ -819,10 +819,10 @@ status holding registers and discards every word on the ring.
 ``ring_rst_n`` falling (two synchronizer stages and the alignment of the edge,
 two tree stages and the register), and a word that reaches ``ring_out``
 before then returns normally. ``ring_in_ready`` rises once the release has
-reached every node, 7 ring
-cycles after the first ``ring_clk`` edge that samples the release and at most
-8 ring cycles after ``ring_rst_n`` rises. Pending and active configurations,
-trapezoid traffic and codes are not affected. A commit interrupted by a ring
+reached every node, 7 ring cycles after the first ``ring_clk`` edge that
+samples the release and at most 8 ring cycles after ``ring_rst_n`` rises.
+Pending and active configurations, trapezoid traffic and codes are not
+affected. A commit interrupted by a ring
 reset leaves each node's pending bank either as it was, or holding that
 commit's staged values, or holding the defaults, and the activation counters
 show which lanes changed. After a ring reset the host writes the configuration
