@@ -355,9 +355,8 @@ Status read against a counter update
 
 A status read returns the holding register, the counters as they were at the
 last completed status handshake, captured at most five ring cycles before the
-read enters its node. Counters
-that change in the same cycle are captured together, so the three values of
-one node always come from one core cycle. After traffic stops, the values read
+read enters its node. Counters that change in the same cycle are captured
+together, so the three values of one node always come from one core cycle. After traffic stops, the values read
 settle within 8 ring cycles to the final counts.
 
 Ring words during a reset
@@ -366,7 +365,8 @@ Ring words during a reset
 =========================================  ===================================================================
 Case                                       Outcome
 =========================================  ===================================================================
-word offered during either reset           ignored, because ``ring_in_ready`` is 0
+word offered during either reset           ignored once ``ring_in_ready`` is 0. A word taken before then is one of
+                                           the words on the ring
 words on the ring at a ring reset          discarded when the reset reaches their node. ``ring_out_valid`` and
                                            ``ring_in_ready`` are 0 within six cycles of ``ring_rst_n`` falling, and
                                            a word that reaches ``ring_out`` before then returns normally
