@@ -356,8 +356,9 @@ Status read against a counter update
 A status read returns the holding register, the counters as they were at the
 last completed status handshake, captured at most five ring cycles before the
 read enters its node. Counters that change in the same cycle are captured
-together, so the three values of one node always come from one core cycle. After traffic stops, the values read
-settle within 8 ring cycles to the final counts.
+together, so the three values of one node always come from one core cycle.
+After traffic stops, the values read settle within 8 ring cycles to the final
+counts.
 
 Ring words during a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~
