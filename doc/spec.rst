@@ -161,6 +161,7 @@ walk issue to SRAM write                   10         read request, coverage (4)
                                                       saturate, history (3), SRAM port register
 lane pin to buffer write                   16         the two rows above
 closing control word to band rendered      10         from the walk, as the write pipeline
+band rendered to decision, idle decider    1          count of rendered bands
 decision to column 0, idle decider         9          lead-in group that reads and clears word 0
                                                       (8), first column
 decider column to ``win_*``                18         column register, request delay (11), SRAM
@@ -175,13 +176,15 @@ quantizer output to ``lvl_*``              1          lane output register
 =========================================  =========  ==============================================
 
 The write of a read-modify-write comes 8 cycles after its read, so the
-window's use of an SRAM falls on the same phase of the walk for both. From
-the decider taking column 0 of a band to ``lvl_band_start`` is 2R + 30
-cycles, 38 at *R* = 4, and ``dc_band_start`` follows three cycles later. From
-the decision to start an idle band to ``win_band_start`` is 27 cycles. The
-latency from column 0 to ``dc_band_start`` must stay below 256 cycles, a
-quarter of a band, which the verification rule for configuration switches
-relies on.
+window's use of an SRAM falls on the same phase of the walk for both. From the
+decider taking column 0 of a band to ``lvl_band_start`` is 2R + 30 cycles, 38
+at *R* = 4, and ``dc_band_start`` follows three cycles later. From the
+decision to start an idle band to ``win_band_start`` is 27 cycles. An end of
+frame sent to an idle block reaches ``lvl_band_start`` 2R + 56 cycles after it
+passes the lane pin and ``dc_band_start`` 2R + 68 cycles after the port takes
+it, 76 at *R* = 4. The latency from column 0 to ``dc_band_start`` must stay
+below 256 cycles, a quarter of a band, which the verification rule for
+configuration switches relies on.
 
 Trapezoid word
 --------------
@@ -289,8 +292,9 @@ slope_right      [95:76]   as at the input
 coordinates the lane holds pixels -2 to 1,025. Pixels -2, -1, 1,024 and
 1,025 are the halo. The halo pixels of lane 0 and lane 3 that lie outside the
 field are rendered by the same rule as any other pixel and read by the window
-as stored. The 20-bit x fields reach pixel 4,095, so a trapezoid reaches the
-halo beyond the field only through its slopes.
+as stored. The 20-bit x fields are signed, so a negative x reaches lane 0's
+pixels -2 and -1 directly. Their largest value lies in pixel 4,095, so a
+trapezoid reaches lane 3's pixels 1,024 and 1,025 only through its slopes.
 
 Queue
 -----
@@ -337,8 +341,10 @@ With F = 13 a room flag requires at most 258 - 13 = 245 words in use and at
 most 6 - ceil(13 / 3) = 1 word waiting in the write FIFO, because the FIFO
 grows by at most one word in three cycles. A full queue stops the whole input
 stream. With these rules no word is lost or duplicated. A run of words for one
-swath at one word a cycle passes at full rate while its lane pops a word
-every cycle, because every word then takes the bypass. After a core reset a
+swath at one word a cycle passes at full rate while its lane pops a word every
+cycle, because every word then takes the bypass. A queue passes one word a
+cycle only while its SRAM holds none. Once words wait there, it passes at most
+one word every two cycles while words keep arriving. After a core reset a
 queue's room flag also waits for its lane's first ``trap_ready``, which comes
 when the lane's buffer clear has finished.
 
@@ -415,7 +421,7 @@ Render budget
 
 The render budget is the number of words that the trapezoids of one band may
 cost in one lane, counted as above, without making the decider wait. It is
-700 words at *R* = 4 and 738 words at *R* = 2 and 3.
+700 words at *R* = 4 and 720 words at *R* = 2 and 3.
 
 The decider needs 1,024 cycles for a band. The renderer may begin band
 *m* when the decider begins band *m* - 2, so it has one band time to render a
@@ -427,35 +433,60 @@ at one word sit in distinct SRAMs and each needs a new word every eight
 columns, and at most one clear, for the same reason. Because a word's write
 comes exactly 8 cycles after its read, the window and the clear block the
 same phase of the walk at both slots, so at most 2 of every 8 cycles are lost
-to them.
+to them:
 
 .. code-block:: text
 
-   budget = (1024 - 40) x 6 / 8 = 738 words per band and lane
+   (1024 - 40) x 6 / 8 = 738 words per band and lane
 
-This is the budget at *R* = 2 and 3. At *R* = 4 the window reads all eight
-SRAMs in one cycle, so the walk cannot issue in that cycle at all, and the
-wait that keeps a read off an SRAM written in the same cycle comes on top. A
-trapezoid one pixel row high steps to the next SRAM with every word and meets
-that wait once in every eight words issued without a stop. The budget at
-*R* = 4 is therefore set from simulation of the RTL:
+That count leaves out the wait that keeps a read off an SRAM that the word
+issued 8 cycles earlier writes in the same cycle. Trapezoids on random words
+meet it about once in eight words at every *R*, and a trapezoid one pixel row
+high, which steps to the next SRAM with every word, once in every eight words
+issued without a stop. At *R* = 4 the window also reads all eight SRAMs in one
+cycle, so the walk cannot issue in that cycle at all. The budgets are
+therefore set from simulation of the RTL.
 
-=========================================  ==========================  =============
-Band content, every lane                   Words per band              Decider
-=========================================  ==========================  =============
-trapezoids one pixel row high              704                         never waits
-trapezoids one pixel row high              733                         waits
-full-height trapezoids                     up to 709                   never waits
-=========================================  ==========================  =============
+The renderer also needs the words in time. Once words wait in its SRAM, a
+queue passes at most one word every two cycles (see Queue), so a trapezoid of
+one word then takes about two cycles. A lane loaded alone whose bands each
+count at most the budget, with every trapezoid of one word counted twice,
+never makes its decider wait. That count holds a lane's input words to half
+the budget, 350 a band at *R* = 4. The runs of ``make render-probe`` load one
+lane with 32 bands of one shape on random rows and words, four runs a figure,
+and give the largest count that never made the decider wait, with the smallest
+that did in parentheses (``build/probes/SET/summary.txt``):
 
-The budget at *R* = 4 is 700 words, just below the 704 words that one-row
-trapezoids rendered without a wait. A
-lane whose bands each count at most the budget never makes its decider wait,
-provided its queue holds the band's words when the renderer needs them. A
-denser band makes the decider stop at the band boundary, and ``lvl_valid``
-falls until the band is rendered. The input takes one word a cycle for all
-four lanes, so the input words of a band, every kind counted once, must also
-stay within 1,024 on average. The sustained workload keeps within both.
+==========================================  ============  ============  ============
+Band content in one lane, count with        *R* = 2       *R* = 3       *R* = 4
+one-word trapezoids counted twice
+==========================================  ============  ============  ============
+trapezoids two words long                   741 (761)     731 (741)     701 (721)
+trapezoids 2 to 24 words long and 1 to      761           761           701 (741)
+*R* rows high
+one trapezoid *R* rows high and about       717           718           697 (796)
+100 to 300 one-word trapezoids
+one-word trapezoids alone                                               871 (879)
+==========================================  ============  ============  ============
+
+Two-word trapezoids made the decider wait at the lowest counts. The budgets
+lie just below them, 700 at *R* = 4, and 720 at *R* = 2 and 3, below the 731
+of *R* = 3. At *R* = 4 the last two rows show the queue at work: a band that
+counts 700 with 96 one-word trapezoids makes the decider wait, and one-word
+trapezoids alone make it wait from 440 a band, and about 520 cycles a band at
+700. A denser band makes the decider stop at the band boundary, and
+``lvl_valid`` falls until the band is rendered.
+
+The input takes one word a cycle for all four lanes, so the input words of a
+band, every kind counted once, must also stay within 1,024 on average. A full
+queue stops the input for every lane, so with several lanes loaded, a lane
+busy with a large trapezoid holds back the words of the others. Bands that
+gave every lane a 300-word trapezoid and 197 one-word trapezoids, 797 input
+words, made the deciders wait up to about one cycle a band in each lane,
+while 199 one-word trapezoids in every lane, or a 400-word trapezoid and 147
+one-word ones, never did (set ``lanes4``). The sustained workload, up to 253
+input words a band in a lane and 901 in all, keeps within the budget counted
+as above and makes no decider wait after its first bands.
 
 Decision order and window
 -------------------------
@@ -546,9 +577,10 @@ of every band. ``lvl_switch`` is 1 on the band-start column of the first band
 decided with a newly activated configuration. A lane that activates a
 configuration while it is idle, with no band in progress and the last band it
 started the last of its frame (or none started since the core reset), sends
-``lvl_switch`` with ``lvl_valid`` low, as a token through its pipeline. A band
-and its frame flags travel together, so each band is decided with exactly one
-configuration.
+``lvl_switch`` with ``lvl_valid`` low, as a token through its pipeline. The
+band after an idle token carries no ``lvl_switch`` for the same
+configuration. A band and its frame flags travel together, so each band is
+decided with exactly one configuration.
 
 Each drive map captures its lane's outputs, looks every level up in its active
 table and drives ``dc_valid[l]``, ``dc_band_start[l]`` and lane *l*'s
@@ -631,14 +663,15 @@ data      [15:0]    write data, or the read result on return
 ========  ========  ===============================================================
 
 Each node registers a word at its input and at its output, two ring cycles a
-node. A node that receives a read, write or no-operation word with hop 1
+node, and the top registers it once more after lane 3, before ``ring_out``.
+A node that receives a read, write or no-operation word with hop 1
 executes it and forwards it with hop 0. A read replaces the data field with
 the register's value. A node forwards a word with a hop above 1 with the hop
 decremented, and a word with hop 0 unchanged. Hop 1 therefore selects the
 top's node and hops 2 to 5 select lanes 0 to 3, so the four lanes need no
 strap. A word with hop 6 or 7 selects no node and returns with hop 1 or 2.
 Words come back at ``ring_out`` in the order in which they entered, at most
-one a cycle. A read, write or no-operation word reaches ``ring_out_valid`` 10
+one a cycle. A read, write or no-operation word reaches ``ring_out_valid`` 11
 ring cycles after it enters, and a commit takes longer. Neither ``ring_out``
 nor the links between nodes have a ready.
 
@@ -646,7 +679,10 @@ A word enters at a rising edge of ``ring_clk`` with ``ring_in_valid`` and
 ``ring_in_ready`` both high, and a word offered while ``ring_in_ready`` is low
 is ignored. Each lane drives a ``ring_in_ready`` output that is high when its
 node is out of ring reset, its core is not in reset as seen in the ring
-domain, and its ring side has cleared its end of the handshakes. The top's
+domain, its ring side has cleared its end of the handshakes, and no commit
+handshake is open in the node. The last holds it low from the cycle after the
+node's commit request until the cycle after the acknowledge returns, about
+two ring cycles as a commit passes a free pending bank. The top's
 ``ring_in_ready`` is the AND of the four lanes' outputs and the same
 conditions of its own node, and is also low while a commit is on the ring.
 
@@ -659,14 +695,12 @@ Each node that receives it toggles a request into its core domain through a
 ``rast_sync`` synchronizer. The core side copies the node's staged values
 into its pending bank in the cycle in which it accepts the request, and toggles
 an acknowledge back. The node forwards the commit word only after the
-acknowledge has arrived, and ``ring_in_ready`` stays low from the cycle the
-commit is accepted until the commit word leaves at ``ring_out``. At most one
-commit is on the ring, no word follows it, and every write that entered
-before it has been executed in every node before the commit copies there.
-Staged values cannot change while they are copied. The copy is a qualified
-crossing, because the staged values are stable from the request toggle on and
-the core side copies within four core cycles of seeing it, far less than one
-ring cycle.
+acknowledge has arrived. ``ring_in_ready`` falls at the edge at which a commit
+enters and is 1 again in the cycle after the one in which the commit is at
+``ring_out``. At most one commit is on the ring, and every write that entered
+before it has been executed in every node before the commit copies there. No
+word follows a commit, so the staged values stay still while it is on the
+ring, and the copy is a qualified crossing.
 
 A node's core side accepts the request only when its pending bank is free. A
 lane's pending bank is free when no earlier pending configuration waits to
@@ -678,7 +712,10 @@ high and the input has loaded the previous lane enables. Because the top's
 node is first on the ring and forwards only after its own copy, the top's
 pending bank holds the new table before any lane copies its part of the same
 commit. A commit's trip takes 26 ring cycles in simulation when every pending
-bank is free, and longer when a bank is still busy.
+bank is free, and longer when a bank is still busy. While a lane's frame is
+open (the last band it started not the last of its frame), a commit after the
+first returns only after that lane's next band start, so a host must not wait
+for that return before sending the band's trapezoids.
 
 The input loads new lane enables at once when they equal the active ones or
 when it is between bands, and otherwise at its next control word. A commit
@@ -717,8 +754,12 @@ copy in a holding register and refreshes it through a toggle handshake. The
 core side captures the counters into a snapshot register and toggles a
 request, the ring side loads the holding register from the snapshot and
 toggles an acknowledge back, and the core side then takes the next snapshot.
-A read returns the latest completed copy, a few ring cycles old. The
-handshake runs continuously.
+The ring side takes a snapshot's toggle through two synchronizer stages and
+loads the holding register at the next edge, at most three ring cycles after
+the capture with the alignment of the edge. The acknowledge returns through
+two core stages well within a ring cycle, so a new copy arrives every three
+ring cycles, and a read returns counts captured at most five ring cycles
+before it enters its node. The handshake runs continuously.
 
 Address map and defaults
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -758,10 +799,13 @@ the next band is band 0 and the first band of a frame.
 
 After release each lane clears its buffer for 256 cycles. ``trap_ready`` rises
 once every lane has finished, at most 270 core cycles after ``rst_n`` rises
-(268 in simulation). ``ring_in_ready`` is low while the core reset is active
-as seen in the ring domain and until every node's ring side has cleared its
-end of the handshakes, at most 8 ring cycles after ``rst_n`` rises. Ring words
-already on the ring continue: reads return the holding registers and writes
+(268 in simulation). ``ring_in_ready`` is low within five ring cycles of
+``rst_n`` falling: the core synchronizer and tree, well inside one ring cycle,
+the alignment of the edge, the node's two-stage synchronizer and the ready
+register. It stays low while the core reset is active as seen in the ring
+domain and until every node's ring side has cleared its end of the
+handshakes, at most 8 ring cycles after ``rst_n`` rises. Ring words already
+on the ring continue: reads return the holding registers and writes
 reach the staging registers. A commit that meets a node in reset passes it
 without a copy, and because the minimum core reset is longer than a commit's
 trip, a commit on the ring during a core reset is applied in no node. To use
@@ -772,11 +816,14 @@ Ring reset alone
 
 A ring reset returns the staging registers to their defaults, clears the
 status holding registers and discards every word on the ring.
-``ring_in_ready`` and ``ring_out_valid`` are low while it is active, and
-``ring_in_ready`` rises once the release has reached every node, 7 ring
-cycles after the first ``ring_clk`` edge that samples the release and at most
-8 ring cycles after ``ring_rst_n`` rises. Pending and active configurations,
-trapezoid traffic and codes are not affected. A commit interrupted by a ring
+``ring_out_valid`` and ``ring_in_ready`` are 0 within six ring cycles of
+``ring_rst_n`` falling (two synchronizer stages and the alignment of the edge,
+two tree stages and the register), and a word that reaches ``ring_out``
+before then returns normally. ``ring_in_ready`` rises once the release has
+reached every node, 7 ring cycles after the first ``ring_clk`` edge that
+samples the release and at most 8 ring cycles after ``ring_rst_n`` rises.
+Pending and active configurations, trapezoid traffic and codes are not
+affected. A commit interrupted by a ring
 reset leaves each node's pending bank either as it was, or holding that
 commit's staged values, or holding the defaults, and the activation counters
 show which lanes changed. After a ring reset the host writes the configuration
@@ -1312,7 +1359,7 @@ lane *l*'s slice ``dc_code[8R(l+1)-1:8Rl]``, and ``lane_code_stream`` lists a
 lane's valid output cycles as pairs of band start and that value.
 ``count_input_words`` gives the expected words-accepted and words-dropped
 counters, ``render_budget_counts`` the render count of every band in every
-lane, to be held to the render budget (``RENDER_BUDGET_WORDS`` holds 738, the
+lane, to be held to the render budget (``RENDER_BUDGET_WORDS`` holds 720, the
 budget at *R* = 2 and 3), and ``configuration_words`` and ``ring_write``,
 ``ring_read`` and ``ring_commit`` the ring words of a configuration.
 
