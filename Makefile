@@ -376,7 +376,7 @@ GRADE_TOP_VIEWS := $(addprefix $(GRADE_BUILD)/$(TOP)/,$(TOP).lef $(TOP)_ss.lib $
 	check-route-$(GRADE) check-banned-$(GRADE) headroom-$(GRADE) four-state-$(GRADE) scan-shift-$(GRADE) signoff-early-$(GRADE) \
 	handoff-$(GRADE) signoff-$(GRADE) check-final-$(GRADE) scan-shift-final-$(GRADE) test-final-checks-$(GRADE) \
 	$(foreach level,$(LEVELS),$(foreach step,synth floorplan place cts route final check check-route signoff-early signoff,$(step)-$(level)_$(GRADE))) \
-	$(foreach level,$(LEVELS),eco-$(level)_$(GRADE))
+	$(foreach level,$(LEVELS),eco-$(level)_$(GRADE)) outputs-$(TOP)_$(GRADE)
 
 # the grade's design descriptions must be as scripts/grade_designs.py writes them
 grade-designs:
@@ -428,8 +428,8 @@ $(call grade_stage,$(1),route,$(1)/4_cts.odb,$(1)/5_route,$$(ROUTE_SCRIPTS),,--o
 
 # Both of the grade's levels end with the ECO stage, so the final stage is
 # given its database by name.
-final-$(1)_$(GRADE): eco-$(1)_$(GRADE)
-$(call grade_stage,$(1),final,$(1)/5_eco.odb,$(1)/6_final,$$(FINAL_SCRIPTS),$(if $(filter $(TOP),$(1)),--in $(GRADE_BUILD)/$(LANE)/6_final.gds),--out $(GRADE_BUILD)/$(1)/6_final.gds --out $(GRADE_BUILD)/$(1)/6_final.v,FINAL_SOURCE=$(GRADE_BUILD)/$(1)/5_eco.odb)
+final-$(1)_$(GRADE): $(if $(filter $(TOP),$(1)),outputs,eco)-$(1)_$(GRADE)
+$(call grade_stage,$(1),final,$(1)/$(if $(filter $(TOP),$(1)),5_outputs,5_eco).odb,$(1)/6_final,$$(FINAL_SCRIPTS),$(if $(filter $(TOP),$(1)),--in $(GRADE_BUILD)/$(LANE)/6_final.gds),--out $(GRADE_BUILD)/$(1)/6_final.gds --out $(GRADE_BUILD)/$(1)/6_final.v,FINAL_SOURCE=$(GRADE_BUILD)/$(1)/$(if $(filter $(TOP),$(1)),5_outputs,5_eco).odb)
 
 check-$(1)_$(GRADE):
 	env LEVEL=$(1) BUILD_DIR=$(GRADE_BUILD)/$(1) FLOW_HOME=$(KIT_HOME) $$(PYTHON) scripts/check_floorplan.py
@@ -453,6 +453,16 @@ eco-$(1)_$(GRADE): route-$(1)_$(GRADE)
 $(call grade_stage,$(1),eco_ports,$(1)/5_route.odb,$(1)/5_eco,$$(ECO_SCRIPTS),--in $(GRADE_BUILD)/$(1)/5_route.spef,--out $(GRADE_BUILD)/$(1)/5_eco.spef)
 endef
 $(foreach level,$(LEVELS),$(eval $(call grade_eco_step,$(level))))
+
+# The grade's top then mends its drive-code outputs against flat timing's
+# reference measured on its routed database, by threshold swaps alone
+# (flow/eco_outputs.tcl).
+OUTPUT_ECO_SCRIPTS := $(COMMON_SCRIPTS) flow/eco_outputs.tcl flow/flat_outputs.tcl scripts/flat_timing.tcl
+define grade_output_step
+outputs-$(TOP)_$(GRADE): eco-$(TOP)_$(GRADE) final-$(LANE)_$(GRADE)
+$(call grade_stage,$(TOP),eco_outputs,$(TOP)/5_eco.odb,$(TOP)/5_outputs,$$(OUTPUT_ECO_SCRIPTS),--in $(GRADE_BUILD)/$(TOP)/5_eco.spef --in $(GRADE_BUILD)/$(LANE)/6_final.odb)
+endef
+$(eval $(call grade_output_step))
 
 # the grade's lane views, and the top's, one session a corner
 abstract-$(GRADE): final-$(LANE)_$(GRADE)
@@ -601,7 +611,7 @@ CI_FLOW_STEPS = $(FLOW_STEPS) equiv-$(TOP) equiv-$(LANE) check-route headroom fl
 	signoff-early check check-final handoff kit-eco headroom-kit check-final-kit scan-shift-final-kit
 # The grade has the 1.4 GHz design's RTL and bench, so the source checks above
 # serve it too; its flow runs as a third list beside the other two.
-GRADE_FLOW_STEPS = $(foreach level,$(LEVELS),$(addsuffix -$(level)_$(GRADE),synth floorplan place cts route eco final) $(if $(filter $(LANE),$(level)),abstract-$(GRADE)))
+GRADE_FLOW_STEPS = $(foreach level,$(LEVELS),$(addsuffix -$(level)_$(GRADE),synth floorplan place cts route eco $(if $(filter $(TOP),$(level)),outputs) final) $(if $(filter $(LANE),$(level)),abstract-$(GRADE)))
 CI_GRADE_STEPS = grade-designs $(GRADE_FLOW_STEPS) equiv-$(GRADE) check-route-$(GRADE) check-banned-$(GRADE) flat-$(GRADE) \
 	signoff-early-$(GRADE) check-$(GRADE) check-final-$(GRADE) scan-shift-final-$(GRADE) test-final-checks-$(GRADE)
 
