@@ -1328,6 +1328,22 @@ the 60 ps limit. In the grade a register's clock pin over 55 ps gets a small
 buffer halfway along its wire, and an SRAM's clock pin, of 25 fF, gets the
 SRAM clock buffer at the pin, in up to two passes.
 
+Both levels of the grade end with ECO stages on the routed database. The
+lane takes the input ports' hold ECO with its own repair margin of 15 ps,
+since detailed routing can leave a scan input into the first flip-flop of its
+chain short of hold where the global routes held it. The top then mends its
+drive-code outputs against flat timing's reference measured on the routed
+top itself (``flow/eco_outputs.tcl``). The reference and flat setup are
+taken with the extracted parasitics, the outputs are timed from that
+reference and repaired with every other cell locked, the output registers
+may take a stronger scan flip-flop, and only the nets whose pins changed
+are routed again. The top alone reads the outputs more pessimistically than
+flat timing, which credits the clock path that the reference register shares
+with the drive maps, so the repair aims at a margin of 12 ps less that
+measured difference. On the layouts of commit 479430d the routed reference
+read 454.9 ps against 476.9 ps on the global routes, and flat setup read
+-14.1 ps before the stage and +4.2 ps after it, with 25 cells changed.
+
 Verification
 ------------
 
