@@ -86,6 +86,20 @@ sign-off, lane, kit update  4f36e5e     sign-off PASS  +55.0 ps   0         +10.
 sign-off, top, kit update   4f36e5e     sign-off OPEN  +55.1 ps   0         +13.4 ps   0         0      184,876 um2
 sign-off, grade lane        4f36e5e     sign-off PASS  +34.5 ps   0         +10.4 ps   0         0      25,471 um2
 sign-off, grade top         4f36e5e     sign-off OPEN  +10.9 ps   0         +12.1 ps   0         0      184,876 um2
+flow, lane (lvl_pending)    479430d     detail route   +78.9 ps   0         +8.9 ps    0         0      25,471 um2
+flow, top (lvl_pending)     479430d     ECO route      +86.6 ps   0         +13.4 ps   17        0      184,876 um2
+kit update ECO, lane        479430d     ECO route      +35.7 ps   0         +11.3 ps   n/a       0      25,471 um2
+kit update ECO, top         479430d     ECO route      +77.4 ps   0         +13.5 ps   n/a       0      184,876 um2
+flow, grade lane (ports)    479430d     ECO route      +27.9 ps   0         +10.7 ps   0         0      25,471 um2
+flow, grade top (outputs)   479430d     ECO route      +20.1 ps   0         +13.5 ps   11        0      184,876 um2
+CI, all three (flat FAIL)   e6f2408     detail route   as above   0         as above   as above  0      as above
+CI, all three               479430d     detail route   as above   0         as above   as above  0      as above
+sign-off, lane              479430d     sign-off PASS  +83.3 ps   0         +6.2 ps    0         0      25,471 um2
+sign-off, top               479430d     sign-off OPEN  +96.3 ps   0         +12.8 ps   0         0      184,876 um2
+sign-off, lane, kit update  479430d     sign-off PASS  +45.3 ps   0         +8.5 ps    0         0      25,471 um2
+sign-off, top, kit update   479430d     sign-off OPEN  +81.2 ps   0         +13.3 ps   0         0      184,876 um2
+sign-off, grade lane        479430d     sign-off PASS  +33.2 ps   0         +8.5 ps    0         0      25,471 um2
+sign-off, grade top         479430d     sign-off OPEN  +20.8 ps   0         +12.4 ps   0         0      184,876 um2
 ==========================  ==========  =============  =========  ========  =========  ========  =====  ============
 
 From commit 4efd523 on, repair keeps the setup reserve for the late kit
@@ -169,12 +183,18 @@ Records
 * ``final-checks.rst``: the floorplan check and the scan shift on the final
   layouts of both kits and the grade, with each chain traced in the final
   database, the faults that they must catch, and their time in CI.
+* ``ci-479430d.rst``: the CI run with the checks of the final layouts and
+  the grade's ECO stages, and the failed run of e6f2408 before it.
+* ``release-1.4.rst``: release 1.4, the commit acceptance after a ring
+  reset that cut a commit and its test, the new layouts of both levels on
+  both kits and of the grade with the ECO stages that they needed, the
+  sign-off runs made on them and the project's checks of the final layouts.
 
 ``signoff.csv`` holds the figures that the sign-off command recorded in the
-whole runs of release 1.2 (commit dbf5c91), for ``rast_lane``,
-``lorcha_rast``, ``rast_lane_kit`` and ``lorcha_rast_kit``, and in the whole
-runs of the 1.5 GHz grade on the layouts of commit 86fb6dd, for
-``rast_lane_1500`` and ``lorcha_rast_1500``. The release 1.3 run (commit
-4f36e5e) recorded all six again with the same figures, so the file did not
-change. The command writes that file and checks later runs against it, and
-its format has no room for a commit, so the commit is named here.
+whole sign-off runs of release 1.4 (commit 479430d) on its new layouts, for
+``rast_lane``, ``lorcha_rast``, ``rast_lane_kit``, ``lorcha_rast_kit``,
+``rast_lane_1500`` and ``lorcha_rast_1500``. Before them it held those of
+release 1.2 (commit dbf5c91) and of the grade's layouts of commit 86fb6dd,
+which the release 1.3 run (commit 4f36e5e) recorded again unchanged. The
+command writes that file and checks later runs against it, and its format
+has no room for a commit, so the commit is named here.
