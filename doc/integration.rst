@@ -10,18 +10,19 @@ codes to the modulator link from its north edge. The ports, handshakes and
 register map are given in the LORCHA-RAST interfaces document, and the
 behaviour behind them in the LORCHA-RAST specification.
 
-Release 1.3 (commit 4f36e5e) went through a whole run of ``make signoff``
-on a clean clone, with the hand-off views of all three configurations,
-whose record is the run record *Release 1.3*. It holds the 1.4 GHz block of
-release 1.2 (commit dbf5c91), whose final layouts of both levels on both
-kits it rebuilt byte for byte, and the 1.5 GHz grade (section *1.5 GHz
-grade* below). The lane gives SIGNOFF PASS on the installed kit, on the
-updated one and at 1.5 GHz. The top passes every check of its whole
-sign-off but the mutant check in all three, so the block is not signed off.
-The lane's layouts, the pins and the outlines are those of release 1.0
-(commit 9a3f942) at 1.4 GHz, and the grade keeps the same pins and
-outlines. Figures below come from the release 1.3 run unless they name
-another; at 1.4 GHz they equal release 1.2's.
+Release 1.4 mends commit acceptance after a ring reset that cut a commit,
+with a new lane output ``lvl_pending`` (section *Resets*), and holds the
+scan chains, the keep-out and the layers to every final layout. Both levels
+were laid out again on the installed kit and taken through the kit update's
+ECO, and the 1.5 GHz grade was built again. Each configuration went through
+its whole sign-off, one at a time, in the working build of commit 479430d
+(run record *Release 1.4*); the release run on a clean clone was not made.
+The lane gives SIGNOFF PASS on the installed kit, on the updated one and at
+1.5 GHz. The top passes every check of its whole sign-off but the mutant
+check in all three, so the block is not signed off. The outlines, the top's
+ports and the macro placements are those of release 1.0 (commit 9a3f942);
+the lane gained one pin, ``lvl_pending``, in its row of ``lvl_*`` pins.
+Figures below come from the release 1.4 runs unless they name another.
 
 Outline
 -------
@@ -130,7 +131,7 @@ layout, before and after the kit update and in the 1.5 GHz grade, in CI and
 in ``make signoff``. On the final layouts it reads every routed wire, patch
 and via of the signal nets with its extent, so a shape that reaches into
 the keep-out or above the level's layers fails it. The final layouts of
-release 1.3 have none in all six configurations.
+release 1.4 have none in all six configurations.
 
 Power
 -----
@@ -160,12 +161,12 @@ levels, because a lane's drop adds to the top's drop at the lane's pins.
 Level              Share       Installed kit         Updated kit
 =================  ==========  ====================  ====================
 ``rast_lane``      0.5%        0.45%                 0.45%
-``lorcha_rast``    2.5%        2.14%, VDD            2.15%, VDD
+``lorcha_rast``    2.5%        2.14%, VDD            2.14%, VDD
 =================  ==========  ====================  ====================
 
-With the sustained workload's activity at TT the release 1.3 run gives a lane
-105.6 mW and the block 475.7 mW, and 105.9 mW and 477.2 mW after
-the kit update. The SRAMs' power comes from their Liberty power and the limits'
+With the sustained workload's activity at TT the release 1.4 sign-off runs
+give a lane 105.4 mW and the block 475.0 mW, and 105.7 mW and
+476.5 mW after the kit update. The SRAMs' power comes from their Liberty power and the limits'
 macro figures (4 mW for a 256x64, 3 mW for a 128x64 and 6 mW for a 256x128
 SRAM, 164 mW in all), so power and IR drop are estimates.
 
@@ -173,7 +174,7 @@ Clocks
 ------
 
 The insertion delay is sign-off's mean clock arrival at the registers from
-the clock pin, measured by its timing runs on the layouts of commit 5f721d9.
+the clock pin, measured by its timing runs on the release 1.4 layouts.
 At the top the mean is taken over the top's registers. A lane's registers
 inside the top see the top's tree to the lane's clock pin and then the
 lane's tree. The top's ``clk`` reaches each lane's clock pin through a trunk
@@ -194,19 +195,19 @@ same tap, so that they share the clock path down to it.
      - south, x = 335.7 um
      - 714 ps
      - 10 ns
-     - 481 / 364 / 296 ps
-     - 277 / 205 / 165 ps
+     - 454 / 344 / 281 ps
+     - 264 / 197 / 159 ps
    * - ``ring_clk``
      - south, x = 3.1 um
      - 10 ns
      - 10 ns
-     - 519 / 396 / 326 ps
-     - 219 / 162 / 130 ps
+     - 485 / 369 / 302 ps
+     - 169 / 122 / 96 ps
 
 ``ring_clk`` is asynchronous to ``clk``. Both are timed with 20 ps setup and
 8 ps hold uncertainty and 5% OCV. The clock-pin slew at TT, against a limit of
-60 ps, is 36.8 ps in the lane and 33.4 ps at the top, and 37.5 ps and
-34.3 ps after the kit update.
+60 ps, is 32.3 ps in the lane and 34.6 ps at the top, and 33.0 ps and
+35.7 ps after the kit update.
 
 Port budgets count from the mean clock arrival at the registers. The
 sign-off command's SDC procedure takes the register clock pin nearest that
@@ -220,9 +221,9 @@ port hold ECO, so it holds with either reference (15.7 ps at FF in flat
 timing on those layouts). The top's repairs time the drive codes and
 ``trap_ready`` from a clock edge 429 ps late at SS, and the kit update's
 ECO from one 442 ps late, flat timing's reference arrival on each kit, with
-no common-path credit. In the release 1.3 run flat timing gave +54.7 ps of
-setup at SS and +11.4 ps of hold at FF, and +48.8 ps and +11.6 ps after the
-kit update.
+no common-path credit. On the release 1.4 layouts flat timing gives
++78.9 ps of setup at SS and +10.1 ps of hold at FF, and +35.7 ps and
++11.3 ps after the kit update.
 
 The chip either balances the registers that launch the trapezoids and
 capture the drive codes to the block's insertion delay, or times the
@@ -311,22 +312,22 @@ All flip-flops are on the scan chains, and there are 84 chains
 (``scan_in[83:0]``, ``scan_out[83:0]``). Each chain stays in one clock
 domain, holds at most 1,000 flip-flops and does not end on a synchronizer's
 first stage. The lengths below are traced from ``scan_in`` to ``scan_out``
-in the final databases of release 1.3, and are the same on both kits and in
+in the final databases of release 1.4, and are the same on both kits and in
 the 1.5 GHz grade.
 
 =============================  ============  ============  ========================
 Chains                         Level         Domain        Flip-flops per chain
 =============================  ============  ============  ========================
-0 to 8                         top           ``clk``       805
-9                              top           ``clk``       800
+0 to 8                         top           ``clk``       806
+9                              top           ``clk``       799
 10, 11                         top           ``ring_clk``  344, 343
 12 + 18l to 26 + 18l           lane *l*      ``clk``       915
-27 + 18l                       lane *l*      ``clk``       909
+27 + 18l                       lane *l*      ``clk``       910
 28 + 18l, 29 + 18l             lane *l*      ``ring_clk``  166, 166
 =============================  ============  ============  ========================
 
-The longest chain holds 915 flip-flops. The top holds 8,045 ``clk`` and 687
-``ring_clk`` flip-flops, and each lane 14,634 and 332.
+The longest chain holds 915 flip-flops. The top holds 8,053 ``clk`` and 687
+``ring_clk`` flip-flops, and each lane 14,635 and 332.
 
 In the shift mode ``scan_en`` and ``test_mode`` are both 1 and both clocks
 run at 10 ns (100 MHz). The ``clk`` chains shift on ``clk`` and the
@@ -356,10 +357,9 @@ registers in ``u_reset``, which take ``rst_n`` or ``ring_rst_n`` directly in
 ``test_mode``) or from the other clock domain alone. The top holds 23 such
 registers and each lane 6.
 
-The release 1.3 run met timing in both modes, and shifted the chains of the
-placed databases only. The shift through the final databases passes in all
-84 chains on both kits and in the 1.5 GHz grade, and their chains equal the
-tree stage's reports in length and in first and last flip-flop.
+On the release 1.4 layouts the shift through the placed and through the
+final databases passes in all 84 chains on both kits and in the 1.5 GHz
+grade, and timing meets in both modes.
 
 Programming the configuration ring
 ----------------------------------
@@ -589,10 +589,9 @@ the grade's hand-off views          ``make handoff-1500``           ``build/hand
 the grade's sign-off and checks     ``make signoff-1500``           ``build/signoff``
 ==================================  ==============================  ========================
 
-The figures below come from the release 1.3 run (run record *Release
-1.3*), whose grade layouts are byte for byte those of commit 86fb6dd in the
-run record *1.5 GHz grade*. The 1.4 GHz block's updated kit, from the same
-run, is given beside them.
+The figures below come from the release 1.4 sign-off runs of commit 479430d
+(run record *Release 1.4*). The 1.4 GHz block's updated kit, from the same
+runs, is given beside them.
 
 .. list-table::
    :header-rows: 1
@@ -607,29 +606,29 @@ run, is given beside them.
      - SIGNOFF OPEN, on the mutant check alone
      - PASS / OPEN on the mutant check alone
    * - Setup slack at SS, hold slack at FF
-     - +34.5 ps, +10.4 ps
-     - +10.9 ps, +12.1 ps
-     - +55.0 / +55.1 ps, +10.6 / +13.4 ps
+     - +33.2 ps, +8.5 ps
+     - +20.8 ps, +12.4 ps
+     - +45.3 / +81.2 ps, +8.5 / +13.3 ps
    * - Flat timing with the lanes (``make flat-1500``)
      - 
-     - setup +12.2 ps, hold +9.6 ps
-     - setup +48.8 ps, hold +11.6 ps
+     - setup +4.2 ps, hold +10.7 ps
+     - setup +35.7 ps, hold +11.3 ps
    * - ``clk`` insertion, SS / TT / FF
-     - 291 / 219 / 178 ps
-     - 534 / 405 / 332 ps
-     - 285 / 211 / 169 and 494 / 373 / 303 ps
+     - 258 / 194 / 158 ps
+     - 522 / 395 / 322 ps
+     - 270 / 201 / 163 and 465 / 353 / 287 ps
    * - ``ring_clk`` insertion at SS
-     - 145 ps
-     - 472 ps
-     - 225 / 537 ps
+     - 241 ps
+     - 561 ps
+     - 172 / 498 ps
    * - Power at TT on the workload
-     - 112.9 mW
-     - 509.5 mW
-     - 105.9 / 477.2 mW
+     - 113.2 mW
+     - 510.1 mW
+     - 105.7 / 476.5 mW
    * - Static IR drop (share)
      - 0.484% (0.5%)
-     - 2.29%, VDD (2.5%)
-     - 0.45% / 2.15%
+     - 2.30%, VDD (2.5%)
+     - 0.45% / 2.14%
 
 The SRAMs' powers in the grade's limits are the 1.4 GHz figures scaled by
 frequency (4.29 mW for a 256x64, 3.22 mW for a 128x64 and 6.43 mW for a

@@ -9,28 +9,30 @@ modulator drive code, 16 spots a cycle at 1.4 GHz. It is built in ASAP7 as one
 top level, `lorcha_rast`, holding four copies of the hardened partition
 `rast_lane`, with about 287,000 standard cells and 40 SRAMs.
 
-![Top level after routing, lanes along the north edge](runs/img/lorcha_rast_release_1.2.png)
+![Top level after routing, lanes along the north edge](runs/img/lorcha_rast_release_1.4.png)
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is commit 4f36e5e. `make signoff handoff handoff-kit
-handoff-1500` ran whole on a clean clone of it with an empty `build/`
-(`runs/release-1.3.rst`): both levels to GDS on the installed kit, the kit
-update's ECO of both, and both levels of the 1.5 GHz grade on the updated
-kit, each with its whole sign-off and the project's own checks (flat
-timing, the four-state and scan-shift simulations, the floorplan,
-banned-cell and routed-figure checks and the design-rule headroom), and the
-hand-off views of all three. Every figure below comes from that run unless
-its row names another. CI passed on a clean clone of the release commit in
-27.4 minutes.
+Release 1.4 mends commit acceptance after a ring reset that cut a commit.
+Each lane now drives `lvl_pending` while it holds a configuration whose
+`lvl_switch` has not yet left it, and the top accepts no commit while any
+lane's is high, so every lane's switch to a commit loads that commit's
+table and the pending table's two-cycle path holds in every sequence
+(specification, sections "Ring reset alone" and "Timing plan"). The
+`reset_ring` run checks it band by band and failed on the RTL before the
+mend. The scan shift and the chain, keep-out and layer checks now also
+judge every final layout, on both kits and in the 1.5 GHz grade.
 
-Release 1.3 adds the 1.5 GHz grade and leaves the 1.4 GHz block as it was:
-its RTL (frozen at commit 12191cb), its testbench and the final layouts of
-both levels on both kits are byte for byte release 1.2's (commit dbf5c91,
-`runs/release-1.2.rst`). The grade is the same RTL and testbench at a `clk`
-period of 666 ps, built on the updated kit from synthesis on with no banned
-cell, with the 1.4 GHz design's outline, ports, pin shapes, pin order and
-macro placements, so it takes the same place in the chip's floorplan.
+The RTL change gave both levels new netlists, so both were laid out again,
+taken through the kit update's ECO, and the grade was built again on the
+updated kit (`runs/release-1.4.rst`). The layouts keep release 1.3's
+outline, macro placements and top-level ports; the lane gained the pin
+`lvl_pending` in its row of `lvl_*` pins. The verdicts below come from whole
+sign-off runs, one at a time, in the working build of commit 479430d, whose
+scripts rebuild every layout named. The release run on a clean clone, `make
+signoff handoff handoff-kit handoff-1500`, was not made; CI passed on a
+clean clone of commit 479430d in 29.6 minutes and built the six final DEFs
+that the sign-off runs judged, byte for byte (`runs/ci-479430d.rst`).
 
 | Level | 1.4 GHz, installed kit | 1.4 GHz, updated kit (ECO) | 1.5 GHz grade, updated kit |
 |---|---|---|---|
@@ -54,41 +56,38 @@ and 24.0 G at 1.5 GHz**.
 Timing and power that touch the SRAMs rest on their typical views and are
 estimates.
 
-| Target | Specification | Measured (release 1.3, commit 4f36e5e) |
+| Target | Specification | Measured (release 1.4 runs, commit 479430d) |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 714 ps, setup slack >= 0 | lane +85.0 ps, top +60.6 ps |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | lane +9.0 ps, top +13.0 ps |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 714 ps, setup slack >= 0 | lane +83.3 ps, top +96.3 ps |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | lane +6.2 ps, top +12.8 ps |
 | Both modes, `func` and `shift` | met | met at both levels |
-| Flat timing across both levels, both modes | >= 0 | setup +54.7 ps at SS, hold +11.4 ps at FF |
-| Setup reserve for the late kit update | lane 65 ps, top 30 ps at SS | lane +85.0 ps, top +60.6 ps |
+| Flat timing across both levels, both modes | >= 0 | setup +78.9 ps at SS, hold +10.1 ps at FF |
+| Setup reserve for the late kit update | lane 65 ps, top 30 ps at SS | lane +83.3 ps, top +96.3 ps |
 | Spots per cycle | >= 15.8 | 16.0 (bench `workload`) |
 | Spots per second | | 22.4 G |
-| Standard cells | about 290,000 | 287,266 synthesized (4 x 65,660 + 24,626); 325,363 placed and routed (4 x 72,357 + 35,935), 346,749 with tap and end cells |
+| Standard cells | about 290,000 | 286,580 synthesized (4 x 65,475 + 24,680); 324,432 placed and routed (4 x 72,100 + 36,032), 345,818 with tap and end cells |
 | SRAMs | 40 | 40 (9 a lane, 4 at the top) |
-| Utilization at the floorplan | 62% at both levels | lane 62.0%, top 61.9% (synthesis of commit 12191cb, `runs/rtl-freeze.rst`) |
+| Utilization at the floorplan | 62% at both levels | lane 61.9%, top 61.9% (floorplan stage) |
 | Die area (frozen outline) | lane <= 26,170 um2, top <= 186,923 um2 | 26,169.6 and 186,922.7 um2 |
 | Aspect ratio | about 2.5:1 | 671.5 x 278.4 um, 2.41:1 |
 | Channels between lanes | <= 12 um | 10.01 to 10.06 um |
-| Monitor keep-out, 20 x 20 um | no cell, macro or signal wire | held on the final layouts of both kits: no cell, macro, signal wire or via in it (`runs/final-checks.rst`) |
+| Monitor keep-out, 20 x 20 um | no cell, macro or signal wire | held on the final layouts of both kits: no cell, macro, signal wire or via in it (`make check-final`, `make check-final-kit`) |
 | Routing layers | lane M1 to M6, top to M7, M8 and M9 supply | held on the final layouts of both kits: signal wires and vias on M1 to M6 in the lane and M1 to M7 at the top |
-| SLVT share | <= 25% per level | lane 6.5%, top 5.3% (route stage) |
-| Clock-pin slew at TT | <= 60 ps | lane 36.8 ps, top 33.3 ps |
-| Scan chains | <= 1,000 flops, one domain, no end on a synchronizer's first stage | 84 chains traced in the final databases of both kits, 12 at the top (800 to 805 and 343 to 344 flops) and 18 in each lane (909 to 915 and 166), longest 915, each in one domain, none ending on a first stage; shift passes in all (`runs/final-checks.rst`) |
+| SLVT share | <= 25% per level | lane 6.8%, top 6.0% (route stage) |
+| Clock-pin slew at TT | <= 60 ps | lane 32.3 ps, top 34.6 ps |
+| Scan chains | <= 1,000 flops, one domain, no end on a synchronizer's first stage | 84 chains traced in the final databases of both kits, 12 at the top (799 to 806 and 343 to 344 flops) and 18 in each lane (910 to 915 and 166), longest 915, each in one domain, none ending on a first stage; shift passes in all (`make scan-shift-final`, `make scan-shift-final-kit`) |
 | Static IR drop | 0.5% lane, 2.5% top | lane 0.45%, top 2.14% (estimates) |
-| Power at TT on the workload | | lane 105.6 mW, block 475.7 mW (estimates) |
+| Power at TT on the workload | | lane 105.4 mW, block 475.0 mW (estimates) |
 | DRC and LVS | no error beyond a stock block's | both levels pass |
 | Equivalence of the final netlists | proved | both levels proved |
-| Late kit update | no banned cell, targets met on the new extraction, outline, pins and macros unchanged | lane 1,088 and top 12 cells swapped, 0 left; updated lane setup +55.0 ps, hold +10.6 ps; updated top setup +55.1 ps, hold +13.4 ps; flat setup +48.8 ps and hold +11.6 ps; frozen check passes; worst signal-net slew of the updated top 231.7 ps, 27.6% under the limit |
+| Late kit update | no banned cell, targets met on the new extraction, outline, pins and macros unchanged | lane 1,224 and top 7 cells swapped, 0 left; updated lane setup +45.3 ps, hold +8.5 ps; updated top setup +81.2 ps, hold +13.3 ps; flat setup +35.7 ps and hold +11.3 ps; frozen check passes; worst signal-net slew of the updated top 199.8 ps, 37.6% under the limit |
 | Mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 19 of 20; top 24 of 30 (open) and 18 of 20 |
 | Coverage | 90% of lines and branches | lane 99.8% and 99.3%, top 99.5% and 98.5% |
 
 The placed and routed counts are sign-off's, without tap, end and fill
 cells. Of the cells added after synthesis at the top, hold buffers are
-1,901, the clock tree 979 and repeaters and slew buffers 7,861; a lane
-keeps 1,854, 560 and 4,501. Every sign-off figure of the release run at
-1.4 GHz equals release 1.2's, since the layouts are the same files;
-`runs/release-1.2.rst` gives how release 1.2 changed the top against
-release 1.1 and why.
+2,120, the clock tree 973 and repeaters and slew buffers 7,727; a lane
+keeps 1,506, 529 and 4,797 (`scripts/added_cells.py` on the final DEFs).
 
 ## Targets and results, 1.5 GHz grade
 
@@ -98,48 +97,50 @@ budgets that follow from it are in the specification's timing plan
 the SRAMs are estimates, as above, and the SRAMs' powers in the grade's
 limits are the 1.4 GHz figures scaled by frequency.
 
-| Target | Specification | Measured (release 1.3, commit 4f36e5e) |
+| Target | Specification | Measured (release 1.4 runs, commit 479430d) |
 |---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 666 ps, setup slack >= 0 | lane +34.5 ps, top +10.9 ps |
-| Hold at SS and FF, 8 ps uncertainty | >= 0 | lane +10.4 ps, top +12.1 ps |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 20 ps uncertainty | 666 ps, setup slack >= 0 | lane +33.2 ps, top +20.8 ps |
+| Hold at SS and FF, 8 ps uncertainty | >= 0 | lane +8.5 ps, top +12.4 ps |
 | Both modes, `func` and `shift` | met | met at both levels |
-| Flat timing across both levels, both modes | >= 0 | setup +12.2 ps at SS, hold +9.6 ps at FF (shift: setup +261.2 ps, hold +9.6 ps) |
+| Flat timing across both levels, both modes | >= 0 | setup +4.2 ps at SS, hold +10.7 ps at FF (shift: setup +244.7 ps, hold +10.7 ps), after the top's output ECO |
 | Drive codes from the mean clock arrival | 666 - 355 - 20 = 291 ps | met, flat and at the top alone |
 | Spots per cycle | >= 15.8 | 16.0 (bench `workload` at 666 ps) |
 | Spots per second | | 24.0 G |
 | Banned cells of the updated kit | none | 0 at either level |
 | Outline, ports, pin shapes, pin order | as the 1.4 GHz design | frozen check passes at both levels |
 | Macro placements | as the 1.4 GHz design | unchanged, none moved |
-| Standard cells | | 67,428 and 24,681 synthesized; 74,754 and 36,926 placed and routed |
+| Standard cells | | 67,355 and 24,691 synthesized; 74,746 and 36,652 placed and routed |
 | Die area | lane <= 26,170 um2, top <= 186,923 um2 | 26,169.6 and 186,922.7 um2 |
-| SLVT share | <= 25% per level | lane 4.8%, top 5.2% (route stage) |
-| Clock-pin slew at TT | <= 60 ps | lane 32.7 ps, top 36.9 ps |
-| Port skew at the top | <= 30 ps | 27.2 ps |
-| Static IR drop | 0.5% lane, 2.5% top | lane 0.484%, top 2.29% (estimates) |
-| Power at TT on the workload | | lane 112.9 mW, block 509.5 mW (estimates) |
+| SLVT share | <= 25% per level | lane 6.3%, top 5.9% (ECO stages) |
+| Clock-pin slew at TT | <= 60 ps | lane 32.2 ps, top 34.6 ps |
+| Port skew at the top | <= 30 ps | 25.1 ps |
+| Static IR drop | 0.5% lane, 2.5% top | lane 0.484%, top 2.30% (estimates) |
+| Power at TT on the workload | | lane 113.2 mW, block 510.1 mW (estimates) |
 | DRC, LVS, equivalence | as for the 1.4 GHz design | pass at both levels |
-| Scan chains, keep-out, routing layers | as the 1.4 GHz design | the same 84 chains traced in the final databases, shift passes in all; keep-out and layers held on the final layouts (`runs/final-checks.rst`) |
+| Scan chains, keep-out, routing layers | as the 1.4 GHz design | the same 84 chains traced in the final databases, shift passes in all; keep-out and layers held on the final layouts (`make check-final-1500`, `make scan-shift-final-1500`) |
 | Mutants | 85% of 30, 70% of 20 in control | lane 26 of 30 and 19 of 20; top 24 of 30 (open) and 18 of 20 (the 1.4 GHz RTL and bench) |
 | Coverage | 90% of lines and branches | lane 99.8% and 99.3%, top 99.5% and 98.5% |
 
-Against the 1.4 GHz block on the updated kit in the same run, the grade
-gives up 20.5 ps of setup in the lane, 44.2 ps at the top alone and 36.6 ps
-flat, places 1,309 more cells in a lane and 979 more at the top, and draws
+Against the 1.4 GHz block on the updated kit in the same runs, the grade
+gives up 12.1 ps of setup in the lane, 60.4 ps at the top alone and 31.5 ps
+flat, places 1,422 more cells in a lane and 613 more at the top, and draws
 about 7% more power, as its SRAM powers are scaled by frequency
-(`runs/release-1.3.rst`). Its nearest figures to a limit are the top's port
-skew, 27.2 of 30 ps, and its setup alone, +10.9 ps. A probe with the
-coupling capacitance counted 1.5 times finds the grade's top short by
-6.6 ps on the trapezoid inputs, where the 1.4 GHz top keeps 28.8 ps;
-crosstalk is not analysed by the sign-off (the specification's timing plan).
+(`runs/release-1.4.rst`). Its nearest figures to a limit are its flat setup,
++4.2 ps, and the top's port skew, 25.1 of 30 ps. Crosstalk is not analysed by
+the sign-off (the specification's timing plan); a probe of release 1.3's
+layouts with the coupling capacitance counted 1.5 times found the grade's top
+short by 6.6 ps on the trapezoid inputs, and was not repeated on these.
 
-The grade's clock tree needed one change from the 1.4 GHz flow: on the
-updated kit's wires 131 of the top's clock pins came out over the flow's
-55 ps, and a copy of the leaf driver for each overloaded the leaves, so a
-routed pin reached 68.5 ps at TT. The grade gives each such pin a small
-buffer halfway along its wire instead, and each SRAM's clock pin a strong
-one at the pin. The top's setup repair on the global routes also goes on to
-the ends within reach when the drive-code outputs, timed from flat timing's
-reference on estimated wires, look out of reach.
+The grade's flow differs from the 1.4 GHz one in four steps. On the updated
+kit's wires a register's clock pin over the flow's 55 ps gets a small buffer
+halfway along its wire, and each SRAM's clock pin a strong one at the pin.
+The top's setup repair on the global routes goes on to the ends within reach
+when the drive-code outputs, timed from flat timing's reference on estimated
+wires, look out of reach. The lane ends with the input ports' hold ECO on its
+routed database, with its own 15 ps margin. The top ends with an ECO of its
+drive-code outputs against flat timing's reference measured on its routed
+database (`flow/eco_outputs.tcl`), which took flat setup from -14.1 ps to
++4.2 ps.
 
 ## Building
 
@@ -147,7 +148,7 @@ The test command is `make ci`. It runs three lists of steps side by side. The
 source checks (bench, coverage, mutants and the model's own test) run on six
 cores, and serve both grades, which share the RTL and testbench. Beside them,
 on eight threads each, run the 1.5 GHz grade's flow of both levels through
-detailed routing with its equivalence proofs, routed-figure, banned-cell and
+detailed routing and its ECO stages with its equivalence proofs, routed-figure, banned-cell and
 floorplan checks, flat timing, early sign-off, the floorplan check and the
 scan shift on its final layouts and the fault test of those two checks, and
 the flow of both levels through
@@ -165,8 +166,11 @@ commit 86fb6dd passed in 28.2 minutes with CI's own PATH and an empty home
 folder, at low priority beside the grade's sign-off, and a clean clone of
 commit da09a55 in 27.5 minutes on an otherwise idle machine
 (`runs/ci-86fb6dd.rst`), and CI passed on the release 1.3 commit 4f36e5e
-in 27.4 minutes. A clean clone of the release 1.2 commit dbf5c91 passed in
-22.3 minutes, before the grade was added (`runs/ci-dbf5c91.rst`). The
+in 27.4 minutes. A clean clone of commit 479430d, with the checks of the
+final layouts and the grade's ECO stages, passed in 29.6 minutes at low
+priority beside a sign-off (`runs/ci-479430d.rst`). A clean clone of the
+release 1.2 commit dbf5c91 passed in 22.3 minutes, before the grade was
+added (`runs/ci-dbf5c91.rst`). The
 checks of the final layouts add about 80 s to the 1.4 GHz flow list, which
 sets CI's time, and about 120 s to the grade's, which stays the shorter
 (`runs/final-checks.rst`; measured step by step, not in a whole CI run).
@@ -184,6 +188,7 @@ writes each verdict's figures to `runs/signoff.csv`.
 | `make floorplan`, `make place` | floorplan, power grid, scan swap and stitch, placement of both levels |
 | `make cts`, `make route`, `make final` | clock tree and the second stitch of the chains in its order, routing, GDS and final netlist of both levels |
 | `make eco-lorcha_rast` | the top's ECO on its routed database, which gives every input path 18 ps of hold |
+| `make eco-rast_lane_1500`, `make outputs-lorcha_rast_1500` | the grade lane's input-port hold ECO with the lane's 15 ps margin, and the grade top's ECO of its drive-code outputs against flat timing's reference measured on its routed database (`flow/eco_outputs.tcl`) |
 | `make handoff` | GDS, LEF, Liberty and SPEF (SS, TT, FF), netlist and SDC of each mode of both levels in `build/handoff` |
 | `make flat` | flat timing of the top with its four lanes, both modes |
 | `make headroom`, `make headroom-kit` | the nets nearest their slew, capacitance and fanout limits at SS in both modes, on each level's final layout, before and after the kit update (`build/*/reports/headroom.txt`) |
